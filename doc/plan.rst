@@ -261,7 +261,7 @@ Clocks, resets and gating
      - none
      -
      - ``u_rst_sync``, ``clk`` side synchronizers and handshake state of ``u_regs``,
-       gate enable logic
+       gate enable logic and the registered enables of the engine and sequencer gates
    * - input
      - ``u_cg_input``
      - ``rx_valid``, packet in progress, reset
@@ -294,6 +294,17 @@ is enabled while its reset is active, because the flops behind it reset synchron
 and every gate's enable is high in each cycle whose closing edge may change a flop
 behind it. Every gate's test enable is ``scan_en``. Macro clock pins hang on the
 register tree.
+
+The engine and sequencer gates stand next to the root, so they sample their enables a
+whole branch latency (about 500 ps at SS after the first clock tree) before the flops
+that form the conditions launch. Their enables therefore come from two always-on
+registers (``engine_on_q``, ``seq_on_q``) that take the conditions one cycle earlier.
+Each branch opens one cycle after its first condition rises and closes one cycle after
+the last one falls. The synchronized register request also opens the engine gate
+directly, since it comes from one flop. The register file counts the input branch's
+error and frame pulses a cycle late, from always-on copies, because the engine gate
+may still be closed in the cycle of the pulse. The spare closing edge changes no flop,
+since every flop behind these gates holds while all their conditions are low.
 
 Resets
 ~~~~~~

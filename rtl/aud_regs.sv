@@ -168,7 +168,23 @@ module aud_regs #(
     end
   end
 
-  assign count_event = bch_error || frame_commit != 3'd0 || latency_valid || sink_drop != 8'd0;
+  // pulses from the input branch are counted a cycle late, since the engine gate opens a cycle after a
+  // condition rises; the early copy keeps the engine condition up for that cycle
+  logic       bch_error_late;
+  logic [2:0] frame_commit_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      bch_error_late    <= 1'b0;
+      frame_commit_late <= 3'd0;
+    end else begin
+      bch_error_late    <= bch_error;
+      frame_commit_late <= frame_commit;
+    end
+  end
+
+  assign count_event = bch_error || frame_commit != 3'd0 || bch_error_late || frame_commit_late != 3'd0
+                    || latency_valid || sink_drop != 8'd0;
 
   // error and frame counters
   always_ff @(posedge clk_engine) begin
@@ -179,14 +195,14 @@ module aud_regs #(
     end else begin
       if (write_strobe && sel_bch) begin
         bch_errors_q <= '0;
-      end else if (bch_error && bch_errors_q != 16'hFFFF) begin
+      end else if (bch_error_late && bch_errors_q != 16'hFFFF) begin
         bch_errors_q <= bch_errors_q + 16'd1;
       end
 
       if (write_strobe && sel_frames) begin
         frames_in_q <= '0;
-      end else if (frame_commit != 3'd0) begin
-        frames_in_q <= frames_in_q + 16'(frame_commit);
+      end else if (frame_commit_late != 3'd0) begin
+        frames_in_q <= frames_in_q + 16'(frame_commit_late);
       end
 
       if (write_strobe && sel_latency) begin

@@ -196,6 +196,22 @@ module devonport_aud #(
   assign enable_sink   = sink_active | sched_active | {8{!rst_sync_n}};
   assign enable_engine = enable_seq || (enable_unit != '0) || (enable_sink != 8'd0) || regs_busy || req_seen;
 
+  // the two gates next to the root take their enables from always-on registers: the conditions are formed from
+  // flops at the bottom of the gated branches, and a gate at the root samples its enable a whole branch latency
+  // earlier than those flops launch. A branch therefore opens one cycle after its first condition rises and
+  // closes one cycle after its last one falls. Work in these branches starts from a condition that stays high
+  // until the work is taken (a frame in the FIFO), from the synchronized register request, which opens the
+  // engine gate directly as it comes from one flop, or from input-branch pulses, which the register file takes
+  // a cycle late; no flop in them changes on an edge while every condition is low, so the late opening and the
+  // one spare edge change no data.
+  logic engine_on_q;
+  logic seq_on_q;
+
+  always_ff @(posedge clk) begin
+    engine_on_q <= enable_engine;
+    seq_on_q    <= enable_seq;
+  end
+
   // clock gates
   logic                     clk_input;
   logic                     clk_engine;
@@ -212,14 +228,14 @@ module devonport_aud #(
 
   aud_clock_gate u_cg_engine (
     .clk         (clk),
-    .enable      (enable_engine),
+    .enable      (engine_on_q || req_seen),
     .test_enable (scan_en),
     .gclk        (clk_engine)
   );
 
   aud_clock_gate u_cg_seq (
     .clk         (clk_engine),
-    .enable      (enable_seq),
+    .enable      (seq_on_q),
     .test_enable (scan_en),
     .gclk        (clk_seq)
   );
