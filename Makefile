@@ -159,7 +159,7 @@ $(FLOW_DIR)/6_final.stamp: FORCE $(FLOW_COMMON) flow/finish.tcl $(FLOW_DIR)/5_2_
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
 	$(call run_openroad,finish)
 
-$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb ;
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb ;
 
 finish: $(FLOW_DIR)/6_final.odb
 
@@ -178,13 +178,25 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_gds.stamp
 
 gds: $(FLOW_DIR)/6_final.gds
 
+# hand-off views: abstract, timing models at each corner, netlist, parasitics and constraints
+VIEWS = $(FLOW_DIR)/views
+$(VIEWS)/devonport_aud_slow.lib $(VIEWS)/devonport_aud_fast.lib: $(VIEWS)/devonport_aud_%.lib: flow/views.tcl $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef
+	@mkdir -p $(VIEWS) $(FLOW_DIR)/logs
+	@echo "views: $(OPENROAD) flow/views.tcl ($*)"
+	@VIEW_CORNER=$* $(OPENROAD) -no_init -exit flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || \
+	  { tail -n 20 $(FLOW_DIR)/logs/views_$*.log; echo "views: failed, see $(FLOW_DIR)/logs/views_$*.log"; exit 1; }
+
+views: $(VIEWS)/devonport_aud_slow.lib $(VIEWS)/devonport_aud_fast.lib $(FLOW_DIR)/6_final.gds
+	@cp $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.gds $(PIN_ORDER) $(VIEWS)/
+	@ls $(VIEWS)
+
 # bench and sign-off
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/devonport_aud.toml
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: bench mutants early ci
+.PHONY: bench mutants early ci views
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bench
@@ -198,3 +210,30 @@ early: $(FLOW_DIR)/3_1_gpl.odb
 
 # continuous integration: function checks, flow through global placement, early sign-off
 ci: bench mutants flow-ci early
+
+# full sign-off from the final database, then the project's own checks
+# every step runs even when an earlier one fails, and the summary fails if any did
+SIGNOFF_STEPS = signoff-run power-final scan-shift four-state check-floorplan
+SUMMARY = $(BUILD)/signoff_summary.txt
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+
+signoff: gds
+	@rm -f $(SUMMARY)
+	@for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step" >> $(SUMMARY); else echo "FAIL $$step" >> $(SUMMARY); fi; \
+	done
+	@echo "make signoff:"; cat $(SUMMARY)
+	@! grep -q '^FAIL' $(SUMMARY)
+
+signoff-run: $(FLOW_DIR)/6_final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/devonport_aud
+
+power-final: $(FLOW_DIR)/6_final.odb
+	power/power_ratios.sh --spef $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.odb $(BUILD)/power_final
+
+scan-shift: $(FLOW_DIR)/6_final.odb
+	checks/scan_shift.sh $(FLOW_DIR)/6_final.odb $(BUILD)/checks/scan_shift
+
+four-state:
+	checks/four_state.sh $(BUILD)/checks/four_state

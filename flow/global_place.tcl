@@ -100,7 +100,7 @@ place_stage 2 vid_in [on_site [expr {$mac_west - [um $macro_halo_um] - $stage_wi
 place_stage 3 vid_out [on_site [expr {[$core xMax] - $stage_width - $clearance}]]
 
 # global placement
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 foreach stage {1 2 3} {
   foreach item [video_flops $stage] {
     [lindex $item 1] setPlacementStatus PLACED

@@ -31,3 +31,19 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the flow after synthesis"
+
+# full load for power and ir, and the bumps over the chip grid's crossings on M9, one feed point each
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+sources.VDD = [
+  ["M9", 39.66, 39.66], ["M9", 89.66, 39.66], ["M9", 139.66, 39.66], ["M9", 189.66, 39.66],
+  ["M9", 39.66, 89.66], ["M9", 89.66, 89.66], ["M9", 139.66, 89.66], ["M9", 189.66, 89.66],
+  ["M9", 39.66, 139.66], ["M9", 89.66, 139.66], ["M9", 139.66, 139.66], ["M9", 189.66, 139.66],
+]
+sources.VSS = [
+  ["M9", 14.66, 14.66], ["M9", 64.66, 14.66], ["M9", 114.66, 14.66], ["M9", 164.66, 14.66],
+  ["M9", 14.66, 64.66], ["M9", 64.66, 64.66], ["M9", 114.66, 64.66], ["M9", 164.66, 64.66],
+  ["M9", 14.66, 114.66], ["M9", 64.66, 114.66], ["M9", 114.66, 114.66], ["M9", 164.66, 114.66],
+]
