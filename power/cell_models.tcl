@@ -3,10 +3,14 @@ source flow/libraries.tcl
 set out_dir $::env(POWER_OUT)
 
 # standard cells of the netlist, less the clock gate, which has its own model
+# the flow swaps gates to other threshold flavours, which share the model under their own names
 set wanted {}
+set gate_flavours {}
 set stream [open $out_dir/masters.txt]
 foreach {name type} [read $stream] {
-  if {[string match CORE* $type] && ![file exists power/cells/$name.v]} {
+  if {[string match ICGx1_ASAP7_75t_* $name] && ![file exists power/cells/$name.v]} {
+    lappend gate_flavours $name
+  } elseif {[string match CORE* $type] && ![file exists power/cells/$name.v]} {
     lappend wanted $name
   }
 }
@@ -41,6 +45,12 @@ foreach line [split $text \n] {
     set state body
   }
   lappend lines $line
+}
+set gate_file [open power/cells/ICGx1_ASAP7_75t_R.v]
+set gate_model [read $gate_file]
+close $gate_file
+foreach name $gate_flavours {
+  lappend lines [string map [list ICGx1_ASAP7_75t_R $name] $gate_model]
 }
 set stream [open $out_dir/cells.v w]
 puts -nonewline $stream [join $lines \n]
