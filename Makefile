@@ -126,7 +126,7 @@ report-place: $(FLOW_DIR)/3_2_place.odb flow/report_modes.tcl
 	done
 
 # clock tree, routing and finishing
-.PHONY: cts grt route finish gds
+.PHONY: cts grt route eco finish gds
 
 $(FLOW_DIR)/4_cts.stamp: FORCE $(FLOW_COMMON) flow/cts.tcl $(FLOW_DIR)/3_2_place.odb
 	$(call content_stamp)
@@ -152,8 +152,17 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.stamp
 
 route: $(FLOW_DIR)/5_2_route.odb
 
+# timing repair on the routed database, with only the changed nets routed again
+$(FLOW_DIR)/5_3_eco.stamp: FORCE $(FLOW_COMMON) flow/eco.tcl $(FLOW_DIR)/5_2_route.odb
+	$(call content_stamp)
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp
+	$(call run_openroad,eco)
+
+eco: $(FLOW_DIR)/5_3_eco.odb
+
 # fill, final checks, database, DEF and netlist
-$(FLOW_DIR)/6_final.stamp: FORCE $(FLOW_COMMON) flow/finish.tcl $(FLOW_DIR)/5_2_route.odb
+$(FLOW_DIR)/6_final.stamp: FORCE $(FLOW_COMMON) flow/finish.tcl $(FLOW_DIR)/5_3_eco.odb
 	$(call content_stamp)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
@@ -196,7 +205,7 @@ SIGNOFF_CONFIG = signoff/devonport_aud.toml
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: bench mutants early ci views
+.PHONY: bench mutants coverage early ci views
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bench
@@ -204,12 +213,15 @@ bench:
 mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/mutants
 
+coverage:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/coverage
+
 # constraints and taps on the globally placed database, with the chains stitched
 early: $(FLOW_DIR)/3_1_gpl.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_1_gpl.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/early
 
 # continuous integration: function checks, flow through global placement, early sign-off
-ci: bench mutants flow-ci early
+ci: bench mutants coverage flow-ci early
 
 # full sign-off from the final database, then the project's own checks
 # every step runs even when an earlier one fails, and the summary fails if any did

@@ -594,7 +594,14 @@ edge under their pins and 4 to 7 along the south edge. The video band crosses at
 mid-height with no macro in it, stage 1 at the west edge, stage 3 at the east edge and
 stage 2 near the middle outside the MAC channel. Every macro is R0 or MY with its pin
 edge facing the logic that reads it, and halos leave room for about five hold buffers per
-macro input. A row segment beside a macro is at least 14 um long or blocked.
+macro input. A row segment beside a macro is at least 14 um long or blocked. The macro
+rows stand 5 um back from the band's edges, since the vertical routes between the rows
+turn into the band there. With a 1 um halo alone, global route overflowed along the
+lower edge of the north row.
+
+The chip grid's bumps stand at the crossings of each rail's M8 and M9 straps, 50 um
+apart for each rail, starting 12.5 um from the core's lower-left corner (VSS) and 37.5 um
+(VDD). The sign-off IR run takes one feed point on M9 at each bump.
 
 Timing budget
 -------------

@@ -108,8 +108,10 @@ lassign [master_size $packet_buffer] packet_width packet_height
 set band_height [expr {$video_band_fraction * $core_height}]
 set band_bottom [expr {$y0 + ($core_height - $band_height) / 2.0}]
 set band_top [expr {$band_bottom + $band_height}]
-set north_row [expr {$band_top + $macro_halo_um}]
-set south_row [expr {$band_bottom - $macro_halo_um - $history_height}]
+# the macro rows stand back from the band, since the vertical routes between the rows turn into the band at
+# their edges; with the halo alone, global route overflowed along the north row's lower edge
+set north_row [expr {$band_top + $band_clearance_um}]
+set south_row [expr {$band_bottom - $band_clearance_um - $history_height}]
 
 set mac_channel [expr {max($row_min_segment_um + 2.0 * $macro_halo_um, $mac_channel_fraction * $core_width)}]
 set centre_width [expr {4.0 * $history_width + 2.0 * $escape_channel_um + $mac_channel}]
@@ -132,7 +134,7 @@ for {set sink 0} {$sink < 8} {incr sink} {
   lappend plan [lindex $histories $sink] [lindex $column_x $column] $y $orientation
 }
 lappend plan $fifo $x0 $north_row MY
-lappend plan $coef $x0 [expr {$band_bottom - $macro_halo_um - $coef_height}] MY
+lappend plan $coef $x0 [expr {$band_bottom - $band_clearance_um - $coef_height}] MY
 lappend plan $packet_buffer [expr {$x1 - $packet_width}] $north_row R0
 
 foreach {inst x y orientation} $plan {

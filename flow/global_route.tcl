@@ -16,7 +16,9 @@ foreach {layer adjustment} $layer_adjustments {
 
 # global route
 pin_access
-global_route -congestion_report_file $flow_dir/5_1_grt_congestion.rpt -verbose
+# a few hundred overflowed edges are left to the detailed router; after the tree, five rip-up rounds left 256,
+# and 30 rounds of the default 50 had not cleared them after 40 minutes
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $flow_dir/5_1_grt_congestion.rpt -verbose
 
 # repair with routed parasitics
 estimate_parasitics -global_routing

@@ -40,6 +40,7 @@ set video_band_fraction 0.2
 set escape_channel_um 6.0
 set mac_channel_fraction 0.12
 set macro_halo_um 1.0
+set band_clearance_um 5.0
 set hold_buffers_per_pin 5
 set hold_buffer_cell BUFx2_ASAP7_75t_R
 set hold_buffer_fill 0.5

@@ -1,0 +1,70 @@
+source flow/common.tcl
+set_thread_count 12
+load_stage 5_2_route.odb
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $hold_buffer_cells]
+
+# routed parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+puts "eco: timing before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# cells and their places before repair, so that the nets of new, resized or moved cells can be rerouted
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+detailed_placement
+check_placement -verbose
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::report "eco: [dict size $touched] nets of new, resized or moved cells rerouted"
+global_route -end_incremental -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
+
+# detailed route of the changed nets, then antennas as in the routing stage
+set route_options [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+  -output_drc $flow_dir/5_3_eco_drc.rpt -droute_end_iter 40 -verbose 1]
+detailed_route {*}$route_options
+for {set round 0} {$round < 3 && [check_antennas -report_file $flow_dir/5_3_eco_antennas.rpt] > 0} {incr round} {
+  repair_antennas -iterations 5 -jumper_only
+  detailed_route {*}$route_options
+}
+
+# reports
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -format end -group_path_count 5
+  report_checks -path_delay min -corner $corner -format end -group_path_count 5
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_stage 5_3_eco.odb
