@@ -14,6 +14,14 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# the tree's root nets carry a double-spacing rule, and the router gave it up net by net, restarting its
+# rip-up rounds each time, so the rule comes off every net before routing
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # global route
 pin_access
 # a few hundred overflowed edges are left to the detailed router; after the tree, five rip-up rounds left 256,
