@@ -21,7 +21,8 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -verbose
+# bounded, since every changed net is routed again below
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_iterations 600 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 detailed_placement
 check_placement -verbose

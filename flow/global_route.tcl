@@ -28,20 +28,9 @@ pin_access
 # and 30 rounds of the default 50 had not cleared them after 40 minutes
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $flow_dir/5_1_grt_congestion.rpt -verbose
 
-# repair with routed parasitics
-estimate_parasitics -global_routing
-repair_design -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/5_1_grt_congestion_design.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/5_1_grt_congestion_timing.rpt
-check_placement -verbose
+# timing is repaired after detailed routing, on extracted parasitics: global-route parasitics put setup at
+# -290 ps with 2,327 endpoints failing where the placement estimate after the tree gave -14 ps, and repair
+# on them had not converged after 750 rounds
 
 # antennas
 # the kit's LEF carries no antenna rules and no diode cell, so repair can only move wires to upper layers
@@ -50,7 +39,8 @@ repair_antennas -iterations 5 -ratio_margin 30 -jumper_only
 check_antennas -report_file $flow_dir/5_1_grt_antennas.rpt
 
 # reports
-estimate_parasitics -global_routing
+# after antenna repair the estimator finds no global routes (EST-0005), so these use placement parasitics
+estimate_parasitics -placement
 check_constraints 5_1_grt_check_setup.rpt
 foreach corner {slow fast} {
   report_clock_skew -setup -scenes $corner

@@ -32,6 +32,21 @@ input to see it fail.
      - ``flow/check_floorplan.tcl``
      - ``tests/cases/pin_order_wrong_edge.cfg`` (``tx0_valid`` on the west edge)
      - ``make check-floorplan-selftest``, which CI runs, expects the FAIL line
+   * - scan shift through every chain
+     - ``checks/scan_shift.sh``
+     - ``tests/cases/scan_tied_si.sed`` (one SI tied low), ``scan_enable_low.sed`` (one
+       SE tied low)
+     - chain 1 reaches no scan input after 142 flops and 777 flops are on no chain; with
+       SE low, 468 of 985 bits of chain 1 mismatch
+   * - four-state simulation
+     - ``checks/four_state.sh``
+     - ``tests/cases/four_state_unreset_tx_valid.sed`` (``tx_valid`` without reset)
+     - 512 unknown ``txN_valid`` samples, the first at the third edge in reset
+   * - power ratios
+     - ``power/power_ratios.sh``
+     - ``tests/cases/power_idle_over_limit``
+     - ``--summary-only`` on those reports ends with status 1
 
 The first four were run by hand on a throwaway copy, not in CI. The self-test of the
-floorplan check runs in every CI run.
+floorplan check runs in every CI run. The scan and four-state checks were run on their
+bad inputs against the clock-tree database and the RTL of commit e3fab63, outside CI.

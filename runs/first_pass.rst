@@ -1,0 +1,116 @@
+First full pass
+===============
+
+The first pass runs the flow of commit 73053a3 from synthesis through detailed routing,
+the ECO stage, fill and the GDS, and then ``make signoff``. Runs use 8 threads up to global
+route and 12 in the routing and ECO stages. Two changes came before it, each found in
+the clock-tree trial.
+
+Root gate enables
+-----------------
+
+In the clock-tree trial the worst setup endpoints were the enables of the two gates next
+to the root::
+
+    u_cg_seq.u_icg/ENA (ICGx1_ASAP7_75t_L)     1035.20 1322.88 -287.68 (VIOLATED)
+    u_cg_engine.u_icg/ENA (ICGx1_ASAP7_75t_L)   904.83 1167.21 -262.38 (VIOLATED)
+
+The seq path starts at ``u_fifo.write_ptr_q[0]``, whose clock arrives at 565 ps, and
+reaches a gate clocked at 204 ps. Setup repair then strung 20 buffers on it. Commit
+03e59d1 forms both enables in two always-on registers (``engine_on_q``, ``seq_on_q``)
+that the tree balances with the leaves, so each gate's enable now comes from one flop.
+The synchronized register request also opens the engine gate directly, and the register
+file counts the input branch's pulses a cycle late. The bench (16 of 16), coverage (100%
+of lines, 99.8% of branches) and the mutants (27 of 30, 18 of 20, the same five
+survivors) passed on it.
+
+.. list-table:: After the clock tree, slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Trial (3fa666a)
+     - First pass (73053a3)
+   * - setup WNS before repair
+     - -596 ps
+     - -253 ps
+   * - setup WNS, TNS after repair
+     - -287.7 ps, -2,528 ps
+     - -14.2 ps, -131 ps
+   * - hold WNS after repair
+     - +3.4 ps
+     - -25.0 ps (two endpoints)
+   * - buffers added by repair (setup, hold)
+     - not recorded, 4,067
+     - 267, 180
+
+The remaining setup misses are macro inputs (``u_hist2`` ``wd_in``, ``u_pktbuf``
+``addr_in``). The two hold misses are ``u_sched5.tx_last`` and ``u_sched6.tx_last``,
+reached from their ``tx_ready`` ports. The mean latency at the slow corner is about
+500 ps, and the macros' clock pins range from 280 ps (``u_pktbuf``) to 644 ps
+(``u_hist2``).
+
+Macro rows and the band
+-----------------------
+
+Global route on the placed database, with five rip-up rounds, showed where the trial's
+overflow came from. It lay along the lower edge of the north macro row (y 100 to 110 um)
+from the MAC channel to the packet buffer, where the vertical routes between the rows
+turn into the band.
+
+.. list-table:: Global route on the placed database, five rounds
+   :header-rows: 1
+
+   * - Floorplan
+     - Overflow
+     - Placed setup WNS
+   * - rows 1 um from the band (commit 03e59d1)
+     - 1,475
+     - +4.9 ps
+   * - rows 5 um from the band (commit 73053a3)
+     - 393
+     - +10.0 ps
+   * - the same, after the clock tree
+     - 256
+     -
+
+Global route of the flow then met a second problem. The clock tree gives its root nets a
+double-spacing rule, and the router, left with a few hundred overflowed edges, dropped
+that rule one net at a time and started its rip-up rounds again after each. With the
+default 50 rounds, 30 had run after 40 minutes. The stage now removes the rule from
+every net and allows ten rounds, and it ended with 253 edges over, which the detailed
+router is left to clear.
+
+The floorplan check of this commit fails once: legalization moves two stage-2 video
+flops of the 208 just past the band's upper edge, because taps stand in some of the
+rows that their columns use. The placement script now passes over those rows.
+
+Power after the clock tree
+--------------------------
+
+``power/power_ratios.sh`` ran on the clock-tree database of commit e3fab63 (placement
+parasitics, typical corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Counted power
+     - Ratio to full load
+   * - full load
+     - 2,819 uW
+     -
+   * - two sinks
+     - 2,587 uW
+     - 91.8% (limit 35%)
+   * - idle
+     - 2,275 uW
+     - 80.7% (limit 15%)
+
+The video bus repeaters draw 1,676 uW in every workload. Without them the ratios are
+52.3% and 79.8%, against 23% and 64% on the placed netlist, since the tree adds power
+that runs in idle. Of the 598 uW left in idle, 281 uW is in 39 delay buffers that the tree
+builder put on ungated paths: 21 above the branch that the video flops share with the
+always-on registers (``engine_on_q``, ``seq_on_q``, ``u_regs``, ``u_rst_sync``), and 15
+ahead of the input gate. They balance these branches against the gated ones, whose
+latency is about 500 ps, so a shorter tree is the way to cut them. The ungated part of the
+tree draws 142 uW and the hold buffers 41 uW. The SLVT share after the tree is 1.2%.
