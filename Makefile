@@ -126,7 +126,7 @@ report-place: $(FLOW_DIR)/3_2_place.odb flow/report_modes.tcl
 	done
 
 # clock tree, routing and finishing
-.PHONY: cts grt route eco finish gds
+.PHONY: cts grt route eco finish gds picture
 
 $(FLOW_DIR)/4_cts.stamp: FORCE $(FLOW_COMMON) flow/cts.tcl $(FLOW_DIR)/3_2_place.odb
 	$(call content_stamp)
@@ -186,6 +186,13 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_gds.stamp
 	fi
 
 gds: $(FLOW_DIR)/6_final.gds
+
+# layout picture of the GDS, for the run records
+PICTURE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
+$(FLOW_DIR)/6_final.png: flow/layout_picture.py $(FLOW_DIR)/6_final.gds
+	$(PICTURE_PYTHON) flow/layout_picture.py $(FLOW_DIR)/6_final.gds $@ 900 700
+
+picture: $(FLOW_DIR)/6_final.png
 
 # hand-off views: abstract, timing models at each corner, netlist, parasitics and constraints
 VIEWS = $(FLOW_DIR)/views

@@ -5,8 +5,7 @@ set ::clock_tree_built 1
 read_constraints
 
 # detailed route
-set route_options [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-  -output_drc $flow_dir/5_2_route_drc.rpt -droute_end_iter 40 -verbose 1]
+set route_options [list -output_drc $flow_dir/5_2_route_drc.rpt -droute_end_iter 40 -verbose 1]
 detailed_route {*}$route_options
 
 # antennas

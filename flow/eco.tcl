@@ -49,8 +49,7 @@ utl::report "eco: [dict size $touched] nets of new, resized or moved cells rerou
 global_route -end_incremental -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
 
 # detailed route of the changed nets, then antennas as in the routing stage
-set route_options [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-  -output_drc $flow_dir/5_3_eco_drc.rpt -droute_end_iter 40 -verbose 1]
+set route_options [list -output_drc $flow_dir/5_3_eco_drc.rpt -droute_end_iter 40 -verbose 1]
 detailed_route {*}$route_options
 for {set round 0} {$round < 3 && [check_antennas -report_file $flow_dir/5_3_eco_antennas.rpt] > 0} {incr round} {
   repair_antennas -iterations 5 -jumper_only

@@ -17,39 +17,48 @@ them). Run records are in `runs/`.
 
 ## Status
 
-The full RTL, the testbench and its reference model, the constraints and the flow
-through detailed placement are done. The clock tree and global route have run once
-(`runs/cts_grt_trial.rst`): setup misses by 288 ps on the root clock gates' enables
-and global route overflows where the packet buffer's read bus crosses the video band,
-so detailed routing, the GDS and the full sign-off run have not been reached, and the
-design is **not signed off**. The RTL is not frozen.
+The RTL is frozen at commit 03e59d1: every later RTL change needs a reason from a
+report, a review or a failing test, and CI runs the coverage check from that commit on.
+The flow runs from synthesis to the GDS and `make signoff` runs the full sign-off and
+the project's own checks (see below). The first full pass (`runs/first_pass.rst`,
+commit 02ecc3d) is recorded stage by stage. The design is **not signed off**.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with OCV | 889 ps | setup +9.1 ps after placement (ideal clocks, estimated parasitics) | run trial-place, commit 3fa666a |
-| hold at FF | met | +11.8 ps after placement | run trial-place |
-| scan shift at 200 MHz | met | setup +1,735 ps, hold +22.2 ps after placement | run trial-place |
-| constraints, exceptions, taps | signoff early checks | PASS (lock, placement taps, exceptions, constrained, sdc) | `make early` on commit 3fa666a |
-| starting utilization | 53% | 53.0% at floorplan | floorplan check, run trial-place |
-| SLVT share | at most 35% of cells | 0.15% after placement | run trial-place |
-| frame latency | at most 1,300 cycles | 1,143 cycles (largest over all bench runs, case F) | `make bench`, commit 3fa666a |
-| bench on RTL | every run passes | 12 of 12 runs pass | `make bench` |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make mutants` |
+| core clock at SS, 0.63 V, 100 C with OCV | 889 ps | setup -14.2 ps (TNS -131 ps) after the clock tree, placement parasitics | run first-pass, commit 02ecc3d |
+| hold at FF | met | -25.0 ps at two `txN_last` flops after the clock tree | run first-pass |
+| scan shift at 200 MHz | met | setup +1,735 ps, hold +22.2 ps after placement | run trial-place, commit 3fa666a |
+| constraints, exceptions, taps | signoff early checks | PASS (lock, placement taps, exceptions, constrained, sdc) | `make early` |
+| starting utilization | 53% | 53.0% at floorplan | floorplan check |
+| SLVT share | at most 35% of cells | 1.2% after the clock tree | `power/power_ratios.sh`, run first-pass |
+| frame latency | at most 1,300 cycles | 1,143 cycles (largest over all bench runs, case F) | `make bench`, commit 03e59d1 |
+| bench on RTL | every run passes | 12 of 12 runs pass | `make bench`, commit 03e59d1 |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `make coverage`, commit 03e59d1 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make mutants`, commit 03e59d1 |
 | cell count | planned 48,000 (check allows 96,000) | 64,325 after synthesis | run trial-place |
-| standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load | idle 81%, two sinks 91% (missed; the video bus repeaters draw 1.6 mW in every workload, and without them 23% and 64%) | `power/power_ratios.sh` on the placed database of run trial-place, `runs/trial_place.rst` |
-| static IR drop | at most 3% at 1.25 times full load (2.4% locked) | not measured | not routed |
+| scan chains | 16 chains flush | 16 of 16, 16,591 bits, no mismatch | `checks/scan_shift.sh` on the clock-tree database of e3fab63 |
+| no unknown control output after reset | four-state simulation | none unknown | `checks/four_state.sh`, commit b1ba9a9 |
+| standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load | idle 80.7%, two sinks 91.8% (missed) | `power/power_ratios.sh` on the clock-tree database, run first-pass |
+| static IR drop | at most 3% at 1.25 times full load (2.4% locked) | not yet measured | `make signoff` |
 | macros enabled only on access, none in idle | assertion in the top | holds in every bench run | `make bench` |
 
-Open items, each listed in `signoff/pending` where a figure exists: both power ratios
-miss their targets; setup after the clock tree and global-route overflow (both need
-RTL or floorplan changes); detailed routing, GDS, every layout, timing and deck
-check of `signoff`, gate-level simulation, coverage and equivalence have not been run. Every figure from placement rests on typical-only macro views and is an
-estimate.
+Open items, each listed in `signoff/pending`: both power ratios miss their targets, by
+far (the video bus repeaters, the tree's delay chains on ungated branches and the
+always-running downmix, `runs/first_pass.rst`); setup and hold after the clock tree.
+Five mutants survive that no port-level check can catch (clock-enable only, read order,
+state that a reset of the specified length clears). The one branch that the bench does
+not reach is the scan-mode bypass of the reset synchronizer, which the scan shift
+simulation drives. Figures up to global route rest on typical-only macro views and on
+estimated parasitics, and are estimates.
+
+The SDC sets no slew limit on clock paths, so the project's own clock-slew measurement
+does not apply; signoff's `clocks` check still holds clock pins to its own limit. The
+design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Tools
 
 The project needs the `signoff` command of this machine, which is its sign-off: only
-SIGNOFF PASS is signed off. It also needs Yosys with `read_slang`, OpenROAD, Verilator 5,
+SIGNOFF PASS is signed off. It also needs Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog,
 Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`,
 whose views are read where they lie.
 
@@ -59,16 +68,34 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff` on the lock, the design description and the bench, then the mutants,
-then the flow through global placement with the floorplan check and its self-test, and
-`signoff --early` on the placed database, in about 15 minutes. Other targets:
+It runs `signoff` on the lock, the design description and the bench, then the mutants
+and the coverage, then the flow through global placement with the floorplan check and
+its self-test, and `signoff --early` on the placed database, in about 15 minutes. Other
+targets:
 
 | Target | Result |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place` | each stage's database in `build/flow`, rerun only when an input's content changes |
 | `make report-place` | placed timing in `func` and `shift` |
-| `make cts`, `grt`, `route`, `finish`, `gds` | later stages; global route fails while overflow remains |
+| `make cts`, `grt`, `route`, `eco`, `finish`, `gds` | clock tree, global and detailed routing, timing repair on the routed database, fill and final views, GDS |
+| `make views` | hand-off views in `build/flow/views`: abstract LEF, a timing model for each corner, netlist, SPEF, SDC, GDS and pin order |
+| `make signoff` | everything to the GDS, then `signoff run` in full (both modes, IR from the bumps), the power ratios on the final netlist with extracted parasitics, the scan shift and four-state simulations and the floorplan check; a summary in `build/signoff_summary.txt`, failing if any step failed |
+| `make bench`, `mutants`, `coverage`, `early` | the `signoff` checks above, each with its own output folder under `build/signoff` |
 | `power/power_ratios.sh [DATABASE]` | the three power ratios and the SLVT share from gate-level activity |
-| `make bench`, `make mutants`, `make early` | the `signoff` checks above, each with its own output folder under `build/signoff` |
+| `checks/scan_shift.sh [DATABASE]` | a shift through all sixteen scan chains of a database's netlist |
+| `checks/four_state.sh` | the four-state simulation of the RTL in Icarus |
 
-The design is one flat level, so flat timing across a hierarchy does not apply.
+`checks/scan_shift.sh` writes the netlist of a database and finds each chain by walking
+it from its `scan_in` port through buffers, inverters and scan flops. It then shifts a
+pseudo-random pattern twice as long as the longest chain through every chain, in a
+zero-delay Verilator run with `scan_mode` and `scan_en` high and both clocks at 5 ns, and
+fails on a mismatch, a chain that misses its own `scan_out`, a scan flop on no chain or
+a chain on the wrong clock. Shift timing is left to the `shift` mode, and the run, being
+two-state, does not see unknown values.
+
+`checks/four_state.sh` elaborates the RTL with `read_slang` into flat Verilog, since
+Icarus does not accept all of it, and runs it through both resets at their minimum
+length, idle cycles, register accesses and one audio packet to sink 0. It fails when
+`rx_ready`, a `txN_valid` or `txN_last`, `reg_ack` or `scan_out` is unknown from the
+third clock edge after its reset ends. The concurrent assertions are not run there, and
+the flattened multiplexers give x on an unknown select where RTL would take one branch.
