@@ -57,7 +57,11 @@ proc place_stage {stage port west_x} {
   global band_bottom band_top column_pitch stage_width
   set block [ord::get_db_block]
   set flops [video_flops $stage]
-  set rows [band_rows $band_bottom $band_top $west_x [expr {$west_x + $stage_width}]]
+  set west_x [tap_free_x $band_bottom $band_top $west_x $stage_width]
+
+  # the outer rows are kept free, since legalization moved edge flops up to three rows out of the band
+  set margin [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set rows [band_rows [expr {$band_bottom + $margin}] [expr {$band_top - $margin}] $west_x [expr {$west_x + $stage_width}]]
   set columns [expr {int(ceil(double([llength $flops]) / [llength $rows]))}]
   if {$columns > 2} {
     error "video: stage $stage needs $columns columns in [llength $rows] rows of the band"
@@ -84,6 +88,35 @@ proc place_stage {stage port west_x} {
     $inst setLocation [expr {$west_x + $column * $column_pitch}] $y
     $inst setPlacementStatus FIRM
   }
+}
+
+# the columns move west, a site at a time, until no tap of the band stands between them, since legalization
+# would push a flop that overlaps a tap out of its row and, at the band's edge, out of the band
+proc tap_free_x {bottom top west_x width} {
+  set block [ord::get_db_block]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      set box [$inst getBBox]
+      if {[$box yMin] >= $bottom && [$box yMax] <= $top} {
+        lappend taps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  for {set x $west_x} {$x > $west_x - [um 20.0]} {set x [expr {$x - $site}]} {
+    set clear 1
+    foreach tap $taps {
+      if {[lindex $tap 1] > $x && [lindex $tap 0] < $x + $width} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return $x
+    }
+  }
+  error "video: no place clear of taps within 20 um west of [to_um $west_x] um"
 }
 
 # columns start on a site of the rows, clear of the taps at the row ends
