@@ -162,8 +162,13 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp
 eco: $(FLOW_DIR)/5_3_eco.odb
 
 # fill, final checks, database, DEF and netlist
-$(FLOW_DIR)/6_final.stamp: FORCE $(FLOW_COMMON) flow/finish.tcl $(FLOW_DIR)/5_3_eco.odb
-	$(call content_stamp)
+# ECO=0 finishes the routed database as it stands, for a pass whose routing is not yet clean enough to repair
+ECO ?= 1
+FINISH_FROM = $(if $(filter 0,$(ECO)),5_2_route.odb,5_3_eco.odb)
+export FINISH_FROM
+
+$(FLOW_DIR)/6_final.stamp: FORCE $(FLOW_COMMON) flow/finish.tcl $(FLOW_DIR)/$(FINISH_FROM)
+	$(call content_stamp,$(FINISH_FROM))
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
 	$(call run_openroad,finish)

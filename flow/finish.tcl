@@ -1,6 +1,6 @@
 source flow/common.tcl
 set_thread_count 8
-load_stage 5_3_eco.odb
+load_stage $::env(FINISH_FROM)
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
