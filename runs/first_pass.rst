@@ -114,3 +114,29 @@ always-on registers (``engine_on_q``, ``seq_on_q``, ``u_regs``, ``u_rst_sync``),
 ahead of the input gate. They balance these branches against the gated ones, whose
 latency is about 500 ps, so a shorter tree is the way to cut them. The ungated part of the
 tree draws 142 uW and the hold buffers 41 uW. The SLVT share after the tree is 1.2%.
+
+Global route and timing
+-----------------------
+
+Two more runs of the global-route stage were stopped before it ended. With
+``repair_design`` on global-route parasitics, repair ran single-threaded at about 1,000
+nets in five minutes with 22,000 nets still to go. With that left out, setup repair on
+global-route parasitics started from::
+
+    [INFO RSZ-0094] Found 2327 endpoints with setup violations.
+           0* | ... | -289.660 |   -24222.6 |   -94362.1 |   2327 | u_mac_array.g_unit\[3\].u_unit.pre_operand\[19\]$_DFF_P_/D
+
+and its WNS still moved between -132 and -329 ps after 750 rounds. The same database
+gave -14.2 ps with placement parasitics. Both repairs now wait for extracted parasitics
+in the ECO stage. The stage as committed ends in 14 minutes, with 253 overflowed edges
+and timing reported on placement parasitics (-14.2 ps setup, -28.6 ps hold).
+
+Detailed route
+--------------
+
+The first detailed route, with up to 40 rounds on 12 threads, took 22 minutes for
+round 0 and left 65,894 violations (12,452 end-of-line keep-out on M2, 5,330 shorts on
+M2, 4,262 spacing on M3 among them), and round 1 was at 44,431 after 18 minutes. At that
+pace the router would not end within the session, so it was stopped, and the stage now
+ends after three rounds. The dense areas around the north macro row and the east
+channel need lower placement density or more room before routing can converge.

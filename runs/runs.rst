@@ -38,3 +38,13 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - not routed
      - 19,578 (57% with macros)
      - ``cts_grt_trial.rst``
+   * - first-pass
+     - 03e59d1 (RTL), d57119b (flow to global route), 6c29aa6 (detailed route)
+     - global route, detailed route of three rounds
+     - -14.2 after the tree (placement parasitics)
+     - -131
+     - -25.0 after the tree
+     - 253 (ten rounds)
+     - see ``first_pass.rst``
+     - 19,495 (57% with macros) at global route
+     - ``first_pass.rst``
