@@ -92,8 +92,10 @@ proc buffer_port {bterm} {
   global port_buffer_cell
   set block [ord::get_db_block]
   set net [$bterm getNet]
-  set inner [odb::dbNet_create $block "[$net getName]_port"]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] "[$net getName]_port_buffer"]
+  # plain names, since a bracket in an instance name is escaped differently in the netlist and the SPEF
+  set base [string map {[ _ ] _} [$net getName]]
+  set inner [odb::dbNet_create $block "${base}_port"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] "${base}_port_buffer"]
   if {[$bterm getIoType] eq "INPUT"} {
     foreach iterm [$net getITerms] {
       $iterm disconnect

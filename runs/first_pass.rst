@@ -138,5 +138,46 @@ The first detailed route, with up to 40 rounds on 12 threads, took 22 minutes fo
 round 0 and left 65,894 violations (12,452 end-of-line keep-out on M2, 5,330 shorts on
 M2, 4,262 spacing on M3 among them), and round 1 was at 44,431 after 18 minutes. At that
 pace the router would not end within the session, so it was stopped, and the stage now
-ends after three rounds. The dense areas around the north macro row and the east
-channel need lower placement density or more room before routing can converge.
+ends after round 3 (four rounds). The stage of commit 6c29aa6 ran on the same global
+route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Violations
+     - Time
+   * - 0
+     - 65,894
+     - 22 min
+   * - 1
+     - 24,284
+     - 22 min
+   * - 2
+     - 23,984
+     - 22 min
+   * - 3
+     - 3,738
+     - 14 min
+
+The 3,738 left are 1,259 end-of-line keep-out (537 on M2), 1,145 shorts (441 on M1,
+241 on M2, 232 on M3), 670 spacing and 170 cut spacing. The dense areas around the
+north macro row and the east channel need lower placement density or more room before
+routing can converge.
+
+Finish, GDS and the layout
+--------------------------
+
+The ECO stage was not run, since its repair and reroute are for a database that is
+nearly clean. Finish (fill, views, extraction) ran on the routed database as
+``make finish ECO=0`` does, and the GDS was streamed from its DEF, both by their scripts
+directly in the working build, because the video-column fix of commit 6c29aa6 changed
+the placement script after this pass was placed. With extracted parasitics the finish
+stage reports setup +51.1 ps at the slow corner, met, and hold -100.3 ps, on scan input
+pins (``u_fifo.desc_q[2][12]`` ``SI`` among them), since the flow leaves ``scan_en``
+free and no hold repair has run since the clock-tree stage. No antenna rule applies and every signal
+net has wires.
+
+.. image:: first_pass.png
+
+The picture shows M2 to M7 of the GDS (``make picture``).

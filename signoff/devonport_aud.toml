@@ -47,3 +47,36 @@ sources.VSS = [
   ["M9", 14.66, 64.66], ["M9", 64.66, 64.66], ["M9", 114.66, 64.66], ["M9", 164.66, 64.66],
   ["M9", 14.66, 114.66], ["M9", 64.66, 114.66], ["M9", 114.66, 114.66], ["M9", 164.66, 114.66],
 ]
+
+# register port handshake: request and acknowledge levels through two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.xreq", "u_regs.xack"]
+reason = "four-phase request and acknowledge levels, each through aud_sync"
+
+# fields held by the register port from the request until the acknowledge, and read data held by the
+# register file from before its acknowledge until the request falls
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.we_q", "u_reg_port.wdata_q", "u_reg_port.addr_q"]
+reason = "held while xreq is high; the clk side loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xrdata"]
+reason = "held from before xack rises until xreq falls; the reg_clk side loads it only on the synchronized acknowledge"
+
+# asynchronous assertion is not used: each reset passes as data through two plain flops of its clock
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.sync_q"]
+modes = ["func"]
+reason = "rst_n into the two-flop reset synchronizer of clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_rst_sync.sync_q"]
+modes = ["func"]
+reason = "reg_rst_n into the two-flop reset synchronizer of reg_clk"

@@ -8,7 +8,7 @@ with a lower rate ceiling, and hands each transmit link finished sample packets 
 corrected channel status and BCH parity. A 208-bit video bus crosses the block in
 exactly three register stages.
 
-![placed trial netlist](runs/trial_place_small.png)
+![routed layout of the first pass, M2 to M7](runs/first_pass.png)
 
 The specification is in `doc/`: `interface.rst` (ports, packets, registers, arithmetic,
 resets), `plan.rst` (units, memories, frame schedule and budget cases, clocking,
@@ -19,37 +19,44 @@ them). Run records are in `runs/`.
 
 The RTL is frozen at commit 03e59d1: every later RTL change needs a reason from a
 report, a review or a failing test, and CI runs the coverage check from that commit on.
-The flow runs from synthesis to the GDS and `make signoff` runs the full sign-off and
-the project's own checks (see below). The first full pass (`runs/first_pass.rst`,
-commit 02ecc3d) is recorded stage by stage. The design is **not signed off**.
+The flow runs from synthesis to the GDS, and `make signoff` runs the full sign-off and
+the project's own checks. The first full pass (run first-pass, `runs/first_pass.rst`)
+reached a GDS with a detailed route of four rounds that left 3,738 violations, and
+`signoff` ran in full on it. It was run stage by stage in the working build (RTL
+03e59d1, flow of 6c29aa6 except the video-column fix of the placement script), not yet
+as one `make signoff` from a clean checkout. The design is **not signed off**.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with OCV | 889 ps | setup -14.2 ps (TNS -131 ps) after the clock tree, placement parasitics | run first-pass, commit 02ecc3d |
-| hold at FF | met | -25.0 ps at two `txN_last` flops after the clock tree | run first-pass |
-| scan shift at 200 MHz | met | setup +1,735 ps, hold +22.2 ps after placement | run trial-place, commit 3fa666a |
-| constraints, exceptions, taps | signoff early checks | PASS (lock, placement taps, exceptions, constrained, sdc) | `make early` |
+| core clock at SS, 0.63 V, 100 C with OCV | 889 ps | setup -355 ps (2,643 endpoints) on the dirty routing, no repair after the tree | `signoff`, run first-pass |
+| hold at FF | met | -87 ps (619 endpoints) | `signoff`, run first-pass |
+| scan shift at 200 MHz | met | hold -87 ps at FF in `shift` | `signoff`, run first-pass |
+| port registers within 5% of the period of the mean | 44 ps | 51 ps (8 of 1,077, video stage 3) | `signoff` clocks, run first-pass |
+| constraints, exceptions, SDC, crossings, equivalence | signoff checks | PASS (crossings after the entries added since the run) | `signoff`, run first-pass |
 | starting utilization | 53% | 53.0% at floorplan | floorplan check |
-| SLVT share | at most 35% of cells | 1.2% after the clock tree | `power/power_ratios.sh`, run first-pass |
+| SLVT share | at most 35% of cells | 1.1% on the final netlist | `power/power_ratios.sh`, run first-pass |
 | frame latency | at most 1,300 cycles | 1,143 cycles (largest over all bench runs, case F) | `make bench`, commit 03e59d1 |
 | bench on RTL | every run passes | 12 of 12 runs pass | `make bench`, commit 03e59d1 |
 | coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `make coverage`, commit 03e59d1 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make mutants`, commit 03e59d1 |
-| cell count | planned 48,000 (check allows 96,000) | 64,325 after synthesis | run trial-place |
-| scan chains | 16 chains flush | 16 of 16, 16,591 bits, no mismatch | `checks/scan_shift.sh` on the clock-tree database of e3fab63 |
-| no unknown control output after reset | four-state simulation | none unknown | `checks/four_state.sh`, commit b1ba9a9 |
-| standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load | idle 80.7%, two sinks 91.8% (missed) | `power/power_ratios.sh` on the clock-tree database, run first-pass |
-| static IR drop | at most 3% at 1.25 times full load (2.4% locked) | not yet measured | `make signoff` |
+| cell count | planned 48,000 (check allows 96,000) | 64,325 after synthesis; size check PASS | run first-pass |
+| scan chains | 16 chains flush | 16 of 16 on the final netlist, no mismatch | `checks/scan_shift.sh`, run first-pass |
+| no unknown control output after reset | four-state simulation | none unknown | `checks/four_state.sh`, run first-pass |
+| standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load | idle 81.4%, two sinks 92.3% (missed) | `power/power_ratios.sh` on the final netlist with extracted parasitics, run first-pass |
+| static IR drop | at most 3% at 1.25 times full load (2.4% locked) | see `runs/first_pass.rst` | `signoff` ir, run first-pass |
 | macros enabled only on access, none in idle | assertion in the top | holds in every bench run | `make bench` |
 
-Open items, each listed in `signoff/pending`: both power ratios miss their targets, by
-far (the video bus repeaters, the tree's delay chains on ungated branches and the
-always-running downmix, `runs/first_pass.rst`); setup and hold after the clock tree.
-Five mutants survive that no port-level check can catch (clock-enable only, read order,
-state that a reset of the specified length clears). The one branch that the bench does
-not reach is the scan-mode bypass of the reset synchronizer, which the scan shift
-simulation drives. Figures up to global route rest on typical-only macro views and on
-estimated parasitics, and are estimates.
+Open items, each listed in `signoff/pending` with its figure: the detailed route does
+not converge in the time given (the areas along the north macro row and the east
+channel are too dense), so routing, LVS shorts, parasitics, slew and load, setup and
+hold all fail on the first pass; the ECO stage has not run; the port registers of video
+stage 3 and 71 clock pins miss the clock limits; both power ratios miss by far (the
+video bus repeaters, the tree's delay chains on ungated branches and the downmix that
+always runs both groups). Five mutants survive that no port-level check can catch
+(clock-enable only, read order, state that a reset of the specified length clears). The
+one branch that the bench does not reach is the scan-mode bypass of the reset
+synchronizer, which the scan shift simulation drives. Timing of paths through the
+macros rests on their typical-only views, and those figures are estimates.
 
 The SDC sets no slew limit on clock paths, so the project's own clock-slew measurement
 does not apply; signoff's `clocks` check still holds clock pins to its own limit. The
