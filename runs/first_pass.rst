@@ -181,3 +181,56 @@ net has wires.
 .. image:: first_pass.png
 
 The picture shows M2 to M7 of the GDS (``make picture``).
+
+Sign-off
+--------
+
+``signoff run signoff/devonport_aud.toml`` ran in full (both modes) on the final
+database and GDS of this pass, with one feed point at each bump on M9. The scan shift
+check, the four-state check, the power ratios and the floorplan check ran beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, size, structure, placement, grid, equiv, corners,
+       constrained, exceptions, sdc, macros, gatesim
+     - PASS
+   * - crossings
+     - FAIL: 84 crossings of the register port and the resets had no ``[[crossing]]``
+       entry. With the entries added since, ``--only crossings`` passes on the same
+       netlist.
+   * - slack
+     - FAIL: setup -355 ps at SS in func (2,643 endpoints), outputs -147 ps, hold -87 ps
+       at FF in func and shift (619 endpoints)
+   * - electrical
+     - FAIL: 7,986 pins over the slew limit at SS, 27 over capacitance
+   * - parasitics
+     - FAIL: 32 nets, the scan port nets with brackets in their names among them
+   * - lvs
+     - FAIL: 202 shorts traced in the GDS
+   * - clocks
+     - FAIL: 8 port registers of video stage 3 at 51 ps from the mean (44 allowed),
+       clock-pin slew 145 ps at TT on 71 pins (60 allowed)
+   * - power, ir
+     - did not run: the SPEF names ``scan_in\[1\]_port_buffer``, which the netlist
+       does not match
+   * - own: scan shift
+     - PASS: 16 chains, no mismatch, on the final netlist
+   * - own: four-state
+     - PASS
+   * - own: power ratios
+     - FAIL: full load 3,343 uW, two sinks 3,086 uW (92.3%), idle 2,723 uW (81.4%);
+       52.6% and 80.5% without the video bus repeaters; SLVT 1.13%
+   * - own: floorplan check
+     - FAIL: 2 of 208 stage-2 video flops past the band's edge (fixed since, see above)
+
+The worst setup path runs from ``u_mac_array.g_unit[3].u_unit.operand_word[4]`` to
+``pre_operand[19]``. Its launching flop drives 44.5 fF with a 708 ps slew and its last
+gate 27.9 fF with a 445 ps slew: the routed wires are far longer than placement
+estimated, and no slew or timing repair has run since the clock tree. The same path
+type (history read data into the first multiply stage) led the global-route repair.
+The shorts come from the route that stopped at 3,738 violations. The port buffers are
+now named without brackets, which should let power and IR run, but no layout has been
+built with that change yet.

@@ -39,12 +39,12 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - 19,578 (57% with macros)
      - ``cts_grt_trial.rst``
    * - first-pass
-     - 03e59d1 (RTL), d57119b (flow to global route), 6c29aa6 (detailed route)
-     - global route, detailed route of three rounds
-     - -14.2 after the tree (placement parasitics)
-     - -131
-     - -25.0 after the tree
+     - 03e59d1 (RTL), 6c29aa6 (flow, less its placement fix)
+     - GDS and a full ``signoff`` run
+     - -355 (sign-off, SS, func)
+     - -156,900
+     - -87 (sign-off, FF)
      - 253 (ten rounds)
-     - see ``first_pass.rst``
-     - 19,495 (57% with macros) at global route
+     - 3,738 router violations after four rounds; 202 shorts in LVS
+     - 19,495 (57% with macros) before fill
      - ``first_pass.rst``
