@@ -194,9 +194,15 @@ check, the four-state check, the power ratios and the floorplan check ran beside
 
    * - Check
      - Result
-   * - lock, design, bench, coverage, size, structure, placement, grid, equiv, corners,
-       constrained, exceptions, sdc, macros, gatesim
+   * - lock, design, bench, coverage, mutants, size, structure, placement, grid, equiv,
+       corners, constrained, exceptions, sdc, macros, gatesim
      - PASS
+   * - routing
+     - FAIL: 3,492 markers of the router's checker, most between the band and the north
+       macro row from x 99 to 182 um
+   * - drc
+     - FAIL: 14 of 17 rule items (M4 and M5 spacing and bends, V3 cut spacing, M1 width
+       among them) in the 75 windows that the deck ran on, in the same area
    * - crossings
      - FAIL: 84 crossings of the register port and the resets had no ``[[crossing]]``
        entry. With the entries added since, ``--only crossings`` passes on the same

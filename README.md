@@ -32,7 +32,8 @@ as one `make signoff` from a clean checkout. The design is **not signed off**.
 | hold at FF | met | -87 ps (619 endpoints) | `signoff`, run first-pass |
 | scan shift at 200 MHz | met | hold -87 ps at FF in `shift` | `signoff`, run first-pass |
 | port registers within 5% of the period of the mean | 44 ps | 51 ps (8 of 1,077, video stage 3) | `signoff` clocks, run first-pass |
-| constraints, exceptions, SDC, crossings, equivalence | signoff checks | PASS (crossings after the entries added since the run) | `signoff`, run first-pass |
+| constraints, exceptions, SDC, crossings, equivalence, gate-level simulation | signoff checks | PASS (crossings after the entries added since the run) | `signoff`, run first-pass |
+| routing and DRC | no marker; no error class beyond a stock block's | 3,492 router markers; 14 of 17 DRC rule items fail | `signoff`, run first-pass |
 | starting utilization | 53% | 53.0% at floorplan | floorplan check |
 | SLVT share | at most 35% of cells | 1.1% on the final netlist | `power/power_ratios.sh`, run first-pass |
 | frame latency | at most 1,300 cycles | 1,143 cycles (largest over all bench runs, case F) | `make bench`, commit 03e59d1 |
