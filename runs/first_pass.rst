@@ -185,8 +185,8 @@ The picture shows M2 to M7 of the GDS (``make picture``).
 Sign-off
 --------
 
-``signoff run signoff/devonport_aud.toml`` ran in full (both modes) on the final
-database and GDS of this pass, with one feed point at each bump on M9. The scan shift
+``signoff run signoff/devonport_aud.toml`` ran in full (both modes, 44 minutes on 8 jobs)
+on the final database and GDS of this pass, and ended SIGNOFF FAIL (17 checks passed), with one feed point at each bump on M9. The scan shift
 check, the four-state check, the power ratios and the floorplan check ran beside it.
 
 .. list-table::
@@ -219,6 +219,14 @@ check, the four-state check, the power ratios and the floorplan check ran beside
    * - clocks
      - FAIL: 8 port registers of video stage 3 at 51 ps from the mean (44 allowed),
        clock-pin slew 145 ps at TT on 71 pins (60 allowed)
+   * - rtl
+     - FAIL: 3,668 of 13,992 registers' next states and 7 macro inputs (the packet
+       buffer's address among them) differ from the RTL with ``scan_en`` and
+       ``scan_mode`` at 0, while equiv passes; not yet diagnosed
+   * - record
+     - ERROR: ``runs/signoff.csv`` has no row, since no run used ``--record``
+   * - goals
+     - PASS (frame latency)
    * - power, ir
      - did not run: the SPEF names ``scan_in\[1\]_port_buffer``, which the netlist
        does not match

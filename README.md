@@ -22,7 +22,7 @@ report, a review or a failing test, and CI runs the coverage check from that com
 The flow runs from synthesis to the GDS, and `make signoff` runs the full sign-off and
 the project's own checks. The first full pass (run first-pass, `runs/first_pass.rst`)
 reached a GDS with a detailed route of four rounds that left 3,738 violations, and
-`signoff` ran in full on it. It was run stage by stage in the working build (RTL
+`signoff` ran in full on it (SIGNOFF FAIL, 17 checks passed). It was run stage by stage in the working build (RTL
 03e59d1, flow of 6c29aa6 except the video-column fix of the placement script), not yet
 as one `make signoff` from a clean checkout. The design is **not signed off**.
 
@@ -50,7 +50,9 @@ as one `make signoff` from a clean checkout. The design is **not signed off**.
 Open items, each listed in `signoff/pending` with its figure: the detailed route does
 not converge in the time given (the areas along the north macro row and the east
 channel are too dense), so routing, LVS shorts, parasitics, slew and load, setup and
-hold all fail on the first pass; the ECO stage has not run; the port registers of video
+hold all fail on the first pass; signoff's `rtl` check finds 3,668 registers whose
+next state differs from the RTL, not yet diagnosed, and its `record` check has no
+recorded run; the ECO stage has not run; the port registers of video
 stage 3 and 71 clock pins miss the clock limits; both power ratios miss by far (the
 video bus repeaters, the tree's delay chains on ungated branches and the downmix that
 always runs both groups). Five mutants survive that no port-level check can catch
