@@ -250,8 +250,10 @@ signoff: gds
 	@echo "make signoff:"; cat $(SUMMARY)
 	@! grep -q '^FAIL' $(SUMMARY)
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed
+SIGNOFF_ARGS ?=
 signoff-run: $(FLOW_DIR)/6_final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/devonport_aud
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/devonport_aud
 
 power-final: $(FLOW_DIR)/6_final.odb
 	power/power_ratios.sh --spef $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.odb $(BUILD)/power_final

@@ -296,21 +296,22 @@ result [expr {[llength $missing] == 0}] "every port in the pin order ([llength $
 # routing layers
 set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
-set bottom_level [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
-result [expr {$signal_layers eq {M1 M7}}] "signal routing layers [join $signal_layers -]"
+# signals stay within M1 to M7: the router starts at M2, since M1 holds the cells' pins and the rails, and
+# reaches the pins from there
+result [expr {[lindex $signal_layers 0] in {M1 M2} && [lindex $signal_layers 1] eq "M7"}] "signal routing layers [join $signal_layers -] within M1-M7, up to M7"
 result [expr {[[$tech findLayer [lindex $clock_layers 1]] getRoutingLevel] <= $top_level}] "clock routing layers [join $clock_layers -]"
 set high_pins {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set level [[$box getTechLayer] getRoutingLevel]
-      if {[$bterm getSigType] ni {POWER GROUND} && ($level > $top_level || $level < $bottom_level)} {
+      if {[$bterm getSigType] ni {POWER GROUND} && ($level > $top_level || $level < 1)} {
         lappend high_pins [$bterm getName]
       }
     }
   }
 }
-result [expr {[llength $high_pins] == 0}] "signal pins within [join $signal_layers -] ([llength $high_pins] outside)"
+result [expr {[llength $high_pins] == 0}] "signal pins within M1-[lindex $signal_layers 1] ([llength $high_pins] outside)"
 
 # scan chains
 # a chain runs from scan_in through buffers and scan inputs to scan_out

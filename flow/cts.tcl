@@ -53,10 +53,12 @@ foreach inst [$block getInsts] {
 utl::report "cts: [llength $macro_clocks] macro clock pins held aside"
 
 # tree
-# low-threshold buffers keep the insertion delay and its spread across corners small
+# low-threshold buffers keep the insertion delay and its spread across corners small; clusters of at most
+# 20 um, since at 40 um a leaf of u_sched0 joined flops 60 um apart and its clock pins reached 145 ps of slew
+# at the typical corner, where the specification allows 60
 set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffer_cells -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
   -dont_use_dummy_load -repair_clock_nets
 
 # leaf nets of the tree below a gate's net, through clock buffers only

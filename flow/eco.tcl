@@ -21,6 +21,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# slew and capacitance first: on routed wires the first pass had 7,986 pins over the slew limit, most of them
+# on long scan and history read nets that placement had estimated short
+repair_design -verbose
 # bounded, since every changed net is routed again below
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_iterations 600 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
@@ -49,7 +52,8 @@ utl::report "eco: [dict size $touched] nets of new, resized or moved cells rerou
 global_route -end_incremental -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
 
 # detailed route of the changed nets, then antennas as in the routing stage
-set route_options [list -output_drc $flow_dir/5_3_eco_drc.rpt -droute_end_iter 40 -verbose 1]
+# bounded like the routing stage: these rounds search only around the changed nets and the violations left
+set route_options [list -output_drc $flow_dir/5_3_eco_drc.rpt -droute_end_iter 10 -verbose 1]
 detailed_route {*}$route_options
 for {set round 0} {$round < 3 && [check_antennas -report_file $flow_dir/5_3_eco_antennas.rpt] > 0} {incr round} {
   repair_antennas -iterations 5 -jumper_only

@@ -7,9 +7,9 @@ set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells $hold_buffer_cells]
 
 # layer capacity
-# M1 holds the cell pins and the rails, so it serves mostly for pin access; the vertical layers keep the most,
-# since the read buses of the packet buffer and the histories cross the video band north to south
-set layer_adjustments {M1 0.5 M2 0.15 M3 0.1 M4 0.15 M5 0.1 M6 0.15 M7 0.1}
+# a quarter of every routing layer is held back, as the kit's own flow does; with a tenth the first pass
+# showed 253 overflowed edges here and then 65,894 violations after the first detailed-route round
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

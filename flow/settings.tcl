@@ -63,7 +63,9 @@ set pin_edges {
 set pin_east_half {tx*}
 
 # routing layers
-set signal_layers {M1 M7}
+# the router starts at M2: M1 holds the cells' pins and the rails, and routing on it left 441 of the first
+# pass's 1,145 shorts
+set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set clock_wire_layer M5
 
@@ -83,7 +85,9 @@ set macro_grid_halo_um 1.0
 # placement
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set case_held_ports {scan_mode}
-set place_density 0.62
+# the cells fill 44% of the free area; at 0.62 the band filled to 60-80% after the tree and detailed routing
+# did not converge there, so the target stays a few points above the fill
+set place_density 0.50
 set video_stage_column_um 2.0
 set setup_margin_ps 10
 set hold_margin_ps 12

@@ -33,8 +33,40 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# register arrays
+# every memory of the rtl is a register array (the SRAMs are black boxes); mapped to flops before the memory
+# passes, each flop keeps its bit's index, whereas those passes drop constant lanes and number the rest
+# from 0, so that the sign-off comparison with the rtl paired config_q[n][4] with the rtl's bit 5
+yosys proc
+yosys flatten
+memory_collect
+memory_map
+
 # generic synthesis
-synth -flatten -top $top -run :check -noabc
+# the coarse and fine steps of yosys's synth script, without state-machine recoding and with every
+# optimization that rests on don't-care values left out (-keepdc): recoding renamed the packet buffer's
+# grant register, and x-initialized flops with a constant next state (the decimate flags of units 4 and 5,
+# each sink's stage-mask bit 0) were replaced by constants, so that signoff's comparison with the rtl found
+# 1,861 registers fed by them differing; each flop now stays, so that every register has its partner
+yosys check
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+hierarchy -check
 
 # register clock gates
 # the test enable is tied low here and joined to scan_en when the flops are swapped for scan flops
@@ -53,7 +85,7 @@ foreach cell $dont_use_cells {
   lappend dont_use_args -dont_use $cell
 }
 dfflibmap -liberty [lindex [lsearch -all -inline $map_libs *SEQ*] 0] {*}$dont_use_args
-opt
+opt -keepdc
 
 # logic
 # abc is given one merged library, since it loses cells when it merges several itself
