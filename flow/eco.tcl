@@ -20,7 +20,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-global_route -start_incremental
+# congestion is allowed in the incremental routes, as in the global-route stage: without it, legalization
+# after hold repair stopped the stage (GRT-0232) on the crowding that the detailed route had left
+global_route -start_incremental -allow_congestion
 # slew and capacitance first: on routed wires the first pass had 7,986 pins over the slew limit, most of them
 # on long scan and history read nets that placement had estimated short
 repair_design -verbose
@@ -49,7 +51,7 @@ dict for {name net} $touched {
   }
 }
 utl::report "eco: [dict size $touched] nets of new, resized or moved cells rerouted"
-global_route -end_incremental -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
 
 # detailed route of the changed nets, then antennas as in the routing stage
 # bounded like the routing stage: these rounds search only around the changed nets and the violations left
