@@ -46,6 +46,10 @@ input to see it fail.
      - ``power/power_ratios.sh``
      - ``tests/cases/power_idle_over_limit``
      - ``--summary-only`` on those reports ends with status 1
+   * - routing layers within M1 to M7
+     - ``flow/check_floorplan.tcl``
+     - ``signal_layers`` set to M2-M8 in ``flow/settings.tcl`` of commit 296a1ed, in a throwaway copy
+     - ``FAIL signal routing layers M2-M8 within M1-M7, up to M7``
 
 The first four were run by hand on a throwaway copy, not in CI. The self-test of the
 floorplan check runs in every CI run. The scan and four-state checks were run on their

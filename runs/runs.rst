@@ -48,3 +48,13 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - 3,738 router violations after four rounds; 202 shorts in LVS
      - 19,495 (57% with macros) before fill
      - ``first_pass.rst``
+   * - second-pass
+     - 296a1ed (clean clone), 5cf7250 (ECO fix; run finished with ``ECO=0``)
+     - GDS and a full ``signoff`` run from ``make signoff``
+     - -483 (sign-off, SS, func)
+     - -270,700
+     - -57 (sign-off, FF)
+     - 9,441 (ten rounds, layers held back by 0.25)
+     - 1,278 router violations after eight rounds; 1,289 markers in sign-off; 61 shorts in LVS
+     - 19,817 (57% with macros) before fill; 11,488 in sign-off's cell area
+     - ``second_pass.rst``

@@ -8,7 +8,7 @@ with a lower rate ceiling, and hands each transmit link finished sample packets 
 corrected channel status and BCH parity. A 208-bit video bus crosses the block in
 exactly three register stages.
 
-![routed layout of the first pass, M2 to M7](runs/first_pass.png)
+![routed layout of the second pass, M2 to M7](runs/second_pass.png)
 
 The specification is in `doc/`: `interface.rst` (ports, packets, registers, arithmetic,
 resets), `plan.rst` (units, memories, frame schedule and budget cases, clocking,
@@ -19,47 +19,68 @@ them). Run records are in `runs/`.
 
 The RTL is frozen at commit 03e59d1: every later RTL change needs a reason from a
 report, a review or a failing test, and CI runs the coverage check from that commit on.
-The flow runs from synthesis to the GDS, and `make signoff` runs the full sign-off and
-the project's own checks. The first full pass (run first-pass, `runs/first_pass.rst`)
-reached a GDS with a detailed route of four rounds that left 3,738 violations, and
-`signoff` ran in full on it (SIGNOFF FAIL, 17 checks passed). It was run stage by stage in the working build (RTL
-03e59d1, flow of 6c29aa6 except the video-column fix of the placement script), not yet
-as one `make signoff` from a clean checkout. The design is **not signed off**.
+
+`make signoff` has run from a clean checkout to a verdict in both modes (run
+second-pass, `runs/second_pass.rst`): a fresh clone of commit 296a1ed with an empty build
+folder went from synthesis through an eight-round detailed route, and the ECO stage then
+stopped the run (GRT-0232, congestion in an incremental global route). With that fixed
+in commit 5cf7250, the clone was pulled and `make signoff ECO=0 SIGNOFF_ARGS=--record`
+finished the routed database without the repair stage (the stages before it kept their
+content stamps), streamed the GDS and ran `signoff` in full and the project's own checks.
+The verdict is **SIGNOFF FAIL**, 18 checks passed. Five checks (`rtl`, `parasitics`,
+`power`, `ir`, `record`) failed only because their rows in `signoff/pending`, written for
+the first pass, had nothing left under them; those rows are removed. Six checks stay open
+with their figures in `signoff/pending`: `routing`, `drc`, `lvs`, `slack`, `clocks` and
+`electrical`. The design is **not signed off**.
+
+Commits after 5cf7250 change the flow for the next pass and have not been through a
+layout: the packet buffer moves to the core's north-east corner, every tie load gets a
+tie cell of its own, and the routed parasitics reach the timer in the ECO stage and the
+final reports (the second pass's flow timed the routed design without its wires).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with OCV | 889 ps | setup -355 ps (2,643 endpoints) on the dirty routing, no repair after the tree | `signoff`, run first-pass |
-| hold at FF | met | -87 ps (619 endpoints) | `signoff`, run first-pass |
-| scan shift at 200 MHz | met | hold -87 ps at FF in `shift` | `signoff`, run first-pass |
-| port registers within 5% of the period of the mean | 44 ps | 51 ps (8 of 1,077, video stage 3) | `signoff` clocks, run first-pass |
-| constraints, exceptions, SDC, crossings, equivalence, gate-level simulation | signoff checks | PASS (crossings after the entries added since the run) | `signoff`, run first-pass |
-| routing and DRC | no marker; no error class beyond a stock block's | 3,492 router markers; 14 of 17 DRC rule items fail | `signoff`, run first-pass |
-| starting utilization | 53% | 53.0% at floorplan | floorplan check |
-| SLVT share | at most 35% of cells | 1.1% on the final netlist | `power/power_ratios.sh`, run first-pass |
-| frame latency | at most 1,300 cycles | 1,143 cycles (largest over all bench runs, case F) | `make bench`, commit 03e59d1 |
-| bench on RTL | every run passes | 12 of 12 runs pass | `make bench`, commit 03e59d1 |
+| core clock at SS, 0.63 V, 100 C with OCV | 889 ps | setup -483 ps (3,179 endpoints), no repair after routing | `signoff`, run second-pass |
+| hold at FF | met | -57 ps (201 endpoints) | `signoff`, run second-pass |
+| scan shift at 200 MHz | met | hold -57 ps at FF in `shift` | `signoff`, run second-pass |
+| port registers within 5% of the period of the mean | 44 ps | 48 ps (64 of 1,078, `u_sched2` early) | `signoff` clocks, run second-pass |
+| clock-pin slew at TT | 60 ps | 112 ps (89 of 14,052 pins) | `signoff` clocks, run second-pass |
+| comparison with the RTL, equivalence, constraints, exceptions, SDC, crossings, gate-level simulation, macros, grid, placement | signoff checks | PASS (`rtl` on its items) | `signoff`, run second-pass |
+| routing and DRC | no marker; no error class beyond a stock block's | 1,289 router markers (936 at the packet buffer's read-pin corner); 9 of 12 DRC rule items with 2 to 20 markers each | `signoff`, run second-pass |
+| LVS | clean | 61 shorts (one VDD to VSS) | `signoff`, run second-pass |
+| slew and load | Liberty and SDC limits | 9,898 pins over slew at SS (tie-low net at 10.8 ns), 57 over capacitance | `signoff` electrical, run second-pass |
+| static IR drop | at most 3% at 1.25 times full load (2.4% locked) | VDD 1.67%, VSS 1.22% at 22.5 mW full-load power (17.6 mW of it macros) | `signoff` power and ir, run second-pass |
+| starting utilization | 53% | 53.0% at floorplan | floorplan check, run second-pass |
+| SLVT share | at most 35% of cells | 1.13% on the final netlist | `power/power_ratios.sh`, run second-pass |
+| standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load | full load 3,397 uW; idle 81.5%, two sinks 92.3% (missed); 53.1% and 80.4% without the 2,083 video bus repeaters (2.05 mW in every workload) | `power/power_ratios.sh` on the final netlist with extracted parasitics, run second-pass |
+| frame latency | at most 1,300 cycles | 1,143 cycles (largest over all bench runs, case F); `signoff` goals PASS at 456 on its own run | `make bench`, commit 03e59d1; `signoff`, run second-pass |
+| bench on RTL | every run passes | 12 of 12 runs pass; gate-level simulation 24 of 24 items | `make bench`, commit 03e59d1; `signoff`, run second-pass |
 | coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `make coverage`, commit 03e59d1 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make mutants`, commit 03e59d1 |
-| cell count | planned 48,000 (check allows 96,000) | 64,325 after synthesis; size check PASS | run first-pass |
-| scan chains | 16 chains flush | 16 of 16 on the final netlist, no mismatch | `checks/scan_shift.sh`, run first-pass |
-| no unknown control output after reset | four-state simulation | none unknown | `checks/four_state.sh`, run first-pass |
-| standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load | idle 81.4%, two sinks 92.3% (missed) | `power/power_ratios.sh` on the final netlist with extracted parasitics, run first-pass |
-| static IR drop | at most 3% at 1.25 times full load (2.4% locked) | see `runs/first_pass.rst` | `signoff` ir, run first-pass |
+| cell count | planned 48,000 (check allows 96,000) | 64,289 after synthesis; size check PASS | `signoff`, run second-pass |
+| scan chains | 16 chains flush | 16 of 16, 14,050 scan flops, 16,798 bits shifted with no mismatch | `checks/scan_shift.sh`, run second-pass |
+| no unknown control output after reset | four-state simulation | none unknown | `checks/four_state.sh`, run second-pass |
 | macros enabled only on access, none in idle | assertion in the top | holds in every bench run | `make bench` |
 
-Open items, each listed in `signoff/pending` with its figure: the detailed route does
-not converge in the time given (the areas along the north macro row and the east
-channel are too dense), so routing, LVS shorts, parasitics, slew and load, setup and
-hold all fail on the first pass; signoff's `rtl` check finds 3,668 registers whose
-next state differs from the RTL, not yet diagnosed, and its `record` check has no
-recorded run; the ECO stage has not run; the port registers of video
-stage 3 and 71 clock pins miss the clock limits; both power ratios miss by far (the
-video bus repeaters, the tree's delay chains on ungated branches and the downmix that
-always runs both groups). Five mutants survive that no port-level check can catch
-(clock-enable only, read order, state that a reset of the specified length clears). The
-one branch that the bench does not reach is the scan-mode bypass of the reset
-synchronizer, which the scan shift simulation drives. Timing of paths through the
-macros rests on their typical-only views, and those figures are estimates.
+Open items, each in `signoff/pending` with its figure: the detailed route leaves 1,278
+violations, most at the packet buffer's read-pin corner above the band (its 256 read-data
+pins fill the lowest 12.3 um of its west edge), which give the routing markers, the DRC
+items and the LVS shorts; setup and slew fail on routed wires that no repair has seen,
+since the ECO stage did not run and its timing lacked the extracted wires; hold misses
+by 57 ps; the port registers of `u_sched2` and 89 clock pins miss the clock limits; both
+power ratios miss by far (the video bus repeaters, the tree's delay chains on ungated
+branches and the downmix that always runs both groups). Five mutants survive that no
+port-level check can catch (clock-enable only, read order, state that a reset of the
+specified length clears). The one branch that the bench does not reach is the
+scan-mode bypass of the reset synchronizer, which the scan shift simulation drives.
+Timing of paths through the macros rests on their typical-only views, and those figures
+are estimates.
+
+Synthesis keeps every register of the RTL with its name: register arrays become flops
+before yosys's memory passes, no state machine is recoded, and no optimization rests on
+don't-care values, so that `signoff`'s `rtl` check pairs every register (on the first
+pass it found 3,668 differing registers, all from renamed or dropped ones). It costs
+247 flops (+1.8%).
 
 The SDC sets no slew limit on clock paths, so the project's own clock-slew measurement
 does not apply; signoff's `clocks` check still holds clock pins to its own limit. The
@@ -89,7 +110,7 @@ targets:
 | `make report-place` | placed timing in `func` and `shift` |
 | `make cts`, `grt`, `route`, `eco`, `finish`, `gds` | clock tree, global and detailed routing, timing repair on the routed database, fill and final views, GDS; `ECO=0` finishes the routed database without the repair stage |
 | `make views` | hand-off views in `build/flow/views`: abstract LEF, a timing model for each corner, netlist, SPEF, SDC, GDS and pin order |
-| `make signoff` | everything to the GDS, then `signoff run` in full (both modes, IR from the bumps), the power ratios on the final netlist with extracted parasitics, the scan shift and four-state simulations and the floorplan check; a summary in `build/signoff_summary.txt`, failing if any step failed |
+| `make signoff` | everything to the GDS, then `signoff run` in full (both modes, IR from the bumps), the power ratios on the final netlist with extracted parasitics, the scan shift and four-state simulations and the floorplan check; a summary in `build/signoff_summary.txt`, failing if any step failed. `ECO=0` finishes without the ECO stage; `SIGNOFF_ARGS=--record` has `signoff` write `runs/signoff.csv` (the committed file is that output of run second-pass) |
 | `make bench`, `mutants`, `coverage`, `early` | the `signoff` checks above, each with its own output folder under `build/signoff` |
 | `power/power_ratios.sh [DATABASE]` | the three power ratios and the SLVT share from gate-level activity |
 | `checks/scan_shift.sh [DATABASE]` | a shift through all sixteen scan chains of a database's netlist |
