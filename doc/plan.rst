@@ -589,7 +589,10 @@ packet input, extractor and FIFO in its north half, and the register port, regis
 and coefficient memory (MY, pins facing east) in its south half. The MAC array sits in a
 north-south channel with the eight histories in two rows on either side of it, the outer
 columns reaching the array on M6 through escape channels of at least 5 um. The east
-column holds the assembler and the packet buffer. Schedulers 0 to 3 lie along the north
+column holds the assembler and the packet buffer, which stands in the north-east corner
+against the core's upper edge rather than in the north macro row: its read-data pins
+fill the lowest 12.3 um of its west edge, and in the row they met the band's edge, where
+the router could not clear them (second pass). Schedulers 0 to 3 lie along the north
 edge under their pins and 4 to 7 along the south edge. The video band crosses at
 mid-height with no macro in it, stage 1 at the west edge, stage 3 at the east edge and
 stage 2 near the middle outside the MAC channel. Every macro is R0 or MY with its pin
@@ -598,6 +601,14 @@ macro input. A row segment beside a macro is at least 14 um long or blocked. The
 rows stand 5 um back from the band's edges, since the vertical routes between the rows
 turn into the band there. With a 1 um halo alone, global route overflowed along the
 lower edge of the north row.
+
+Signals stay within M1 to M7: the router starts at M2, since M1 holds the cells' pins and
+the rails, and reaches the pins from there. Placement aims at a density of 0.50, a few
+points above the cells' share of the free area (44%), so that the band does not fill
+beyond about 60% once repair and the clock tree add their cells. The macros' read-data
+pins lie in the lowest part of each pin edge (the packet buffer's 256 within its lowest
+12.3 um), so the north row's lower edge, above the band, is where global route is most
+crowded.
 
 The chip grid's bumps stand at the crossings of each rail's M8 and M9 straps, 50 um
 apart for each rail, starting 12.5 um from the core's lower-left corner (VSS) and 37.5 um

@@ -41,6 +41,23 @@ proc load_stage {db} {
   set_layer_parasitics
 }
 
+# routed parasitics
+# extraction keeps the wires' resistance and capacitance in the database, where the timer does not see them:
+# they reach it through the SPEF, read for each corner; without that the ECO stage and the final reports of
+# the second pass timed the routed design without wires (setup +17.9 ps where sign-off found -483 ps)
+proc extract_routed_parasitics {spef} {
+  global platform_dir via_resistance_ohm
+  set tech [[ord::get_db] getTech]
+  foreach {layer ohms} $via_resistance_ohm {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc set_layer_parasitics {} {
   global platform_dir upper_layer_resistance signal_layers clock_layers clock_wire_layer
   source $platform_dir/setRC.tcl

@@ -8,7 +8,7 @@ set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells $hold_buffer_cells]
 
 # routed parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed_parasitics $flow_dir/5_2_route.spef
 puts "eco: timing before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -63,7 +63,7 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $flow_dir/5_3_eco_
 }
 
 # reports
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed_parasitics $flow_dir/5_3_eco.spef
 foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -format end -group_path_count 5
   report_checks -path_delay min -corner $corner -format end -group_path_count 5

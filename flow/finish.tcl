@@ -37,8 +37,7 @@ write_def $flow_dir/6_final.def
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $flow_dir/6_final.v
 
 # extracted timing
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/6_final.spef
+extract_routed_parasitics $flow_dir/6_final.spef
 foreach corner {slow fast} {
   report_clock_skew -setup -scenes $corner
   report_clock_skew -hold -scenes $corner

@@ -135,7 +135,11 @@ for {set sink 0} {$sink < 8} {incr sink} {
 }
 lappend plan $fifo $x0 $north_row MY
 lappend plan $coef $x0 [expr {$band_bottom - $band_clearance_um - $coef_height}] MY
-lappend plan $packet_buffer [expr {$x1 - $packet_width}] $north_row R0
+# the packet buffer stands in the north-east corner against the core's upper edge: its 256 read-data pins fill
+# the lowest 12.3 um of its west edge, and in the north row they met the band's edge, where the second pass's
+# detailed route left 936 of its 1,278 violations; a trial there took global-route overflow from 9,441 to 5,622
+set packet_y [expr {$y0 + floor(($y1 - $packet_height - $y0) / $row_height) * $row_height}]
+lappend plan $packet_buffer [expr {$x1 - $packet_width}] $packet_y R0
 
 foreach {inst x y orientation} $plan {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation

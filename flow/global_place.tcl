@@ -10,6 +10,14 @@ remove_buffers
 # port buffers
 # buffer_ports passes over inputs held by case analysis, so those get one by hand
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
+# tie cells
+# synthesis leaves one tie cell of each kind, and on the second pass the tie-low net reached 152 pins across
+# the die with 10.8 ns of slew at the slow corner; every load now gets a tie cell of its own beside it
+foreach tie [list $tie_high_cell $tie_low_cell] {
+  lassign $tie cell port
+  repair_tie_fanout */$cell/$port
+}
 foreach port $case_held_ports {
   set bterm [$block findBTerm $port]
   if {[$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]] > 0} {

@@ -80,6 +80,9 @@ set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+# via resistance in ohms a cut, the kit's setRC values, which its technology LEF lacks, so that
+# extraction counts the vias of a route
+set via_resistance_ohm {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 set macro_grid_halo_um 1.0
 
 # placement

@@ -266,7 +266,8 @@ timer never read them (see the ECO stage above).
 
 Since the run's verdict rests on stale rows, ``signoff run --only
 rtl,parasitics,power,ir,record`` was run again in the same clone with the rows removed
-(``build/signoff/recheck``): parasitics, rtl and power passed.
+(``build/signoff/recheck``): all five passed (SIGNOFF PARTIAL, 5 passed; ``record``
+2 of 2 items against the recorded figures).
 
 What the reports show
 ~~~~~~~~~~~~~~~~~~~~~
@@ -296,4 +297,7 @@ Changes for the next pass
 - ``flow/floorplan.tcl``: the packet buffer moves to the core's north-east corner; the
   floorplan check passes on it (trial through global placement).
 
-None of these has been through a layout yet.
+The first was tried on this pass's routed database in a session of its own: with the
+SPEF read back, the flow's timer gives setup -482.82 ps, TNS -278,263 ps and hold
+-56.68 ps, the figures of sign-off (-482.82 ps and -56.683 ps), where the same database
+without it gave +17.9 ps and -155.6 ps. None of the three has been through a layout yet.

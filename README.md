@@ -33,7 +33,7 @@ the first pass, had nothing left under them; those rows are removed. Six checks 
 with their figures in `signoff/pending`: `routing`, `drc`, `lvs`, `slack`, `clocks` and
 `electrical`. The design is **not signed off**.
 
-Commits after 5cf7250 change the flow for the next pass and have not been through a
+The commits after 7bf0216 change the flow for the next pass and have not been through a
 layout: the packet buffer moves to the core's north-east corner, every tie load gets a
 tie cell of its own, and the routed parasitics reach the timer in the ECO stage and the
 final reports (the second pass's flow timed the routed design without its wires).
