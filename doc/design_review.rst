@@ -4,7 +4,8 @@ Devonport-AUD design review
 The plan was reviewed against the requirements by working concrete cases through it.
 Each row gives the failing case, its severity, the fix now in the specification, and
 the bench run or flow run that covers it. DR-1 to DR-9 come from the first review of the
-plan, DR-10 to DR-14 from the second.
+plan, DR-10 to DR-14 from the second, and DR-15 onwards from the timing reports of the
+layout runs.
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +121,13 @@ plan, DR-10 to DR-14 from the second.
      - Disabling a sink empties its ring, abandons its packet in flight and lowers
        ``txN_valid``.
      - run ``config``
+   * - DR-15
+     - Global route of the first full pass: history read data into the pre-add of
+       unit 3 (``u_mac_array.g_unit[3].u_unit.pre_operand[19]``) at -289.7 ps, launched
+       by an operand register driving 44.5 fF with a 708 ps slew. Each history drives
+       48 bits to every unit, where the 8:1 select picks one.
+     - high
+     - Every history word and the coefficient word are registered beside their macro,
+       and each unit holds its control, sample and tap index for that cycle in an input
+       stage, so a result comes nine cycles after its issue.
+     - every bench run (case F 1,145 cycles); slack of the next layout

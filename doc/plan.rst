@@ -155,6 +155,11 @@ Decimation
    sends only a packet-end item, when the frame ends its input packet. The stage ends
    with a frame-end item.
 
+Each result follows its term by the MAC unit's depth, nine cycles from the issue. The
+register at the history and coefficient reads adds one of them, which lengthens the
+drain of every phase by a cycle and leaves the issue rate of one term a cycle per unit
+unchanged.
+
 The assembler takes one sink frame a cycle and writes its packet into the ring at once,
 ahead of any scheduler read. A frame is complete when its last packet is written, or its
 history is written if no packet holds it.
@@ -222,6 +227,9 @@ MAC unit
 
    * - Stage
      - Work
+   * - Input
+     - control, sample and tap index held for the cycle in which the history and
+       coefficient words are registered beside their macros
    * - Operand
      - history select (8:1 of 48 bits) or sample, coefficient lane or tap select, into
        operand registers
@@ -237,11 +245,27 @@ MAC unit
    * - Round
      - rounding and saturation to 24 bits
 
-A history read carries 218 ps of macro access (240 ps with the 10% derate), wire and the
-8:1 select, so it ends at the operand registers. A decimation job holds the word of tap
-k until the word of tap 47 - k arrives, pre-adds both channels of the pair, and feeds
-the multiplier channel A then channel B, so a unit does one multiply a cycle in both
-modes.
+Every history word and the coefficient word are registered beside their macro in the
+cycle after the read. The wires from those registers to the units, with the 8:1 history
+select or the 2:1 select of the coefficient lane, have the next cycle to themselves, and
+the macro access (218 ps, 240 ps with the 10% derate) never shares a cycle with a
+crossing of the MAC channel. The input stage holds each term's control, sample and tap
+index for that cycle, so a term's result is written nine cycles after its issue (issue,
+unit control, input, operand, pre-add, two multiply stages, accumulate, round).
+
+On the first full pass the operand registers were fed straight from the macros, and
+the worst global-route path was history data into the pre-add of unit 3
+(``pre_operand[19]`` at -289.7 ps, first-pass run record, global route and timing),
+launched by an operand register that drove 44.5 fF with a 708 ps slew. The coefficient
+word gets
+the same register although each downmix unit takes only one 16-bit lane of it. Without
+it the units would need their own coefficient register for the same cycle, so it costs
+no flop, and its wire from the south-west column to the MAC channel is longer than any
+history wire.
+
+A decimation job holds the word of tap k until the word of tap 47 - k arrives, pre-adds
+both channels of the pair, and feeds the multiplier channel A then channel B, so a unit
+does one multiply a cycle in both modes.
 
 Clocks, resets and gating
 -------------------------
@@ -418,7 +442,7 @@ Sequencer to memories
    * - ``coef_rd_data``
      - in
      - 64
-     - in the cycle after ``coef_rd_en``
+     - two cycles after ``coef_rd_en``, from a register beside the macro, to units 0 to 3
    * - ``hist_ce``, ``hist_we``
      - out
      - 8, 8
@@ -430,7 +454,8 @@ Sequencer to memories
    * - ``hist_rdata``
      - in
      - 512
-     - per-sink read word, in the cycle after the read
+     - per-sink read word, two cycles after the read, from a register beside the macro,
+       to every unit
 
 Sequencer to assembler
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -642,6 +667,12 @@ derate.
    * - register port (10 ns)
      - 4,000
      - 5,678
+
+A path from a macro's read pins gets the access, 218 ps at the typical view and 240 ps
+with the 10% derate, out of the 811 ps. The history and coefficient reads, which cross
+the MAC channel to the units, are therefore registered beside their macros (see MAC
+unit), and each crossing wire starts from a flop with the whole budget less
+clock-to-output and setup.
 
 Port delays count from the mean clock arrival at the port registers, and those
 registers must lie within 5% of the period (44 ps) of the mean at every corner. Hold is

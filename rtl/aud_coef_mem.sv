@@ -26,6 +26,7 @@ module aud_coef_mem (
 
   access_state_t state_q;
   logic          ack_read_q;
+  logic          sequencer_read_q;
   logic [31:0]   half_q;
   logic          macro_ce;
   logic          macro_we;
@@ -83,7 +84,22 @@ module aud_coef_mem (
   assign coef_reg_busy = state_q != IDLE;
   assign cm_ack = state_q == DONE;
   assign cm_rdata = ack_read_q ? half_q : 32'd0;
-  assign coef_rd_data = macro_rdata;
+
+  // sequencer read data, registered beside the macro like the history words, so the wires to units 0 to 3
+  // start from flops
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      sequencer_read_q <= 1'b0;
+    end else begin
+      sequencer_read_q <= coef_rd_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sequencer_read_q) begin
+      coef_rd_data <= macro_rdata;
+    end
+  end
 
   // macro port
   always_comb begin

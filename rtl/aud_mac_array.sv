@@ -22,12 +22,22 @@ module aud_mac_array #(
   output logic [NUM_MAC_UNITS-1:0]    unit_busy
 );
 
+  logic [5*NUM_MAC_UNITS-1:0]  tap_index;
   logic [16*NUM_MAC_UNITS-1:0] tap_value;
+
+  // tap index, registered with each unit's input stage
+  for (genvar unit = 0; unit < NUM_MAC_UNITS; unit++) begin : g_tap
+    always_ff @(posedge clk_unit[unit]) begin
+      if (mac_valid[unit]) begin
+        tap_index[5*unit +: 5] <= mac_tap[5*unit +: 5];
+      end
+    end
+  end
 
   aud_decim_taps #(
     .NUM_READS (NUM_MAC_UNITS)
   ) u_taps (
-    .tap_index (mac_tap),
+    .tap_index (tap_index),
     .tap_value (tap_value)
   );
 
@@ -35,7 +45,9 @@ module aud_mac_array #(
   for (genvar unit = 0; unit < NUM_MAC_UNITS; unit++) begin : g_unit
     localparam bit DOWNMIX = unit < 4;
 
-    aud_mac_unit u_unit (
+    aud_mac_unit #(
+      .DOWNMIX (DOWNMIX)
+    ) u_unit (
       .clk             (clk_unit[unit]),
       .rst_sync_n      (rst_sync_n),
       .mac_valid       (mac_valid[unit]),
@@ -45,7 +57,7 @@ module aud_mac_array #(
       .mac_last        (mac_last[unit]),
       .mac_select      (mac_select[8*unit +: 8]),
       .hist_rdata      (hist_rdata),
-      .mac_sample      (DOWNMIX ? mac_sample : 24'd0),
+      .mac_sample      (mac_sample),
       .coef_lane       (DOWNMIX ? coef_rd_data[16*(unit%4) +: 16] : 16'd0),
       .tap_value       (tap_value[16*unit +: 16]),
       .result_valid    (result_valid[unit]),

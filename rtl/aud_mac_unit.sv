@@ -1,4 +1,6 @@
-module aud_mac_unit (
+module aud_mac_unit #(
+  parameter bit DOWNMIX = 1'b1
+) (
   input  logic         clk,
   input  logic         rst_sync_n,
 
@@ -22,6 +24,14 @@ module aud_mac_unit (
 
   // sign-extension constant of the eight booth rows, -2^24 * (4^8 - 1) / 3
   localparam logic [39:0] BOOTH_BIAS = 40'haa_ab00_0000;
+
+  logic             input_valid;
+  logic             input_decimate;
+  logic             input_second;
+  logic             input_first;
+  logic             input_last;
+  logic [7:0]       input_select;
+  logic [23:0]      input_sample;
 
   logic [47:0]      history_word;
   logic             term_in;
@@ -82,15 +92,46 @@ module aud_mac_unit (
   logic [31:0]      scaled;
   logic [23:0]      saturated;
 
+  // input stage
+  // the control waits here for one cycle, because the history and coefficient words are registered beside
+  // their macros and reach the unit a cycle after the read
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= mac_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mac_valid) begin
+      input_decimate <= mac_decimate;
+      input_second <= mac_second;
+      input_first <= mac_first;
+      input_last <= mac_last;
+      input_select <= mac_select;
+    end
+  end
+
+  if (DOWNMIX) begin : g_sample
+    always_ff @(posedge clk) begin
+      if (mac_valid) begin
+        input_sample <= mac_sample;
+      end
+    end
+  end else begin : g_no_sample
+    assign input_sample = 24'd0;
+  end
+
   // operand stage
   always_comb begin
     history_word = '0;
     for (int sink = 0; sink < 8; sink++) begin
-      history_word = history_word | ({48{mac_select[sink]}} & hist_rdata[64*sink +: 48]);
+      history_word = history_word | ({48{input_select[sink]}} & hist_rdata[64*sink +: 48]);
     end
   end
 
-  assign term_in = mac_valid && (!mac_decimate || mac_second);
+  assign term_in = input_valid && (!input_decimate || input_second);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -101,16 +142,16 @@ module aud_mac_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (mac_valid && mac_decimate && !mac_second) begin
+    if (input_valid && input_decimate && !input_second) begin
       held_word <= history_word;
     end
     if (term_in) begin
       operand_word[47:24] <= history_word[47:24];
-      operand_word[23:0] <= mac_decimate ? history_word[23:0] : mac_sample;
-      operand_coef <= mac_decimate ? tap_value : coef_lane;
-      operand_decimate <= mac_decimate;
-      operand_first <= mac_first;
-      operand_last <= mac_last;
+      operand_word[23:0] <= input_decimate ? history_word[23:0] : input_sample;
+      operand_coef <= input_decimate ? tap_value : coef_lane;
+      operand_decimate <= input_decimate;
+      operand_first <= input_first;
+      operand_last <= input_last;
     end
   end
 
@@ -291,6 +332,6 @@ module aud_mac_unit (
     end
   end
 
-  assign unit_busy = operand_valid | second_pending | pre_valid | partial_valid | product_valid | round_pending | result_valid;
+  assign unit_busy = input_valid | operand_valid | second_pending | pre_valid | partial_valid | product_valid | round_pending | result_valid;
 
 endmodule
