@@ -3,6 +3,7 @@
   "files": [
     "rtl/aud_bch_pkg.sv",
     "rtl/aud_sync.sv",
+    "rtl/aud_config_copy.sv",
     "rtl/aud_reset_sync.sv",
     "rtl/aud_clock_gate.sv",
     "rtl/aud_sram_rf128x64.sv",

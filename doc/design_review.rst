@@ -131,3 +131,15 @@ layout runs.
        and each unit holds its control, sample and tap index for that cycle in an input
        stage, so a result comes nine cycles after its issue.
      - every bench run (case F 1,145 cycles); slack of the next layout
+   * - DR-16
+     - Routed timing of the second full pass at SS: ``u_regs.config_q[4][0]`` to
+       ``u_assembler.g_lane[4].count[0]`` at -483 ps, through a placement buffer's
+       78 fF on an 11.7 kOhm net. One register file in the south-west column drives
+       the configuration to the sequencer, all assembler lanes and all schedulers.
+     - high
+     - Every reader keeps its own copy of the fields it uses, loaded at every engine
+       edge and kept through synthesis. A write takes effect in every unit at the
+       second edge after it is performed, all at once, so no lane or scheduler acts on
+       half a write and a disable still empties the ring before the acknowledge.
+     - runs ``config``, ``resets`` and ``reset_handshake``; copy flops counted in the
+       synthesized netlist; slack of the next layout

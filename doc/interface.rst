@@ -332,6 +332,15 @@ The table is a 48-tap lowpass for sources at 192 kHz. Its response is 4.3 dB dow
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
 
+The ``clk`` side of the register port performs a ``SINK_CONFIG`` write at the same edge
+at which it raises its acknowledge towards the ``reg_clk`` side. Every unit that reads
+the configuration keeps its own copy of the fields that it uses, and all copies take the
+new value at the next ``clk`` edge. From the second ``clk`` edge after the write is
+performed every unit acts on the whole new value, before it on the whole old value, and
+never on part of one write. ``reg_ack`` rises at least two ``reg_clk`` periods after
+that acknowledge, so a write is in effect everywhere before the master sees it
+acknowledged.
+
 The sequencer reads each sink's configuration when it loads a frame, and uses it for the
 whole of that frame. A change therefore takes effect at a frame boundary. A sink that is
 enabled in a frame's configuration and was disabled in the previous frame's, or whose
@@ -339,12 +348,13 @@ channel count or ratio differs from the previous frame's, restarts its fill and 
 channel status position, and drops a layout 0 output packet that is not yet complete.
 Changing ``CS_RATE`` takes effect from the next packet built.
 
-Disabling a sink (``ENABLE`` written 0) empties its ring at once, abandons the packet
-being sent and drops ``txN_valid`` before the write is acknowledged, even in the middle
-of a packet. The link layer discards a packet that ends without ``txN_last``. Disabling
-also drops the sink's incomplete layout 0 packet and restarts its channel status
-position, as a restart does. Sink frames still in flight for a disabled sink are dropped
-without being counted, and no packet is sent to a disabled sink.
+Disabling a sink (``ENABLE`` written 0) empties its ring, abandons the packet being sent
+and drops ``txN_valid`` at the second ``clk`` edge after the write is performed, before
+the write is acknowledged, even in the middle of a packet. The link layer discards a
+packet that ends without ``txN_last``. Disabling also drops the sink's incomplete layout 0
+packet and restarts its channel status position, as a restart does. Sink frames still
+in flight for a disabled sink are dropped without being counted, and no packet is sent
+to a disabled sink.
 
 Ring and drops
 ~~~~~~~~~~~~~~

@@ -294,7 +294,8 @@ Clocks, resets and gating
      - ``u_cg_engine``
      - frame in FIFO, packet in progress, engine work, any sink active, register request
        or access, reset
-     - register file, coefficient memory, packet buffer, assembler common part
+     - register file, coefficient memory, packet buffer, assembler common part,
+       configuration copies
    * - sequencer
      - ``u_cg_seq`` under engine
      - frame in FIFO, packet in progress, sequencer work, reset
@@ -567,7 +568,7 @@ Register file
    * - ``sink_config``
      - out
      - 128
-     - the eight ``SINK_CONFIG`` registers
+     - the eight ``SINK_CONFIG`` registers, to the readers' copies
    * - ``cm_req``, ``cm_we``, ``cm_addr``, ``cm_wdata``
      - out
      - 1, 1, 9, 32
@@ -604,6 +605,44 @@ Register file
      - out
      - 1, 32
      - acknowledge level and held read data
+
+The register file stands in the south-west column, and the configuration fields go to
+readers across the die. Each reader keeps its own copy in ``aud_config_copy``, a flop for
+each field that loads from ``sink_config`` at every edge of the engine clock, so every
+long wire ends in a flop and has a whole cycle.
+
+.. list-table:: Configuration copies
+   :header-rows: 1
+
+   * - Instance
+     - Fields
+     - Flops
+   * - ``u_assembler.g_lane[n].u_config``
+     - ``ENABLE``, ``CS_RATE`` of sink n
+     - 8 x 5
+   * - ``u_schedN.u_config``
+     - ``ENABLE`` of sink N
+     - 8 x 1
+   * - ``g_sequencer_config[n].u_config``
+     - ``ENABLE``, ``CHANNELS``, ``RATIO`` of sink n
+     - 8 x 6
+
+The synchronized request holds the engine gate open until well after the acknowledge, so
+the engine clock runs at the edge after every write, and every copy takes the write at
+that edge, all together. No reader therefore sees part of a write, and a disabled sink's
+lane and scheduler clear their state at the same edge (DR-14).
+
+On the second full pass the worst routed setup path ran from ``u_regs.config_q[4][0]`` to
+``u_assembler.g_lane[4].count[0]`` at -483 ps, through a placement buffer that drove
+78 fF over an 11.7 kOhm net (second-pass run record, what the reports show). The copies
+load at every engine edge rather than on a write strobe, because the register gates that
+synthesis infers would put all copies of one sink behind one gate, whose enable would
+cross the die again. They carry the ``keep`` attribute, because yosys's ``opt_merge``
+merges flops with the same inputs and would bring the fan-out back. The synthesis script
+runs it with ``-keepdc``, which already spares flops without an initial value, and the
+attribute holds the copies if that changes. ``make synth`` on the change that added the
+copies kept all 96. It gives 14,809 flops against 14,052 at commit 94c0d84, the other 661
+being the read-data registers and the MAC units' input stages.
 
 Floorplan
 ---------
@@ -672,7 +711,8 @@ A path from a macro's read pins gets the access, 218 ps at the typical view and 
 with the 10% derate, out of the 811 ps. The history and coefficient reads, which cross
 the MAC channel to the units, are therefore registered beside their macros (see MAC
 unit), and each crossing wire starts from a flop with the whole budget less
-clock-to-output and setup.
+clock-to-output and setup. The configuration fields that leave the register file end in
+a copy beside each reader for the same reason (see Register file).
 
 Port delays count from the mean clock arrival at the port registers, and those
 registers must lie within 5% of the period (44 ps) of the mean at every corner. Hold is

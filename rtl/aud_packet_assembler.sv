@@ -32,12 +32,7 @@ module aud_packet_assembler (
   localparam logic [7:0] LAST_POSITION = 8'd191;
 
   logic [7:0] sink_enable;
-
-  always_comb begin
-    for (int n = 0; n < 8; n++) begin
-      sink_enable[n] = sink_config[16 * n];
-    end
-  end
+  logic [3:0] sink_cs_rate [8];
 
   // captured input channel status block
   logic [191:0] captured_block;
@@ -148,7 +143,7 @@ module aud_packet_assembler (
   logic [3:0] stage_cs_rate;
   logic       status_bit;
 
-  assign stage_cs_rate = sink_config[16 * stage_sink + 12 +: 4];
+  assign stage_cs_rate = sink_cs_rate[stage_sink];
   assign status_bit = (stage_position[7:2] == 6'd6) ? stage_cs_rate[stage_position[1:0]]
                                                      : captured_block[stage_position];
 
@@ -247,6 +242,7 @@ module aud_packet_assembler (
 
   // lanes
   for (genvar n = 0; n < 8; n++) begin : g_lane
+    logic [4:0]       config_copy;
     logic             item_here;
     logic             store_here;
     logic [7:0]       position;
@@ -254,6 +250,21 @@ module aud_packet_assembler (
     logic             enable_q;
     logic [2:0][55:0] subpacket;
     logic [2:0]       block_start;
+
+    // configuration copy
+    // each lane copies its sink's enable and CS_RATE on the engine clock, which runs at the edge after every
+    // configuration write, so the wire from the register file ends here
+    aud_config_copy #(
+      .WIDTH (5)
+    ) u_config (
+      .clk        (clk_engine),
+      .rst_sync_n (rst_sync_n),
+      .d          ({sink_config[16 * n + 12 +: 4], sink_config[16 * n]}),
+      .q          (config_copy)
+    );
+
+    assign sink_enable[n] = config_copy[0];
+    assign sink_cs_rate[n] = config_copy[4:1];
 
     assign item_here = item_carried & (item_sink == 3'(n)) & sink_enable[n];
     assign store_here = stage_store & (stage_sink == 3'(n));

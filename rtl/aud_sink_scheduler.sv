@@ -2,8 +2,9 @@ module aud_sink_scheduler
   import aud_bch_pkg::*;
 (
   input  logic         clk,
+  input  logic         clk_engine,
   input  logic         rst_sync_n,
-  input  logic         enable,
+  input  logic         sink_enable,
 
   output logic         ring_full,
   output logic [2:0]   ring_wr_slot,
@@ -22,6 +23,7 @@ module aud_sink_scheduler
   output logic         active
 );
 
+  logic         enable;
   logic [3:0]   write_pointer;
   logic [3:0]   read_pointer;
   logic [3:0]   occupancy;
@@ -31,6 +33,16 @@ module aud_sink_scheduler
   logic [2:0]   beat;
   logic         enable_q;
   logic [247:0] held_packet;
+
+  // enable copy
+  // the register file is across the die, so the enable is copied here on the engine clock, which runs at the
+  // edge after every configuration write
+  aud_config_copy u_config (
+    .clk        (clk_engine),
+    .rst_sync_n (rst_sync_n),
+    .d          (sink_enable),
+    .q          (enable)
+  );
 
   // ring pointers
   // the assembler decides one cycle ahead of its write, so full and the

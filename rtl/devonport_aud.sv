@@ -351,6 +351,26 @@ module devonport_aud #(
     .fifo_full          (fifo_full)
   );
 
+  // sequencer configuration copy
+  // the sequencer's fields (enable, channels, ratio) are copied on the engine clock, which runs at the edge
+  // after every configuration write, so the wire from the register file ends in a flop
+  logic [127:0] sequencer_config;
+
+  for (genvar n = 0; n < 8; n++) begin : g_sequencer_config
+    logic [5:0] copy;
+
+    aud_config_copy #(
+      .WIDTH (6)
+    ) u_config (
+      .clk        (clk_engine),
+      .rst_sync_n (rst_sync_n),
+      .d          ({sink_config[16 * n + 8 +: 2], sink_config[16 * n + 4 +: 3], sink_config[16 * n]}),
+      .q          (copy)
+    );
+
+    assign sequencer_config[16 * n +: 16] = {6'd0, copy[5:4], 1'b0, copy[3:1], 3'd0, copy[0]};
+  end
+
   // engine
   aud_sequencer #(
     .NUM_MAC_UNITS (NUM_MAC_UNITS)
@@ -364,7 +384,7 @@ module devonport_aud #(
     .fifo_rd_data     (fifo_rd_data),
     .fifo_pop         (fifo_pop),
     .cycle_count      (cycle_count),
-    .sink_config      (sink_config),
+    .sink_config      (sequencer_config),
     .coef_hold        (coef_hold),
     .coef_reg_busy    (coef_reg_busy),
     .coef_rd_en       (coef_rd_en),
@@ -560,8 +580,9 @@ module devonport_aud #(
 
   aud_sink_scheduler u_sched0 (
     .clk          (clk_sink[0]),
+    .clk_engine   (clk_engine),
     .rst_sync_n   (rst_sync_n),
-    .enable       (sink_config[0]),
+    .sink_enable  (sink_config[0]),
     .ring_full    (ring_full[0]),
     .ring_wr_slot (ring_wr_slot[2:0]),
     .ring_push    (ring_push[0]),
@@ -578,8 +599,9 @@ module devonport_aud #(
 
   aud_sink_scheduler u_sched1 (
     .clk          (clk_sink[1]),
+    .clk_engine   (clk_engine),
     .rst_sync_n   (rst_sync_n),
-    .enable       (sink_config[16]),
+    .sink_enable  (sink_config[16]),
     .ring_full    (ring_full[1]),
     .ring_wr_slot (ring_wr_slot[5:3]),
     .ring_push    (ring_push[1]),
@@ -596,8 +618,9 @@ module devonport_aud #(
 
   aud_sink_scheduler u_sched2 (
     .clk          (clk_sink[2]),
+    .clk_engine   (clk_engine),
     .rst_sync_n   (rst_sync_n),
-    .enable       (sink_config[32]),
+    .sink_enable  (sink_config[32]),
     .ring_full    (ring_full[2]),
     .ring_wr_slot (ring_wr_slot[8:6]),
     .ring_push    (ring_push[2]),
@@ -614,8 +637,9 @@ module devonport_aud #(
 
   aud_sink_scheduler u_sched3 (
     .clk          (clk_sink[3]),
+    .clk_engine   (clk_engine),
     .rst_sync_n   (rst_sync_n),
-    .enable       (sink_config[48]),
+    .sink_enable  (sink_config[48]),
     .ring_full    (ring_full[3]),
     .ring_wr_slot (ring_wr_slot[11:9]),
     .ring_push    (ring_push[3]),
@@ -632,8 +656,9 @@ module devonport_aud #(
 
   aud_sink_scheduler u_sched4 (
     .clk          (clk_sink[4]),
+    .clk_engine   (clk_engine),
     .rst_sync_n   (rst_sync_n),
-    .enable       (sink_config[64]),
+    .sink_enable  (sink_config[64]),
     .ring_full    (ring_full[4]),
     .ring_wr_slot (ring_wr_slot[14:12]),
     .ring_push    (ring_push[4]),
@@ -650,8 +675,9 @@ module devonport_aud #(
 
   aud_sink_scheduler u_sched5 (
     .clk          (clk_sink[5]),
+    .clk_engine   (clk_engine),
     .rst_sync_n   (rst_sync_n),
-    .enable       (sink_config[80]),
+    .sink_enable  (sink_config[80]),
     .ring_full    (ring_full[5]),
     .ring_wr_slot (ring_wr_slot[17:15]),
     .ring_push    (ring_push[5]),
@@ -668,8 +694,9 @@ module devonport_aud #(
 
   aud_sink_scheduler u_sched6 (
     .clk          (clk_sink[6]),
+    .clk_engine   (clk_engine),
     .rst_sync_n   (rst_sync_n),
-    .enable       (sink_config[96]),
+    .sink_enable  (sink_config[96]),
     .ring_full    (ring_full[6]),
     .ring_wr_slot (ring_wr_slot[20:18]),
     .ring_push    (ring_push[6]),
@@ -686,8 +713,9 @@ module devonport_aud #(
 
   aud_sink_scheduler u_sched7 (
     .clk          (clk_sink[7]),
+    .clk_engine   (clk_engine),
     .rst_sync_n   (rst_sync_n),
-    .enable       (sink_config[112]),
+    .sink_enable  (sink_config[112]),
     .ring_full    (ring_full[7]),
     .ring_wr_slot (ring_wr_slot[23:21]),
     .ring_push    (ring_push[7]),
