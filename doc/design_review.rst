@@ -130,7 +130,8 @@ layout runs.
      - Every history word and the coefficient word are registered beside their macro,
        and each unit holds its control, sample and tap index for that cycle in an input
        stage, so a result comes nine cycles after its issue.
-     - every bench run (case F 1,145 cycles); slack of the next layout
+     - runs ``budget_1`` and ``budget_2`` (cases A to G) and every other bench run;
+       slack of the next layout
    * - DR-16
      - Routed timing of the second full pass at SS: ``u_regs.config_q[4][0]`` to
        ``u_assembler.g_lane[4].count[0]`` at -483 ps, through a placement buffer's

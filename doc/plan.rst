@@ -640,9 +640,9 @@ synthesis infers would put all copies of one sink behind one gate, whose enable 
 cross the die again. They carry the ``keep`` attribute, because yosys's ``opt_merge``
 merges flops with the same inputs and would bring the fan-out back. The synthesis script
 runs it with ``-keepdc``, which already spares flops without an initial value, and the
-attribute holds the copies if that changes. ``make synth`` on the change that added the
-copies kept all 96. It gives 14,809 flops against 14,052 at commit 94c0d84, the other 661
-being the read-data registers and the MAC units' input stages.
+attribute holds the copies if that changes. ``make synth`` at commit bf1b3ad kept all
+96. It gives 14,809 flops against 14,052 at commit 94c0d84, the other 661 being the
+read-data registers and the MAC units' input stages.
 
 Floorplan
 ---------
