@@ -88,7 +88,7 @@ foreach inst $macros {
   result [$inst isFixed] "macro $name placement [$inst getPlacementStatus]" 1
   result [covers $core $box] "macro $name inside the core" 1
   lassign $box mx0 my0 mx1 my1
-  set pin_east [expr {[$inst getOrient] eq "MY"}]
+  set pin_east [expr {[$inst getOrient] in {MY R180}}]
   result [expr {$pin_east ? $mx1 <= $centre_x : $mx0 >= $centre_x}] \
     "macro $name pins face [expr {$pin_east ? "east" : "west"}], toward the centre of the core" 1
   set halo [$inst getHalo]
@@ -105,7 +105,7 @@ foreach inst $macros {
     result [expr {![overlaps $box [box_um [$other getBBox]]]}] "macro $name clear of [$other getName]" 1
   }
 }
-group_result $group_start "macros fixed in R0 or MY inside the core, pins toward the centre, halos of $macro_halo_um um, no overlap"
+group_result $group_start "macros fixed in R0, MY, MX or R180 inside the core, pins toward the centre, halos of $macro_halo_um um, no overlap"
 
 # video band and history rows
 set band_height [expr {$video_band_fraction * ($y1 - $y0)}]
@@ -140,7 +140,7 @@ foreach inst $macros {
   lassign [box_um [$inst getBBox]] mx0 my0 mx1 my1
   set inputs [llength [lmap mterm [[$inst getMaster] getMTerms] {expr {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK} ? 1 : [continue]}}]]
   set zone [expr {$hold_buffers_per_pin * $inputs * $buffer_area / (($my1 - $my0) * $hold_buffer_fill)}]
-  if {[$inst getOrient] eq "MY"} {
+  if {[$inst getOrient] in {MY R180}} {
     set beside [list [expr {$mx1 + $macro_halo_um}] $my0 [expr {$mx1 + $macro_halo_um + $zone}] $my1]
   } else {
     set beside [list [expr {$mx0 - $macro_halo_um - $zone}] $my0 [expr {$mx0 - $macro_halo_um}] $my1]

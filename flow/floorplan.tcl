@@ -27,7 +27,9 @@ foreach lib [[ord::get_db] getLibs] {
     set row_height [to_um [[$lib findSite $site] getHeight]]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+# the outline was fixed at RTL freeze from that synthesis, so later RTL changes move the utilization, not the die
+lassign $outline_areas_um2 frozen_cell_area frozen_macro_area
+set core_target [expr {($frozen_cell_area + $frozen_macro_area) / $core_utilization}]
 
 # the die keeps the aspect ratio, so the core is solved with the margin on both sides
 set margin $core_margin
@@ -38,8 +40,9 @@ set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
-utl::report [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+utl::report [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -108,10 +111,16 @@ lassign [master_size $packet_buffer] packet_width packet_height
 set band_height [expr {$video_band_fraction * $core_height}]
 set band_bottom [expr {$y0 + ($core_height - $band_height) / 2.0}]
 set band_top [expr {$band_bottom + $band_height}]
-# the macro rows stand back from the band, since the vertical routes between the rows turn into the band at
-# their edges; with the halo alone, global route overflowed along the north row's lower edge
-set north_row [expr {$band_top + $band_clearance_um}]
-set south_row [expr {$band_bottom - $band_clearance_um - $history_height}]
+# the macro rows stand against the core's north and south edges, so that no logic lies beyond them: with
+# strips of logic outside the rows, the placer put the assembler north of the north row and the mac array south
+# of the south row, and every sample and history word that joined them to the band crossed a row over M5 and
+# M7, which overflowed global route along the north row's lower edge
+proc top_row {height} {
+  global y0 y1 row_height
+  return [expr {$y0 + floor(($y1 - $height - $y0) / $row_height) * $row_height}]
+}
+set north_row [top_row $history_height]
+set south_row $y0
 
 set mac_channel [expr {max($row_min_segment_um + 2.0 * $macro_halo_um, $mac_channel_fraction * $core_width)}]
 set centre_width [expr {4.0 * $history_width + 2.0 * $escape_channel_um + $mac_channel}]
@@ -125,21 +134,23 @@ lappend column_x [expr {[lindex $column_x 0] + $history_width + $escape_channel_
 lappend column_x [expr {[lindex $column_x 1] + $history_width + $mac_channel}]
 lappend column_x [expr {[lindex $column_x 2] + $history_width + $escape_channel_um}]
 
-# every macro faces its pins (the left edge of the master) toward the logic that uses them
+# every macro faces its pins (the left edge of the master) toward the logic that uses them, and its read-data
+# pins, which fill the lower part of that edge in R0, toward the band: the south row is mirrored about x (MX,
+# or R180 where the pins face east), since with R0 and MY its read pins stood at the end away from the band
 set plan {}
 for {set sink 0} {$sink < 8} {incr sink} {
   set column [expr {$sink % 4}]
-  set y [expr {$sink < 4 ? $north_row : $south_row}]
-  set orientation [expr {$column < 2 ? "MY" : "R0"}]
+  set north [expr {$sink < 4}]
+  set y [expr {$north ? $north_row : $south_row}]
+  set orientation [lindex [expr {$north ? {MY MY R0 R0} : {R180 R180 MX MX}}] $column]
   lappend plan [lindex $histories $sink] [lindex $column_x $column] $y $orientation
 }
-lappend plan $fifo $x0 $north_row MY
-lappend plan $coef $x0 [expr {$band_bottom - $band_clearance_um - $coef_height}] MY
+lappend plan $fifo $x0 [top_row $fifo_height] MY
+lappend plan $coef $x0 $y0 R180
 # the packet buffer stands in the north-east corner against the core's upper edge: its 256 read-data pins fill
 # the lowest 12.3 um of its west edge, and in the north row they met the band's edge, where the second pass's
 # detailed route left 936 of its 1,278 violations; a trial there took global-route overflow from 9,441 to 5,622
-set packet_y [expr {$y0 + floor(($y1 - $packet_height - $y0) / $row_height) * $row_height}]
-lappend plan $packet_buffer [expr {$x1 - $packet_width}] $packet_y R0
+lappend plan $packet_buffer [expr {$x1 - $packet_width}] [top_row $packet_height] R0
 
 foreach {inst x y orientation} $plan {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
@@ -183,7 +194,7 @@ set zones {}
 foreach {inst x y orientation} $plan {
   set box [$inst getBBox]
   set zone [expr {max([hold_zone $inst], 2.0 * $macro_halo_um)}]
-  if {[$inst getOrient] eq "MY"} {
+  if {[$inst getOrient] in {MY R180}} {
     set left [expr {[to_um [$box xMax]] + $macro_halo_um}]
     set right [expr {$left + $zone}]
   } else {

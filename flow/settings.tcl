@@ -33,6 +33,8 @@ set scan_synchronizer_stages {*u_sync_*.sync_q* *u_rst_sync.sync_q* *u_reg_rst_s
 # floorplan
 set site asap7sc7p5t
 set core_utilization 0.53
+# cell and macro area of the synthesis at RTL freeze (commit 03e59d1), which sized the outline
+set outline_areas_um2 {10220 8157}
 set utilization_tolerance 0.01
 set die_aspect_ratio 1.3
 set core_margin 2.16
@@ -40,7 +42,6 @@ set video_band_fraction 0.2
 set escape_channel_um 6.0
 set mac_channel_fraction 0.12
 set macro_halo_um 1.0
-set band_clearance_um 5.0
 set hold_buffers_per_pin 5
 set hold_buffer_cell BUFx2_ASAP7_75t_R
 set hold_buffer_fill 0.5
@@ -48,7 +49,7 @@ set row_min_segment_um 14.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance_um 20.0
 set tap_reach_um 30.0
-set macro_orientations {R0 MY}
+set macro_orientations {R0 MY MX R180}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_pitch_tracks 2

@@ -89,3 +89,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_max_frame_latency_cycles"
 max = 1300
+
+# outline fixed at rtl freeze: 53% starting utilization of the frozen synthesis with its scan flops and the eleven
+# macros, 1.3 times as wide as tall (36,317 um2 on the second full pass)
+[[goal]]
+figure = "die_area_um2"
+min = 35950
+max = 36700
