@@ -647,32 +647,95 @@ read-data registers and the MAC units' input stages.
 Floorplan
 ---------
 
-The die is 1.3 times as wide as tall, and the core is sized at floorplan for 53%
-utilization from the first synthesis. Data flows west to east. The west column holds the
-packet input, extractor and FIFO in its north half, and the register port, register file
-and coefficient memory (MY, pins facing east) in its south half. The MAC array sits in a
-north-south channel with the eight histories in two rows on either side of it, the outer
-columns reaching the array on M6 through escape channels of at least 5 um. The east
-column holds the assembler and the packet buffer, which stands in the north-east corner
-against the core's upper edge rather than in the north macro row: its read-data pins
-fill the lowest 12.3 um of its west edge, and in the row they met the band's edge, where
-the router could not clear them (second pass). Schedulers 0 to 3 lie along the north
-edge under their pins and 4 to 7 along the south edge. The video band crosses at
-mid-height with no macro in it, stage 1 at the west edge, stage 3 at the east edge and
-stage 2 near the middle outside the MAC channel. Every macro is R0 or MY with its pin
-edge facing the logic that reads it, and halos leave room for about five hold buffers per
-macro input. A row segment beside a macro is at least 14 um long or blocked. The macro
-rows stand 5 um back from the band's edges, since the vertical routes between the rows
-turn into the band there. With a 1 um halo alone, global route overflowed along the
-lower edge of the north row.
+The die is 217.30 x 167.13 um (36,317 um2), 1.3 times as wide as tall. It was fixed at
+RTL freeze from that synthesis (cells 10,220 um2, macros 8,157 um2, 53% of the core), and
+later RTL changes move the utilization, not the die. Data flows west to east. The two
+history rows stand against the core's north and south edges, so that no logic lies
+beyond a macro row, and everything between them is one region of logic with the video
+band at mid-height. The west column holds the packet input, extractor and FIFO (MY, in
+the north-west corner) and the register port, register file and coefficient memory
+(R180, in the south-west corner). The MAC array and the sequencer fill the centre, with
+the MAC channel between the inner history columns. The east column holds the assembler
+between the schedulers, and the packet buffer stands in the north-east corner. Schedulers
+0 to 3 lie in the gap between the north row and the packet buffer, under their pins, and
+4 to 7 in the south-east corner. Stage 1 of the video band is at the west edge, stage 3
+at the east edge and stage 2 near the middle outside the MAC channel.
+
+Every macro faces its pin edge toward the logic that uses it and its read-data pins,
+which fill the lower part of the pin edge in R0, toward the centre: the north row is MY
+(west columns) and R0 (east columns), the south row R180 and MX. Halos leave room for
+about five hold buffers per macro input, in a soft-blocked zone beside the pins. A row
+segment beside a macro is at least 14 um long or blocked.
+
+The arrangement follows from a count of the signals that must cross each edge and
+channel against the tracks there. Tracks are those of M2 to M7 across the opening, less
+the power straps (about 7% of M5, 13% of M6, 11% of M7) and the quarter that global
+route holds back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge or channel
+     - Opening
+     - Signals
+     - Tracks
+     - Use
+   * - history read pins, each macro
+     - 18.1 um of M4 pin edge
+     - 48
+     - 283 (M4)
+     - 17%
+   * - packet buffer read pins
+     - 12.3 um of M4 pin edge
+     - 256
+     - 256 (M4, every track)
+     - 100%
+   * - escape channel between two histories
+     - 4.0 um, 42 um long
+     - 107 (outer macro's read, write, address, controls)
+     - 180 (M3, M5, M7)
+     - 59%
+   * - MAC channel at a history row
+     - 23.6 um, 42 um long
+     - 214 (two inner macros)
+     - 1,080 (M3, M5, M7)
+     - 20%
+   * - north sink pin gap
+     - 27.3 um
+     - 268
+     - 1,250 (M3, M5, M7)
+     - 21%
+   * - video band, lengthwise
+     - 32.6 um
+     - 208
+     - 1,470 (M2, M4, M6)
+     - 14%
+   * - band, crosswise
+     - 213 um
+     - about 1,500 (576 read bits, the packet buffer's 256 to the south schedulers,
+       control)
+     - 9,750 (M3, M5, M7)
+     - 15%
+   * - a history row, crosswise
+     - 42 um of macro
+     - none
+     - M5 and M7 over the macros
+     - 0
+
+The packet buffer's read pins take every M4 track of their 12.3 um, so their wires turn
+onto M3 and M5 within the zone beside the pins: at 35 usable vertical tracks per um the
+256 wires need about 7.3 um, and the zone is 5 um wide with the halo beyond it. With
+strips of logic north and south of the rows (run second-pass, and the placed database of
+run pass3), the placer put the assembler north of the north row and the MAC array south of
+the south row, and their traffic to the centre crossed the rows over M5 and M7 only,
+which the count above leaves at zero. On the same global-route script (five congestion
+rounds) the placed database then overflowed 2,700 times, and 24 times with the rows
+against the edges, with 17% less wirelength.
 
 Signals stay within M1 to M7: the router starts at M2, since M1 holds the cells' pins and
 the rails, and reaches the pins from there. Placement aims at a density of 0.50, a few
 points above the cells' share of the free area (44%), so that the band does not fill
-beyond about 60% once repair and the clock tree add their cells. The macros' read-data
-pins lie in the lowest part of each pin edge (the packet buffer's 256 within its lowest
-12.3 um), so the north row's lower edge, above the band, is where global route is most
-crowded.
+beyond about 60% once repair and the clock tree add their cells.
 
 The chip grid's bumps stand at the crossings of each rail's M8 and M9 straps, 50 um
 apart for each rail, starting 12.5 um from the core's lower-left corner (VSS) and 37.5 um
