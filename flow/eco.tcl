@@ -29,7 +29,23 @@ repair_design -verbose
 # bounded, since every changed net is routed again below
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_iterations 600 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
+
+# only new and resized cells move in legalization, so the wires of every other cell stay as routed
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+utl::report "eco: $locked unchanged cells held in legalization"
 check_placement -verbose
 
 set touched [dict create]
