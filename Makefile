@@ -126,7 +126,7 @@ report-place: $(FLOW_DIR)/3_2_place.odb flow/report_modes.tcl
 	done
 
 # clock tree, routing and finishing
-.PHONY: cts grt route eco finish gds picture
+.PHONY: cts grt route eco finish gds picture picture-gds
 
 $(FLOW_DIR)/4_cts.stamp: FORCE $(FLOW_COMMON) flow/cts.tcl $(FLOW_DIR)/3_2_place.odb
 	$(call content_stamp)
@@ -192,12 +192,25 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_gds.stamp
 
 gds: $(FLOW_DIR)/6_final.gds
 
-# layout picture of the GDS, for the run records
+# layout pictures for the run records
+# the unit picture reads the database as it stands and builds nothing, since a prerequisite on 6_final.odb would
+# run the ECO stage under the default ECO=1 when the run was finished with ECO=0
+PICTURE_DB ?= $(FLOW_DIR)/6_final.odb
+PICTURE = $(FLOW_DIR)/$(basename $(notdir $(PICTURE_DB)))
+picture: flow/layout_boxes.tcl flow/draw_layout.py
+	@test -f $(PICTURE_DB) || { echo "picture: no database $(PICTURE_DB)"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "picture: $(OPENROAD) flow/layout_boxes.tcl ($(PICTURE_DB))"
+	@LAYOUT_DB=$(PICTURE_DB) LAYOUT_BOXES=$(PICTURE).boxes $(OPENROAD) -no_init -exit flow/layout_boxes.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 || \
+	  { tail -n 20 $(FLOW_DIR)/logs/picture.log; echo "picture: failed, see $(FLOW_DIR)/logs/picture.log"; exit 1; }
+	@$(PYTHON) flow/draw_layout.py $(PICTURE).boxes $(PICTURE).png 900 700 $(PICTURE)_small.png
+	@ls $(PICTURE).png $(PICTURE)_small.png
+
 PICTURE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
-$(FLOW_DIR)/6_final.png: flow/layout_picture.py $(FLOW_DIR)/6_final.gds
+$(FLOW_DIR)/6_final_gds.png: flow/layout_picture.py $(FLOW_DIR)/6_final.gds
 	$(PICTURE_PYTHON) flow/layout_picture.py $(FLOW_DIR)/6_final.gds $@ 900 700
 
-picture: $(FLOW_DIR)/6_final.png
+picture-gds: $(FLOW_DIR)/6_final_gds.png
 
 # hand-off views: abstract, timing models at each corner, netlist, parasitics and constraints
 VIEWS = $(FLOW_DIR)/views

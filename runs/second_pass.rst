@@ -286,6 +286,20 @@ directly as well as lower buffers (``u_coef.ack_read_q`` on
 ``clknet_1_1_0_clk_engine_regs``, a BUFx12f with ten loads). The port-skew misses are
 sink port registers clocked early against the mean.
 
+Layout picture
+--------------
+
+.. image:: second_pass_units.png
+
+The picture was drawn after the run by ``make picture`` from the run's final database
+(``6_final.odb``, finished with ``ECO=0``). Standard cells are coloured by the unit in
+their instance name. A gate that synthesis named only by number takes the unit of the
+named cells one or two nets away, which covers 83.9% of the 41,702 such gates, and the
+rest are grey. The clock tree has 2,252 cells with the clock gates, and the routed
+database holds 7,805 repair and 4,407 hold buffers. The faint lines are the 29,390
+routed segments on M6. ``second_pass.png`` is the GDS view of M2 to M7, now made by
+``make picture-gds``.
+
 Changes for the next pass
 -------------------------
 
