@@ -58,7 +58,7 @@ def classify(name, master):
         return "repair", None
     stage = stage_names.match(name)
     if stage:
-        return "stage" + stage.group(1), "u_video"
+        return "stage" + stage.group(1), "stage" + stage.group(1)
     if anonymous_names.match(name):
         return "gate", None
     top = re.sub(r"\d+$", "", name.split(".")[0])
@@ -239,7 +239,7 @@ for order in ("gate", "unit", "stage1", "stage2", "stage3", "repair", "hold", "c
         if kind != order:
             continue
         if kind in ("gate", "unit"):
-            colour = units.get(traced.get(key), kinds["other"])
+            colour = units.get(traced.get(key)) or kinds.get(traced.get(key), kinds["other"])
         else:
             colour = kinds[kind]
         layout.fill(*pixel_box(box), colour)

@@ -39,7 +39,8 @@ foreach inst [$block getInsts] {
 }
 
 # signal connectivity, driver first
-# nets with many loads (resets, scan enable, configuration) would give every gate they reach the same unit
+# nets with many loads (resets, scan enable, configuration) would give every gate they reach the same unit,
+# and a scan input joins flops of two units where the chain crosses between them, so both are left out
 set fanout_limit 16
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
@@ -50,7 +51,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [[$iterm getInst] getId]
-    } elseif {[$iterm isInputSignal]} {
+    } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
       lappend loads [[$iterm getInst] getId]
     }
   }

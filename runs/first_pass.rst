@@ -180,7 +180,7 @@ net has wires.
 
 .. image:: first_pass.png
 
-The picture shows M2 to M7 of the GDS (``make picture``).
+The picture shows M2 to M7 of the GDS (``make picture``, now ``make picture-gds``).
 
 Sign-off
 --------
