@@ -306,6 +306,64 @@ error and frame pulses a cycle late, from always-on copies, because the engine g
 may still be closed in the cycle of the pulse. The spare closing edge changes no flop,
 since every flop behind these gates holds while all their conditions are low.
 
+Gate timing
+~~~~~~~~~~~
+
+The table gives, for each gate, the cycles in which its enable must be high and the
+cycle from which it must be low. Cycle w is the last cycle in which any of the gate's
+conditions holds, and a gate is closed in cycle w + N when its enable is low there. The
+conditions are read where the ports or the unit interfaces show them: a frame in the
+FIFO is ``fifo_empty`` low or ``fifo_frame_ready`` high, sequencer work is
+``engine_busy``, a sink frame is ``item_valid`` with its ``item_sink``, and a packet in
+a ring is ``ring_push``, ``pb_rd_req`` or ``pb_rd_grant`` of that sink or its
+``txN_valid``. A register access lasts from ``reg_req`` rising until ``reg_ack`` falls,
+and the ``clk`` side is done with it 8 cycles later, since its request synchronizer and
+acknowledge take 4.
+
+.. list-table:: Gate enables
+   :header-rows: 1
+
+   * - Gate
+     - Open
+     - Closed from
+   * - ``u_cg_input``
+     - every cycle with ``rx_valid`` high, from the first accepted beat of a packet to
+       its last, and the cycle before each change of ``rx_ready``
+     - w + 8 after the last accepted beat, once ``rx_ready`` has been high for 2 cycles
+   * - ``u_cg_seq``
+     - the cycle after any cycle with a frame in the FIFO, a packet in progress or
+       sequencer work
+     - w + 2, with the 8 cycles after the last accepted beat counted as a packet in
+       progress
+   * - ``u_cg_engine``
+     - every cycle in which ``u_cg_seq`` is enabled, and the cycle after any cycle in
+       which a unit or sink gate is enabled
+     - w + 2 after the last enabled cycle of every gate below it, the last condition of
+       ``u_cg_seq`` and the end of every register access
+   * - ``u_cg_unitN``
+     - every cycle with operands or results in unit n
+     - w + 4 after the last condition of ``u_cg_seq``, because the sequencer waits for
+       every result that it issued
+   * - ``u_cg_sinkN``
+     - every cycle with ``txN_valid`` high
+     - w + 8 after its last sink frame, ring write, ring read, beat or change of
+       ``ENABLE``
+
+The sequencer and engine rows follow from the registered enables above: a condition in
+cycle w holds the registered enable high in w + 1 only. The input figure allows for the
+registered beat, the parity check and the last FIFO write and descriptor update, which
+take 4 cycles. A sink frame is written into the ring in the cycle after it arrives and its
+read is requested at once, so a sink's conditions leave no gap until its last beat is
+taken, and its gate then closes within 2 cycles. The figures of 4 and 8 are allowances,
+so a pipeline stage inside a branch lengthens its work but leaves them valid.
+
+Three cases follow from the table. In idle (video on, no audio, no register access)
+every gate is closed once the closing delays have passed. The gate of a sink whose
+``ENABLE`` is 0 is closed, apart from the 8 cycles after the write that cleared it and
+after a sink frame for it that was already in flight. Every gate is open from the fourth
+``clk`` edge after ``rst_n`` falls until ``rst_n`` rises, which covers the two-cycle
+synchronizer and the registered enables.
+
 Resets
 ~~~~~~
 
