@@ -53,7 +53,7 @@ final reports (the second pass's flow timed the routed design without its wires)
 | starting utilization | 53% | 53.0% at floorplan | floorplan check, run second-pass |
 | SLVT share | at most 35% of cells | 1.13% on the final netlist | `power/power_ratios.sh`, run second-pass |
 | standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load | full load 3,397 uW; idle 81.5%, two sinks 92.3% (missed); 53.1% and 80.4% without the 2,083 video bus repeaters (2.05 mW in every workload) | `power/power_ratios.sh` on the final netlist with extracted parasitics, run second-pass |
-| frame latency | at most 1,300 cycles | 1,143 cycles (largest over all bench runs, case F); `signoff` goals PASS at 456 on its own run | `make bench`, commit 03e59d1; `signoff`, run second-pass |
+| frame latency | at most 1,300 cycles | 1,143 cycles, the largest over all twelve bench runs (case F in `test=budget_2`); this is the figure that `signoff`'s goal judged (`bench_max_frame_latency_cycles`, PASS); the full-load run alone reaches 456 (`bench_frame_latency_cycles`, the figure kept in `runs/signoff.csv`) | `make bench`, commit 94c0d84; `signoff` goals, run second-pass |
 | bench on RTL | every run passes | 12 of 12 runs pass; gate-level simulation 24 of 24 items | `make bench`, commit 03e59d1; `signoff`, run second-pass |
 | coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `make coverage`, commit 03e59d1 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make mutants`, commit 03e59d1 |
