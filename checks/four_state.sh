@@ -67,21 +67,7 @@ step() {
 
 # faulty copy
 if [ -n "$break_script" ]; then
-  mkdir -p "$output/rtl"
-  copies=()
-  changed=0
-  for file in $files; do
-    copy=$output/rtl/$(basename "$file")
-    sed -f "$break_script" "$file" > "$copy"
-    if ! cmp -s "$file" "$copy"; then
-      changed=1
-      echo "break: $break_script changes $file"
-      diff "$file" "$copy" | sed -n 's/^[<>]/  &/p' | head -n 8 || true
-    fi
-    copies+=("$copy")
-  done
-  [ $changed -eq 1 ] || fail "$break_script changed no RTL file"
-  files="${copies[*]}"
+  files=$(checks/rtl_copy.sh "$break_script" "$output/rtl" $files) || fail "$break_script changed no RTL file"
 fi
 
 # plain verilog
