@@ -232,12 +232,37 @@ coverage:
 early: $(FLOW_DIR)/3_1_gpl.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_1_gpl.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/early
 
-# continuous integration: function checks, flow through global placement, early sign-off
-ci: bench mutants coverage flow-ci early
+# clock gate enables against the gating rules of the plan, in every bench run
+.PHONY: gating gating-selftest
+gating:
+	checks/gating.sh $(BUILD)/checks/gating
+
+# each faulty copy must fail on the rules that it breaks
+GATING_CASES = input_open:input_close+idle_closed input_late:input_open input_reset:reset_open \
+  sequencer_open:sequencer_close sequencer_late:sequencer_open engine_open:engine_close engine_late:engine_open \
+  unit_open:unit_close sink_late:sink_open sink_staged:sink_close disabled_sink_open:disabled_sink_closed
+gating-selftest:
+	@for pair in $(GATING_CASES); do \
+	  case=$${pair%%:*}; log=$(BUILD)/checks/gating_$$case.log; \
+	  if checks/gating.sh --break tests/cases/gating_$$case.sed --runs test=idle,test=two_sinks \
+	    $(BUILD)/checks/gating_$$case > $$log 2>&1; then \
+	    echo "gating-selftest: $$case passed"; exit 1; \
+	  fi; \
+	  for rule in $$(echo $${pair##*:} | tr + ' '); do \
+	    if grep -q "GATE FAIL $$rule at" $(BUILD)/checks/gating_$$case/*.log; then \
+	      echo "gating-selftest: $$case fails $$rule: $$(grep -h "GATE FAIL $$rule at" $(BUILD)/checks/gating_$$case/*.log | head -n 1)"; \
+	    else \
+	      tail -n 20 $$log; echo "gating-selftest: $$case failed without breaking $$rule"; exit 1; \
+	    fi; \
+	  done; \
+	done
+
+# continuous integration: function checks, gating, flow through global placement, early sign-off
+ci: bench mutants coverage gating flow-ci early
 
 # full sign-off from the final database, then the project's own checks
 # every step runs even when an earlier one fails, and the summary fails if any did
-SIGNOFF_STEPS = signoff-run power-final scan-shift four-state check-floorplan
+SIGNOFF_STEPS = signoff-run power-final scan-shift four-state gating check-floorplan
 SUMMARY = $(BUILD)/signoff_summary.txt
 
 .PHONY: signoff $(SIGNOFF_STEPS)

@@ -317,8 +317,8 @@ FIFO is ``fifo_empty`` low or ``fifo_frame_ready`` high, sequencer work is
 ``engine_busy``, a sink frame is ``item_valid`` with its ``item_sink``, and a packet in
 a ring is ``ring_push``, ``pb_rd_req`` or ``pb_rd_grant`` of that sink or its
 ``txN_valid``. A register access lasts from ``reg_req`` rising until ``reg_ack`` falls,
-and the ``clk`` side is done with it 8 cycles later, since its request synchronizer and
-acknowledge take 4.
+or while ``reg_rst_n`` is low, and the ``clk`` side is done with it 8 cycles later, since
+its request synchronizer and acknowledge take 4.
 
 .. list-table:: Gate enables
    :header-rows: 1

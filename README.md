@@ -71,7 +71,10 @@ by 57 ps; the port registers of `u_sched2` and 89 clock pins miss the clock limi
 power ratios miss by far (the video bus repeaters, the tree's delay chains on ungated
 branches and the downmix that always runs both groups). Five mutants survive that no
 port-level check can catch (clock-enable only, read order, state that a reset of the
-specified length clears). The one branch that the bench does not reach is the
+specified length clears). The clock-enable survivor (the assembler's sink activity)
+fails `make gating`, which holds every gate enable to the plan's gate timing table in
+every bench run, but `signoff`'s mutant count cannot see that check, because the bench
+that `design.json` names may not reach inside the design. The one branch that the bench does not reach is the
 scan-mode bypass of the reset synchronizer, which the scan shift simulation drives.
 Timing of paths through the macros rests on their typical-only views, and those figures
 are estimates.
@@ -100,7 +103,7 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff` on the lock, the design description and the bench, then the mutants
-and the coverage, then the flow through global placement with the floorplan check and
+and the coverage, the gating simulation, then the flow through global placement with the floorplan check and
 its self-test, and `signoff --early` on the placed database, in about 15 minutes. Other
 targets:
 
@@ -115,6 +118,7 @@ targets:
 | `power/power_ratios.sh [DATABASE]` | the three power ratios and the SLVT share from gate-level activity |
 | `checks/scan_shift.sh [DATABASE]` | a shift through all sixteen scan chains of a database's netlist |
 | `checks/four_state.sh` | the four-state simulation of the RTL in Icarus |
+| `make gating`, `gating-selftest` | every bench run on the RTL with `tb/aud_gate_monitor.sv` holding the clock gate enables to the gate timing table of the plan; the self-test shows each rule failing on a faulty RTL copy from `tests/cases/gating_*.sed` (about 7 minutes, outside CI) |
 
 `checks/scan_shift.sh` writes the netlist of a database and finds each chain by walking
 it from its `scan_in` port through buffers, inverters and scan flops. It then shifts a
