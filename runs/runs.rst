@@ -58,3 +58,13 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - 1,278 router violations after eight rounds; 1,289 markers in sign-off; 61 shorts in LVS
      - 19,817 (57% with macros) before fill; 11,488 in sign-off's cell area
      - ``second_pass.rst``
+   * - pass3
+     - 94c0d84 (clean clone)
+     - global route after the tree (the session ended there)
+     - -24.0 after the tree (placement parasitics)
+     - -543
+     - -96.8
+     - 2,511 (ten rounds, layers held back by 0.25)
+     - not routed
+     - 19,817 (57% with macros) after global route
+     - ``floorplan_rows.rst``
