@@ -2,10 +2,13 @@ Devonport-AUD design review
 ===========================
 
 The plan was reviewed against the requirements by working concrete cases through it.
-Each row gives the failing case, its severity, the fix now in the specification, and
-the bench run or flow run that covers it. DR-1 to DR-9 come from the first review of the
-plan, DR-10 to DR-14 from the second, and DR-15 onwards from the timing reports of the
-layout runs.
+Each row gives the failing case, its severity, the fix, and the bench run or flow run
+that covers it, or "open" where that run is still to be named. The fixes of DR-1 to
+DR-16 are in the specification, and those of DR-17 onwards are proposed. DR-1 to DR-9 come from the first review of the
+plan, DR-10 to DR-14 from the second, DR-15 and DR-16 from the timing reports of the
+layout runs, and DR-17 onwards from the review of the architecture change that followed
+them (macro rows against the core's edges, registered history and coefficient reads,
+configuration copies and the gate timing table).
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +147,114 @@ layout runs.
        half a write and a disable still empties the ring before the acknowledge.
      - runs ``config``, ``resets`` and ``reset_handshake``; copy flops counted in the
        synthesized netlist; slack of the next layout
+   * - DR-17
+     - Packet buffer read pins. The count puts 256 wires on all 256 M4 tracks of the
+       12.3 um at 100%, although the count's own rule holds back a quarter (192 tracks,
+       133%). The wires must therefore turn onto M3 and M5 at once, and at 35 usable
+       tracks per um they need 7.3 um, against a zone of 5 um and a halo of 1.0 um
+       (6.0 um). The zone that the floorplan script derives for this macro (five BUFx2
+       for each of 265 inputs at half fill over 46.8 um) is 4.1 um, so 5.1 um in all,
+       and about 75 wires turn over the logic of schedulers 0 to 3.
+     - medium
+     - Size the packet buffer's zone as the larger of its hold-buffer width and the
+       turning width less the halo (6.3 um), give the halo in the plan, and count the
+       pin edge by its turning width rather than by its M4 tracks.
+     - open (congestion at the packet buffer's pin edge in the next placed run)
+   * - DR-18
+     - North sink pins. The gap row gives 21% of the M3, M5 and M7 tracks, but the
+       plan names no pin layer or pitch. The flow places the pins on M5 at two tracks in
+       0.71 to 0.83 of the die width (26.1 um, 543 tracks), and the 268 pins take 536
+       of them (99%), so four more ports or a span 0.4 um shorter fail the pin check.
+     - low
+     - State the pin layers (M4 on the west and east edges, M5 on the north and
+       south), the two-track pitch and each group's span, and give the gap row the
+       pin edge's own use.
+     - floorplan script's pin count check; CI floorplan check (pin sides)
+   * - DR-19
+     - The gate enables table asks less than the branches need, and the bench's gate
+       monitor checks exactly the table. An idle ``SINK_CONFIG`` write (video on, no
+       audio) meets no engine row condition, so the table lets the engine gate stay
+       closed at the write and at the next edge, where the copies load, and the port
+       hangs as in DR-1. Unit and sink gates hang under the engine gate and need it in
+       the same cycle, not the cycle after. The sink row asks only for ``txN_valid``,
+       so a sink frame for an idle sink (ring empty) may meet a closed gate and its
+       packet is lost. The RTL meets the branch conditions (``regs_busy`` and
+       ``req_seen`` open the engine gate), so no run fails today.
+     - medium
+     - Engine row: every cycle in which a gate below it is enabled, and every cycle
+       from the synchronized request until the edge after the access is performed.
+       Sink row: every cycle with a sink frame, ring write, ring read or beat of sink
+       n, and the cycle after its ``ENABLE`` copy changes. The monitor takes the same
+       rules.
+     - open (monitor rules, and a bad input in ``tests/cases`` that holds the engine
+       gate closed during a write)
+   * - DR-20
+     - The clock branch table gives the input gate's enable as ``rx_valid``, a packet
+       in progress and reset, while the gate timing row asks for it in the cycle
+       before each change of ``rx_ready``. With the FIFO full and the source idle, a
+       pop that frees four slots gives the input gate no listed reason to open, so
+       ``rx_ready`` would stay 0 with four frames free, against the interface. The RTL
+       opens the gate for a pending change of ``rx_ready``, and the monitor does not
+       check that rule.
+     - low
+     - Add a pending change of ``rx_ready`` to the input gate's enable in the clock
+       branch table, and an open rule for it to the monitor.
+     - open (monitor rule)
+   * - DR-21
+     - Disable and re-enable inside one frame. Sink 2 runs at 2:1 and frame n is
+       loaded with ``ENABLE`` 1. During its downmix the master writes ``ENABLE`` 0
+       and then 1 (two accesses, about 135 cycles). The ring is emptied and the
+       channel status position restarts, but the sequencer compares each frame only
+       with the previous frame's configuration, so frame n + 1 restarts no fill and
+       the history from before the disable carries on. Frame n's item, in flight at
+       the disable, reaches lane 2 after the re-enable and is sent. The interface
+       says that frames in flight for a disabled sink are dropped and that the fill
+       restarts when the sink is enabled, so it gives no single outcome. The RTL sends
+       the item (the lane tests its ``ENABLE`` copy when the item arrives).
+     - medium
+     - Each sequencer copy keeps a flag that a disable was seen since the last frame
+       load, so the next frame restarts, and the lane drops items of frames loaded
+       before the re-enable. The interface states this outcome.
+     - open (run ``config`` with a disable and re-enable inside one frame)
+   * - DR-22
+     - ``CS_RATE`` changed inside a block. A two-channel sink fed by layout 0 packets of
+       four frames holds channel status positions 24 to 27 in one packet. Each
+       subpacket takes its C bit from the lane's copy when its item arrives, so a
+       write between the first and the fourth item sends bits 24 and 25 of the old
+       value and 26 and 27 of the new, against "takes effect from the next packet
+       built". For M of 3 or more the same write between positions 24 and 27 sends a
+       block whose rate code came from neither write.
+     - medium
+     - Each lane takes ``CS_RATE`` at position 0 of its block, and the interface says
+       that a change takes effect from the sink's next channel status block.
+     - open (run ``config`` with a ``CS_RATE`` write at position 25)
+   * - DR-23
+     - The Resets section says that every other flop on ``clk`` is cleared two cycles
+       after assertion. When the engine gate is closed at assertion, its registered
+       enable sees the synchronized reset a cycle late, so the register file,
+       ``SINK_CONFIG``, the copies, the rings and every branch under the engine gate
+       are cleared an edge later, as the gate timing's fourth edge says. No port is
+       affected, because ``txN_valid`` is 0 whenever the engine gate is closed.
+     - low
+     - The Resets section gives the fourth edge for the flops behind the engine and
+       sequencer gates.
+     - monitor rule ``reset_open``; run ``resets``
+   * - DR-24
+     - DR-7's fix routes the escape channel crossing on M6, a horizontal layer, where
+       the count now uses M3, M5 and M7 along the channel. DR-8's fix places the
+       coefficient memory MY, where the plan now places it R180, and the floorplan
+       check holds the orientation to the plan.
+     - low
+     - Amend the fixes of DR-7 and DR-8 to the plan.
+     - CI floorplan check (macro orientation)
+
+Reviewed with no fault found: the history read-pin, escape channel, MAC channel, video
+band and band crosswise counts (they agree with the kit's pitches, the straps and the
+quarter held back), the die (cells and macros at RTL freeze fill 53% of its core), the
+ninth MAC cycle (it lengthens only each phase's drain, and case F reads 1,145 cycles in
+the bench at commit 841990c against 1,143 before, 105 under the plan's 1,250), the copies'
+load edge (the synchronized request holds the engine gate open past the acknowledge, so
+all 96 take a write at one edge), the copies' effect on gating and idle power (they feed
+no enable and have no clock in idle), and hold and clock at the edge rows (a history's
+hold buffers need 1.3 um of its 2.0 um zone, and its clock pin at the core's edge is
+reached through the counted channel).
