@@ -156,10 +156,12 @@ configuration copies and the gate timing table).
        for each of 265 inputs at half fill over 46.8 um) is 4.1 um, so 5.1 um in all,
        and about 75 wires turn over the logic of schedulers 0 to 3.
      - medium
-     - Size the packet buffer's zone as the larger of its hold-buffer width and the
-       turning width less the halo (6.3 um), give the halo in the plan, and count the
-       pin edge by its turning width rather than by its M4 tracks.
-     - open (congestion at the packet buffer's pin edge in the next placed run)
+     - The zone beside every macro's pins is the larger of its hold-buffer width and
+       the turning width of its read wires less the halo (6.3 um for the packet buffer),
+       in the floorplan script and the floorplan check, and the plan gives the halo and
+       the turning width.
+     - floorplan check (fails on the floorplan of run pass4, whose zone was 4.1 um);
+       congestion at the packet buffer's pin edge in the next placed run
    * - DR-18
      - North sink pins. The gap row gives 21% of the M3, M5 and M7 tracks, but the
        plan names no pin layer or pitch. The flow places the pins on M5 at two tracks in

@@ -782,7 +782,9 @@ route holds back.
 
 The packet buffer's read pins take every M4 track of their 12.3 um, so their wires turn
 onto M3 and M5 within the zone beside the pins: at 35 usable vertical tracks per um the
-256 wires need about 7.3 um, and the zone is 5 um wide with the halo beyond it. With
+256 wires need about 7.3 um. The blocked zone beside each macro's pins is therefore as
+wide as the larger of its hold buffers' share and its read wires' turns less the 1 um
+halo (6.3 um for the packet buffer, whose hold buffers alone would take 4.1 um). With
 strips of logic north and south of the rows (run second-pass, and the placed database of
 run pass3), the placer put the assembler north of the north row and the MAC array south of
 the south row, and their traffic to the centre crossed the rows over M5 and M7 only,

@@ -139,17 +139,19 @@ set group_start $failures
 foreach inst $macros {
   lassign [box_um [$inst getBBox]] mx0 my0 mx1 my1
   set inputs [llength [lmap mterm [[$inst getMaster] getMTerms] {expr {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK} ? 1 : [continue]}}]]
-  set zone [expr {$hold_buffers_per_pin * $inputs * $buffer_area / (($my1 - $my0) * $hold_buffer_fill)}]
+  set outputs [llength [lmap mterm [[$inst getMaster] getMTerms] {expr {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL" ? 1 : [continue]}}]]
+  set hold [expr {$hold_buffers_per_pin * $inputs * $buffer_area / (($my1 - $my0) * $hold_buffer_fill)}]
+  set zone [expr {max($hold, $outputs / $escape_tracks_per_um - $macro_halo_um)}]
   if {[$inst getOrient] in {MY R180}} {
     set beside [list [expr {$mx1 + $macro_halo_um}] $my0 [expr {$mx1 + $macro_halo_um + $zone}] $my1]
   } else {
     set beside [list [expr {$mx0 - $macro_halo_um - $zone}] $my0 [expr {$mx0 - $macro_halo_um}] $my1]
   }
   set covered [llength [lmap box $blockages {expr {[covers $box $beside] ? 1 : [continue]}}]]
-  result [expr {$covered > 0}] [format "macro %s has a blocked zone of %.1f um beside its pins for %d hold buffers" \
-    [$inst getName] $zone [expr {$hold_buffers_per_pin * $inputs}]] 1
+  result [expr {$covered > 0}] [format "macro %s has a blocked zone of %.1f um beside its pins for %d hold buffers and %d read wires" \
+    [$inst getName] $zone [expr {$hold_buffers_per_pin * $inputs}] $outputs] 1
 }
-group_result $group_start "every macro has a blocked zone beside its pins for $hold_buffers_per_pin hold buffers an input"
+group_result $group_start "every macro has a blocked zone beside its pins for $hold_buffers_per_pin hold buffers an input and the turns of its read wires"
 
 # rows beside macros
 set short {}

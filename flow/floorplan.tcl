@@ -96,6 +96,19 @@ proc hold_zone {inst} {
   return [expr {$hold_buffers_per_pin * [input_pins $inst] * $buffer_area / ($height * $hold_buffer_fill)}]
 }
 
+# width beside the pin edge in which the read-data wires turn from M4 onto the vertical layers: the packet
+# buffer's 256 read pins take every M4 track of their window, so the zone must hold all their turns
+proc read_escape {inst} {
+  global escape_tracks_per_um macro_halo_um
+  set count 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      incr count
+    }
+  }
+  return [expr {$count / $escape_tracks_per_um - $macro_halo_um}]
+}
+
 set fifo [macro_inst u_fifo.*]
 set coef [macro_inst u_coef.*]
 set packet_buffer [macro_inst u_pktbuf.*]
@@ -193,7 +206,7 @@ set zone_reach [expr {$macro_halo_um + $row_height}]
 set zones {}
 foreach {inst x y orientation} $plan {
   set box [$inst getBBox]
-  set zone [expr {max([hold_zone $inst], 2.0 * $macro_halo_um)}]
+  set zone [expr {max([hold_zone $inst], 2.0 * $macro_halo_um, [read_escape $inst])}]
   if {[$inst getOrient] in {MY R180}} {
     set left [expr {[to_um [$box xMax]] + $macro_halo_um}]
     set right [expr {$left + $zone}]

@@ -45,6 +45,8 @@ set macro_halo_um 1.0
 set hold_buffers_per_pin 5
 set hold_buffer_cell BUFx2_ASAP7_75t_R
 set hold_buffer_fill 0.5
+# usable vertical tracks per um beside a pin edge: M3 and M5 less the straps, with a quarter held back
+set escape_tracks_per_um 35.0
 set row_min_segment_um 14.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance_um 20.0
