@@ -199,16 +199,115 @@ $(FLOW_DIR)/6_final.png: flow/layout_picture.py $(FLOW_DIR)/6_final.gds
 
 picture: $(FLOW_DIR)/6_final.png
 
-# hand-off views: abstract, timing models at each corner, netlist, parasitics and constraints
+# hand-off views, from the final database
+# FINAL_DIR=folder takes the 6_final files of a finished run as they stand: written as an absolute path, they
+# match no stage rule, so nothing of the flow runs again
+FINAL_DIR ?=
+VIEWS_FROM = $(if $(FINAL_DIR),$(abspath $(FINAL_DIR)),$(FLOW_DIR))
 VIEWS = $(FLOW_DIR)/views
-$(VIEWS)/devonport_aud_slow.lib $(VIEWS)/devonport_aud_fast.lib: $(VIEWS)/devonport_aud_%.lib: flow/views.tcl $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef
-	@mkdir -p $(VIEWS) $(FLOW_DIR)/logs
-	@echo "views: $(OPENROAD) flow/views.tcl ($*)"
-	@VIEW_CORNER=$* $(OPENROAD) -no_init -exit flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || \
-	  { tail -n 20 $(FLOW_DIR)/logs/views_$*.log; echo "views: failed, see $(FLOW_DIR)/logs/views_$*.log"; exit 1; }
+VIEW_REPORTS = $(FLOW_DIR)/views_reports
+VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift
+VIEW_SAMPLE = rx_data[0] rx_valid rx_ready tx0_ready tx0_data[0] tx4_data[20] tx7_last vid_in[0] vid_in[21] vid_out[207] \
+  reg_wdata[0] reg_ack reg_rdata[0] scan_in[0] scan_out[15]
+LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
+PORT_LOAD_FF = $(shell sed -n 's/^set port_load_ff //p' flow/settings.tcl)
+corner_tag = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
-views: $(VIEWS)/devonport_aud_slow.lib $(VIEWS)/devonport_aud_fast.lib $(FLOW_DIR)/6_final.gds
-	@cp $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.gds $(PIN_ORDER) $(VIEWS)/
+# one openroad session: script, log name, settings
+define run_view
+	@mkdir -p $(VIEWS) $(VIEW_REPORTS) $(FLOW_DIR)/logs
+	@echo "views: $(OPENROAD) flow/$(1).tcl $(3)"
+	@FINAL_DIR=$(VIEWS_FROM) VIEWS_DIR=$(VIEWS) VIEW_REPORTS=$(VIEW_REPORTS) $(3) \
+	  $(OPENROAD) -no_init -exit flow/$(1).tcl > $(FLOW_DIR)/logs/$(2).log 2>&1 || \
+	  { tail -n 20 $(FLOW_DIR)/logs/$(2).log; echo "views: failed, see $(FLOW_DIR)/logs/$(2).log"; exit 1; }
+endef
+
+# abstract, pin placement and netlists
+$(VIEW_REPORTS)/abstract_raw.lef $(VIEW_REPORTS)/abstract_shapes.tsv $(VIEWS)/devonport_aud_pins.tsv $(VIEWS)/devonport_aud.v $(VIEWS)/devonport_aud_physical.v &: \
+    flow/view_abstract.tcl $(FLOW_COMMON) $(VIEWS_FROM)/6_final.odb
+	$(call run_view,view_abstract,view_abstract)
+
+$(VIEWS)/devonport_aud.lef: flow/abstract_lef.py $(VIEW_REPORTS)/abstract_raw.lef $(VIEW_REPORTS)/abstract_shapes.tsv
+	$(PYTHON) flow/abstract_lef.py $(VIEW_REPORTS)/abstract_raw.lef $(VIEW_REPORTS)/abstract_shapes.tsv $@
+
+# timing models, one corner a session, each with a late and an early file
+$(VIEW_REPORTS)/devonport_aud_%_raw.lib: flow/view_model.tcl $(FLOW_COMMON) $(VIEWS_FROM)/6_final.odb $(VIEWS_FROM)/6_final.spef
+	$(call run_view,view_model,view_model_$*,VIEW_CORNER=$(call corner_tag,$*))
+
+$(VIEWS)/devonport_aud_%.lib $(VIEWS)/devonport_aud_%_early.lib: flow/liberty_model.py $(VIEW_REPORTS)/devonport_aud_%_raw.lib
+	$(PYTHON) flow/liberty_model.py $(VIEW_REPORTS)/devonport_aud_$*_raw.lib \
+	  $(VIEW_REPORTS)/model_outputs_$(call corner_tag,$*).tsv $(VIEW_REPORTS)/model_macro_ports_$(call corner_tag,$*).tsv \
+	  $(VIEWS_FROM)/6_final.odb $(call corner_tag,$*) $(VIEWS)/devonport_aud_$*.lib $(VIEWS)/devonport_aud_$*_early.lib
+
+# constraints of each mode as sign-off reads them, at each corner
+$(VIEWS)/devonport_aud_%.sdc: flow/view_constraints.tcl $(FLOW_COMMON) $(VIEWS_FROM)/6_final.odb $(VIEWS_FROM)/6_final.spef
+	$(call run_view,view_constraints,view_constraints_$*,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(call corner_tag,$(word 2,$(subst _, ,$*))))
+
+# database, layout, parasitics and pin order as they are
+$(VIEWS)/devonport_aud.odb: $(VIEWS_FROM)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/devonport_aud.gds: $(VIEWS_FROM)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/devonport_aud.spef: $(VIEWS_FROM)/6_final.spef
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/pin_order.cfg: $(PIN_ORDER)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# the raw models stay, since the late and early files are both made from one
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_REPORTS)/devonport_aud_$(corner)_raw.lib)
+
+VIEW_FILES = $(addprefix $(VIEWS)/devonport_aud,.odb .gds .lef .v _physical.v .spef _pins.tsv) $(VIEWS)/pin_order.cfg \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/devonport_aud_$(corner).lib $(VIEWS)/devonport_aud_$(corner)_early.lib) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/devonport_aud_$(mode)_$(corner).sdc))
+VIEWS_CHECK = $(LAYOUT_PYTHON) checks/views_check.py --gds $(VIEWS)/devonport_aud.gds \
+  --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --netlist $(VIEWS)/devonport_aud.v \
+  --physical-netlist $(VIEWS)/devonport_aud_physical.v --sdc $(VIEWS)/devonport_aud_func_ss.sdc \
+  --liberty $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/devonport_aud_$(corner).lib $(VIEWS)/devonport_aud_$(corner)_early.lib) \
+  --pin-order $(VIEWS)/pin_order.cfg --settings flow/settings.tcl
+
+.PHONY: views views-check views-check-selftest
+
+# pins of the abstract, layout, netlists, models and pin order against each other, and each model against the
+# block's own port timing at its corner
+views-check: $(VIEW_FILES) checks/views_check.py checks/model_compare.py
+	@$(VIEWS_CHECK) --lef $(VIEWS)/devonport_aud.lef > $(FLOW_DIR)/logs/views_check.log 2>&1; \
+	  status=$$?; cat $(FLOW_DIR)/logs/views_check.log; exit $$status
+	@for corner in $(VIEW_CORNERS); do \
+	  tag=$$(echo $$corner | tr a-z A-Z); \
+	  $(PYTHON) checks/model_compare.py --liberty $(VIEWS)/devonport_aud_$$corner.lib \
+	    --block $(VIEW_REPORTS)/model_block_$$tag.tsv --sdc $(VIEWS)/devonport_aud_func_$$corner.sdc \
+	    --load-ff $(PORT_LOAD_FF) --sample $(VIEW_SAMPLE) \
+	    > $(FLOW_DIR)/logs/model_compare_$$corner.log || { cat $(FLOW_DIR)/logs/model_compare_$$corner.log; exit 1; }; \
+	  tail -n 1 $(FLOW_DIR)/logs/model_compare_$$corner.log; \
+	done
+
+# the check must fail on an abstract with one pin renamed, and the comparison on a model set against the block
+# at another corner
+views-check-selftest: $(VIEW_FILES)
+	@sed -f tests/cases/views_pin_renamed.sed $(VIEWS)/devonport_aud.lef > $(VIEW_REPORTS)/pin_renamed.lef
+	@if $(VIEWS_CHECK) --lef $(VIEW_REPORTS)/pin_renamed.lef > $(FLOW_DIR)/logs/views_check_selftest.log 2>&1; then \
+	  echo "views-check-selftest: the check passed an abstract with a renamed pin"; exit 1; \
+	elif grep -q "^FAIL .*not in the abstract: rx_valid" $(FLOW_DIR)/logs/views_check_selftest.log; then \
+	  grep "^FAIL" $(FLOW_DIR)/logs/views_check_selftest.log; echo "views-check-selftest: the check failed as it should"; \
+	else \
+	  tail -n 20 $(FLOW_DIR)/logs/views_check_selftest.log; echo "views-check-selftest: failed without naming the pin"; exit 1; \
+	fi
+	@if $(PYTHON) checks/model_compare.py --liberty $(VIEWS)/devonport_aud_ss.lib --block $(VIEW_REPORTS)/model_block_FF.tsv \
+	  --sdc $(VIEWS)/devonport_aud_func_ss.sdc \
+	  > $(FLOW_DIR)/logs/model_compare_selftest.log 2>&1; then \
+	  echo "views-check-selftest: the comparison passed the slow model against the fast block"; exit 1; \
+	elif grep -q "^FAIL .*: model .* ps, block .* ps" $(FLOW_DIR)/logs/model_compare_selftest.log; then \
+	  tail -n 1 $(FLOW_DIR)/logs/model_compare_selftest.log; echo "views-check-selftest: the comparison failed as it should"; \
+	else \
+	  tail -n 20 $(FLOW_DIR)/logs/model_compare_selftest.log; echo "views-check-selftest: the comparison failed without a difference"; exit 1; \
+	fi
+
+views: views-check views-check-selftest
 	@ls $(VIEWS)
 
 # bench and sign-off
@@ -217,7 +316,7 @@ SIGNOFF_CONFIG = signoff/devonport_aud.toml
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: bench mutants coverage early ci views
+.PHONY: bench mutants coverage early ci
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bench

@@ -34,6 +34,22 @@ proc read_timing_views {} {
   }
 }
 
+# final database of one corner, with its parasitics, for the hand-off views
+# the inverters and buffers come first, so that their operating conditions become a model's
+proc load_final {corner} {
+  global lib_dir vt_flavours macro_masters
+  foreach vt $vt_flavours {
+    foreach lib [flavour_libs $vt $corner] {
+      read_liberty $lib
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty $lib_dir/$macro.lib
+  }
+  read_db $::env(FINAL_DIR)/6_final.odb
+  read_spef $::env(FINAL_DIR)/6_final.spef
+}
+
 proc load_stage {db} {
   global flow_dir
   read_db $flow_dir/$db
