@@ -218,9 +218,13 @@ corner_tag = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 define run_view
 	@mkdir -p $(VIEWS) $(VIEW_REPORTS) $(FLOW_DIR)/logs
 	@echo "views: $(OPENROAD) flow/$(1).tcl $(3)"
-	@FINAL_DIR=$(VIEWS_FROM) VIEWS_DIR=$(VIEWS) VIEW_REPORTS=$(VIEW_REPORTS) $(3) \
-	  $(OPENROAD) -no_init -exit flow/$(1).tcl > $(FLOW_DIR)/logs/$(2).log 2>&1 || \
-	  { tail -n 20 $(FLOW_DIR)/logs/$(2).log; echo "views: failed, see $(FLOW_DIR)/logs/$(2).log"; exit 1; }
+	@start=$$(date +%s); \
+	if FINAL_DIR=$(VIEWS_FROM) VIEWS_DIR=$(VIEWS) VIEW_REPORTS=$(VIEW_REPORTS) $(3) \
+	  $(OPENROAD) -no_init -exit flow/$(1).tcl > $(FLOW_DIR)/logs/$(2).log 2>&1; then \
+	  echo "views: $(2) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 20 $(FLOW_DIR)/logs/$(2).log; echo "views: failed, see $(FLOW_DIR)/logs/$(2).log"; exit 1; \
+	fi
 endef
 
 # abstract, pin placement and netlists

@@ -36,10 +36,27 @@ proc read_timing_views {} {
 
 # final database of one corner, with its parasitics, for the hand-off views
 # the inverters and buffers come first, so that their operating conditions become a model's
+# the clock gates' clock arcs carry a when condition on ENA and SE, under which OpenSTA passes no edge while
+# scan_en holds SE at 1, which left every gated flop unclocked in mode shift; the views read copies of the
+# sequential libraries without that condition, the arcs that sign-off times
 proc load_final {corner} {
   global lib_dir vt_flavours macro_masters
   foreach vt $vt_flavours {
     foreach lib [flavour_libs $vt $corner] {
+      if {[string match *_SEQ_* $lib]} {
+        set stream [open $lib]
+        set text [read $stream]
+        close $stream
+        set count [regsub -all {(timing_type : combinational_(?:rise|fall);\n\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
+          $text {\1} text]
+        if {$count == 0} {
+          error "load_final: no clock gate arc with a when condition in $lib"
+        }
+        set lib $::env(VIEW_REPORTS)/[file tail $lib]
+        set stream [open $lib w]
+        puts -nonewline $stream $text
+        close $stream
+      }
       read_liberty $lib
     }
   }
