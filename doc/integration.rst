@@ -1,0 +1,440 @@
+Devonport-AUD integration notes
+===============================
+
+``devonport_aud`` is one flat hard block in ASAP7, 217.296 um wide and 167.13 um tall,
+with its signal pins on M4 and M5 at the die edge and its supplies on the chip grid's
+M8 and M9 straps. It runs on a 1.125 GHz core clock (``clk``) and a 100 MHz register
+clock (``reg_clk``), registers every input and output inside the block except the
+clocks and resets, and passes a 208-bit video bus through in three cycles. What the
+ports carry is specified in the Devonport-AUD interface specification. This document
+gives what the chip needs to place, connect, time and power the block.
+
+The figures below come from run second-pass, the latest routed database. The block is
+not signed off, and the items that are still open are listed at the end.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/flow/views`` from the final routed
+database. ``FINAL_DIR=folder`` takes the final files of a finished run instead, without
+running the flow again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``devonport_aud.odb``
+     - the routed database, with fill
+   * - ``devonport_aud.gds``
+     - the layout that sign-off judged, with the standard cells' layouts and the SRAM
+       macros as empty cells
+   * - ``devonport_aud.lef``
+     - the abstract: outline, signal pins, supply pins on M8 and M9, obstructions on
+       M1 to M7 with the pins cut out
+   * - ``devonport_aud_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models in mode ``func`` at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+       (0.77 V, 0 C), with the latest clock-to-output
+   * - ``devonport_aud_ss_early.lib``, ``_tt_early.lib``, ``_ff_early.lib``
+     - the same models with the earliest clock-to-output, for the minimum (hold)
+       analysis
+   * - ``devonport_aud.v``
+     - the netlist as routed, without taps and fill (the block has no decap cells)
+   * - ``devonport_aud_physical.v``
+     - the netlist as routed with every cell and the supply connections
+   * - ``devonport_aud.spef``
+     - the extracted parasitics
+   * - ``devonport_aud_func_ss.sdc`` to ``devonport_aud_shift_ff.sdc``
+     - the constraints of each mode at each corner, as sign-off read them
+   * - ``pin_order.cfg``, ``devonport_aud_pins.tsv``
+     - the pin order that the floorplan placed the pins from, and each pin's edge,
+       layer and centre as routed
+
+ASAP7 has one set of extraction rules, so the block has one SPEF, which sign-off read at
+all three corners. The constraints differ between corners only in the register that
+each port budget counts from (the one nearest the mean clock arrival at that corner).
+Times are in ps and capacitances in fF, the units of the ASAP7 libraries. The source of
+every mode is ``constraints/devonport_aud.sdc``, which needs the sign-off command's clock
+arrival procedures and so is not handed over as it stands. The check that
+``make views`` runs on the views is described in the README.
+
+Pins
+----
+
+The die edges are 217.296 um (north and south) and 167.13 um (west and east). Every
+signal pin is 0.144 um long and 0.024 um wide, on M4 on the west and east edges and on
+M5 on the north and south edges, at least two tracks apart. Coordinates are pin centres
+from the die's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - west
+     - M4
+     - y 5.292 to 21.468
+   * - ``reg_wdata``, ``reg_addr``, ``reg_we``, ``reg_req``, ``reg_ack``, ``reg_rdata``
+     - west
+     - M4
+     - y 25.308 to 59.964
+   * - ``reg_rst_n``, ``reg_clk``
+     - west
+     - M4
+     - y 62.700 and 64.332
+   * - ``vid_in[207:0]``
+     - west
+     - M4
+     - y 66.924 to 100.188
+   * - ``rst_n``, ``clk``
+     - west
+     - M4
+     - y 102.780 and 104.460
+   * - ``rx_data``, ``rx_valid``, ``rx_last``, ``rx_ready``
+     - west
+     - M4
+     - y 107.388 to 161.724
+   * - ``vid_out[207:0]``
+     - east
+     - M4
+     - y 66.924 to 100.188, level with ``vid_in``
+   * - ``tx0_*`` to ``tx3_*`` (sink 0 in the west)
+     - north
+     - M5
+     - x 113.148 to 212.796, 25 um a sink
+   * - ``tx4_*`` to ``tx7_*`` (sink 4 in the west)
+     - south
+     - M5
+     - x 113.148 to 212.796, 25 um a sink
+
+Within a group the bits rise with the coordinate, in the order of ``pin_order.cfg``.
+Each sink's pins are ``data[0]`` to ``data[63]``, then ``valid``, ``last`` and ``ready``.
+The abstract obstructs M1 to M7 over the whole outline except a slot around each pin,
+which is the pin widened by the layer's spacing on both sides and at its inner end.
+M8 and M9 carry only the supply straps inside the outline.
+
+Clocks
+------
+
+``clk`` and ``reg_clk`` are asynchronous. Only levels and fields held stable by the
+register handshake cross between them, through two-flop synchronizers. The constraints
+bound each crossing to one ``clk`` period with ``-ignore_clock_latency`` and no hold
+check, so the chip needs no relation between the two clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Uncertainty (setup, hold)
+   * - ``clk``
+     - 889 ps
+     - 5 ns
+     - 27 ps, 8 ps
+   * - ``reg_clk``
+     - 10 ns
+     - 5 ns
+     - 27 ps, 8 ps
+
+Each clock port drives the block's own tree. The port budgets count from the mean clock
+arrival at the port registers, which sign-off measured from the clock port with a
+``BUFx4_ASAP7_75t_R`` driving it (run second-pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 576.4
+     - 423.0
+     - 339.0
+   * - ``reg_clk``
+     - 140.6
+     - 101.9
+     - 80.6
+
+The chip's registers that talk to the block must be clocked at about the same time as
+the block's port registers, that is with the chip's tree up to the ``clk`` pin plus this
+mean, to get the budgets below. The timing models carry the same relation in their
+arcs, which count from the clock pin, and list the block's shortest and longest clock
+tree paths as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+
+Resets
+------
+
+Both resets are active low and may be asserted at any time. Each passes through a
+two-flop synchronizer of its own clock, so its clock must run while it is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+   * - ``rst_n``
+     - ``clk``
+     - 64 ``clk`` cycles (57 ns)
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 4 ``reg_clk`` cycles (40 ns)
+
+A reset of one domain alone is allowed. ``rst_n`` clears everything on ``clk`` except the
+coefficient and history memories, holds ``rx_ready`` and every ``txN_valid`` low, and
+leaves a register access that was requested meanwhile waiting until it ends.
+``reg_rst_n`` clears only the ``reg_clk`` side of the register port and abandons an access
+in progress. What firmware sees in each case is specified in the interface specification,
+section Resets, and the lengths are derived in the Devonport-AUD design plan, section
+Resets. The video pipe is never reset. The constraints bound each reset input to one
+period of its clock and give it no hold check. In mode ``shift`` (``scan_mode`` high) both
+resets bypass their synchronizers.
+
+Port timing budgets
+-------------------
+
+Every budget is an external delay from the mean clock arrival at the port registers, with
+0 as its minimum. A budget holds an input's launch outside the block and an output's
+capture outside. The neighbours are modelled as a ``BUFx4_ASAP7_75t_R`` driving every
+input and 5 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Mode ``func`` (ps)
+     - Mode ``shift`` (ps)
+   * - ``rx_data``, ``rx_valid``, ``rx_last``, ``rx_ready``
+     - ``clk``
+     - 355
+     - 2,500
+   * - ``txN_data``, ``txN_valid``, ``txN_last``, ``txN_ready``
+     - ``clk``
+     - 445
+     - 2,500
+   * - ``vid_in``, ``vid_out``
+     - ``clk``
+     - 400
+     - 2,500
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 4,000
+     - 2,500
+   * - ``scan_en``, ``scan_mode``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 444.5
+     - 2,500
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``reg_clk``
+     - 5,000
+     - 2,500
+   * - ``rst_n``
+     - ``clk``
+     - 0, bounded to 889 in all
+     - 2,500, bounded to 5,000
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 4,000, bounded to 10,000
+     - 2,500, bounded to 5,000
+
+The block does not meet every budget on run second-pass. At SS in ``func``, 160 inputs
+miss setup by up to 58.5 ps (``vid_in[21]`` into the first video stage) and 19 of 786
+outputs by up to 188 ps (``tx0_data[43]``), and ``tx0_ready`` misses hold at every corner
+(12.2 ps at SS, 1.6 ps at FF).
+
+Timing models
+-------------
+
+Each model is the block in mode ``func`` at one corner, written in a session that holds
+only that corner, from constraints without a driving cell on any port. An input carries
+setup and hold against the clock of its budget, and an output its clock-to-output
+against that clock, as a table over the output load. The arcs count from the block's
+clock pin and include the block's own tree, with extracted parasitics, and neither OCV
+derates nor clock uncertainty. The chip applies its own. ``scan_en`` and ``scan_mode``
+have no arc, since the mode holds them at 0.
+
+.. list-table:: Clock tree paths of the models, shortest and longest, rise and fall (run second-pass)
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 273 to 720
+     - 217 to 564
+     - 186 to 476
+   * - ``reg_clk``
+     - 106 to 126
+     - 80 to 92
+     - 65 to 74
+
+The late file of each corner holds the longest
+clock-to-output and the early file the shortest. A minimum analysis at the chip must read the early file, because a
+clock-to-output arc has one value and the longest path would hide a hold miss. On run
+second-pass the two differ by up to 29 ps at FF (``scan_out[14]``) and 175 ps at SS
+(``tx0_data[43]``).
+The clock-to-output tables are the block's own paths at each load of the table, since
+OpenROAD's model leaves out the wire between a port's driver and its pin. The run
+record of the views compares every arc with the block's own timing at its corner.
+
+No path from an input or to an output passes an SRAM macro (checked at every corner when
+the models are written), so no arc rests on the macros' typical-only views. Each
+Liberty file says so in its library comment, and an arc that did would carry a comment
+in its pin group.
+
+Video pipe
+----------
+
+``vid_out`` equals ``vid_in`` of three ``clk`` cycles earlier, through three stages of
+208 flops on an ungated clock branch and without reset, so it is undefined for the first
+three cycles after power-up. Stage 1 stands at the west edge behind ``vid_in``, stage 2
+near the middle of the block outside the MAC channel and stage 3 at the east edge ahead
+of ``vid_out``. Each crossing between stages has the full period. The three cycles are
+part of the chip's video latency, and the budgets of ``vid_in`` and ``vid_out`` (400 ps
+each) leave the rest of the period to the block.
+
+Scan
+----
+
+The block has 16 scan chains through 14,050 scan flops. Chain n runs from ``scan_in[n]``
+to ``scan_out[n]``. ``scan_mode`` selects the raw resets in place of their synchronizers,
+and ``scan_en`` makes every scan flop take its scan input and opens every clock gate. In
+functional operation both must be 0, ``scan_in`` is then ignored and ``scan_out`` carries
+no defined value. Mode ``shift`` times both clocks at 5 ns (200 MHz) with ``scan_en`` and
+``scan_mode`` at 1.
+
+.. list-table:: Chains on run second-pass
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Polarity at ``scan_out``
+   * - 0 to 13
+     - ``clk``
+     - 931
+     - inverted
+   * - 14
+     - ``clk``
+     - 932
+     - in phase
+   * - 15
+     - ``reg_clk``
+     - 84
+     - in phase
+
+The first stage of each reset synchronizer is on no chain. The chains were found and
+shifted in the netlist of run second-pass by the project's scan shift check, with no
+mismatch. Shift timing has a hold miss of 57 ps at FF on that run (see open items).
+
+Power
+-----
+
+The block grid runs from rails on M1 and M2 through straps on M5, M6 and M7 to the chip
+grid, which the block draws on M8 (horizontal) and M9 (vertical). Every chip-grid strap
+is 1.6 um wide, and the straps of each rail stand 50 um apart, the bump pitch, with the
+other rail's halfway between. The chip's grid and bumps must continue these straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - M9 straps, x of the centre (um)
+     - M8 straps, y of the centre (um)
+   * - ``VSS``
+     - 14.66, 64.66, 114.66, 164.66, 214.66
+     - 14.66, 64.66, 114.66, 164.66
+   * - ``VDD``
+     - 39.66, 89.66, 139.66, 189.66
+     - 39.66, 89.66, 139.66
+
+The bumps stand over the crossings of each rail's M8 and M9 straps. Sign-off fed the
+static IR analysis at twelve crossings of each rail (``VDD`` from 39.66 to 189.66 um in x
+and 39.66 to 139.66 in y, ``VSS`` from 14.66 to 164.66 in x and 14.66 to 114.66 in y),
+one feed point on M9 at each. The chip must place a bump of the right rail over each of
+them. The ``VSS`` straps at x 214.66 and y 164.66 were not fed.
+
+Full load (eight channels at 192 kHz, every sink at eight channels and 4:1) drew
+22.49 mW at TT on run second-pass, 17.62 mW of it in the SRAM macros at the
+specification's fixed figures. At 0.7 V that is 32.1 mA on each rail, or 2.7 mA a bump
+(the largest branch current of the analysis was 2.67 mA on ``VDD``).
+
+.. list-table:: Static IR drop from the bumps, run second-pass
+   :header-rows: 1
+
+   * - Rail
+     - At full load
+     - At 1.25 times full load
+     - Worst point
+   * - ``VDD``
+     - 11.7 mV (1.67%)
+     - 2.08%
+     - ``u_fifo`` macro (6.34, 121.82 um)
+   * - ``VSS``
+     - 8.56 mV (1.22%)
+     - 1.53%
+     - clock buffer at (208.49, 97.20 um)
+
+Static drop scales with current, so the figure at 1.25 times full load is 1.25 times the
+measured one. The specification allows 3% per rail at 1.25 times full load for the chip
+and block together. The block uses at most 2.08% of it from its bumps down, which leaves
+0.92% for the package, the bumps and the chip grid above them.
+
+SRAM macros
+-----------
+
+The block holds eleven macros of the kit: ``fakeregfile_128x64`` (the sample FIFO),
+``fakeram_256x64`` (the coefficient memory and the eight histories) and
+``fakeram7_64x256`` (the packet buffer). Each has only a typical timing view
+(0.7 V, 25 C), which the block's timing uses at every corner with a 10% cell derate, so
+every figure that rests on one is an estimate. That covers every internal path into or
+out of a macro (the history reads into the MAC units, the coefficient, FIFO and packet
+buffer reads, and the writes into all of them), the macros' clock pins on the register
+tree and the hold buffers at their inputs, and the IR drop, which counts each macro at
+the specification's fixed power. The port arcs of the models do not rest on them (see
+Timing models). The GDS holds the macros as empty cells, since the kit has no layout
+for them, and sign-off judges them by their LEF pins.
+
+Open items
+----------
+
+The block is not signed off. These items of sign-off stay open on run second-pass, each
+with its figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure on run second-pass
+   * - setup
+     - -483 ps at SS in ``func`` on 3,179 endpoints, with paths from 160 inputs missing
+       by up to 58.5 ps and to 19 of 786 outputs by up to 188 ps
+   * - hold
+     - -57 ps at FF in ``func`` and ``shift`` on 201 endpoints, and ``tx0_ready`` at
+       every corner
+   * - clocks
+     - port registers up to 48 ps from the mean at SS on 64 of 1,078 (44 allowed);
+       clock-pin slew up to 112 ps at TT on 89 of 14,052 pins (60 allowed)
+   * - slew and load
+     - 9,898 pins over the slew limit at SS (the worst 10.8 ns on the one tie-low net),
+       57 pins over capacitance
+   * - routing
+     - 1,289 markers of the router's checker, 936 at the packet buffer's read-pin
+       corner
+   * - DRC
+     - 9 of 12 rule items fail, with 2 to 20 markers each
+   * - LVS
+     - 61 shorts, one of them between ``VDD`` and ``VSS``
+   * - standard-cell power ratios
+     - idle 81.5% and two sinks 92.3% of full load (15% and 35% allowed)
+
+Until these close, the views are for floorplanning, grid planning and early timing of
+the chip. The LVS shorts and the routing markers lie inside the block and do not change
+the abstract, but the timing models will change with the repairs.

@@ -1,0 +1,231 @@
+Hand-off views of run second-pass
+=================================
+
+``make views FINAL_DIR=build/flow`` wrote the hand-off views from the final files of run
+second-pass, which ``build/flow`` held as links, without running any stage of the flow.
+The database and GDS are the ones that sign-off judged on that run (sha256 6ddceaf6 and
+7dfe2317, as its report lists them). Ten openroad sessions ran one after another on 4
+threads: the abstract and netlists in 16 s, one timing model a corner in 439 to 551 s,
+most of it reading the parasitics again for each load of the output tables, and the
+constraints of each mode and corner in 66 to 80 s each. A session peaked at 2.0 GB.
+
+The views check passed all 37 of its checks, and each model matched the block's own port
+timing at its corner. The self-test failed where it should, on an abstract with
+``rx_valid`` renamed::
+
+    FAIL 1136 signal pins of the abstract against 1138 GDS labels; without a label: rx_valid_in; label without a pin: rx_valid
+    FAIL build/flow/views_reports/pin_renamed.lef: 1136 abstract against 1136 netlist ports; not in the abstract: rx_valid; not in the netlist: rx_valid_in
+    FAIL 1136 ports in the pin order against 1136 signal pins of the abstract; not in the order: rx_valid_in; not in the abstract: rx_valid
+
+and on the SS model set against the block at FF (1,421 of 1,474 arcs differ by more than
+2 ps).
+
+Abstract
+--------
+
+OpenROAD's ``write_abstract_lef -bloat_occupied_layers`` gave the supply pins on the M9
+straps alone and one obstruction over the whole outline on every layer from M1 to M9 and
+on the six threshold implant layers, on top of the signal pins. A chip router would find
+every pin under an obstruction and no supply on M8.
+``flow/abstract_lef.py`` keeps the signal pins as written, takes the supply straps on M8
+and M9 from the database and cuts each pin out of its layer, widened by the layer's
+spacing (0.024 um on M4 and M5) on both sides and at its inner end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Abstract
+     - OpenROAD
+     - Finished
+   * - ``VDD``, ``VSS`` pins
+     - 4 and 5 straps on M9
+     - 3 and 4 straps on M8, 4 and 5 on M9
+   * - obstruction
+     - the outline on M1 to M9 and six implant layers
+     - the outline on M1 to M7, less 1,136 pin slots (99.98% of M4 and M5 covered)
+   * - signal pins under an obstruction
+     - 1,136
+     - 0
+
+Timing models
+-------------
+
+``write_timing_model`` in a session holding one corner gave setup and hold at the inputs
+equal to the block's own figures, but three faults:
+
+- ``VDD`` and ``VSS`` came out as plain input pins, which a chip's timer takes for
+  signals. They become ``pg_pin`` groups with a ``voltage_map``.
+- The cell's area attribute had no semicolon.
+- Each clock-to-output table is the delay up to the port's driver plus the driver's own
+  delay at each load, so the wire from the driver to the pin is missing. The tables are
+  now the block's own latest and earliest clock-to-output at each load of the table.
+
+Measuring those tables met a trap of the timer: a load set after the first timing update
+is timed wrongly until the parasitics are read again. ``tx4_data[20]`` at SS kept its
+figure for no load (781.3 ps) when 5 fF was set, against 798.9 ps after the parasitics
+were read again. Each load is therefore followed by ``read_spef``, which is most of a
+model session's time.
+
+.. list-table:: Largest difference of the model from the block at 5 fF, no derates
+   :header-rows: 1
+
+   * - Arcs
+     - Corner
+     - OpenROAD's model
+     - Finished model
+   * - setup, hold (344 inputs each)
+     - SS, TT, FF
+     - 0.01 ps
+     - 0.01 ps
+   * - clock-to-output (786 outputs)
+     - SS
+     - -38.7 ps (``tx4_data[20]``)
+     - -0.16 ps
+   * - clock-to-output
+     - TT
+     - -24.2 ps (``tx4_data[20]``)
+     - +0.10 ps
+   * - clock-to-output
+     - FF
+     - -16.8 ps (``tx7_last``)
+     - +0.12 ps
+
+The finished tables differ from the block only by the interpolation between 2.88 and
+5.76 fF. ``scan_en`` and ``scan_mode`` have no arc, since the functional mode holds them,
+and the resets were not compared, since their bound is a maximum delay from the port
+rather than a setup check. No path from an input or to an output passes an SRAM macro at
+any corner, so no arc is marked as an estimate.
+
+Comparison with the block
+-------------------------
+
+``checks/model_compare.py`` compares every arc with the block's timing at its corner,
+taken with each port at a zero delay from its clock pin and 5 fF on each output, once
+without derates, as the model is written, and once with the sign-off derates. A few
+ports of each group, on run second-pass:
+
+.. list-table:: Setup and hold at inputs, clock-to-output at outputs (ps)
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - SS model
+     - SS with OCV
+     - TT model
+     - FF model
+     - FF with OCV
+   * - ``rx_data[0]``
+     - setup
+     - -226.8
+     - -187.8
+     - -199.0
+     - -183.7
+     - -162.0
+   * - ``tx0_ready``
+     - setup
+     - -250.4
+     - -220.9
+     - -187.3
+     - -150.0
+     - -132.8
+   * - ``vid_in[21]``
+     - setup
+     - -115.5
+     - -67.9
+     - -137.8
+     - -146.1
+     - -120.0
+   * - ``reg_wdata[0]``
+     - setup
+     - 75.2
+     - 88.5
+     - 37.2
+     - 18.2
+     - 25.1
+   * - ``rx_data[0]``
+     - hold
+     - 322.2
+     - 359.9
+     - 256.9
+     - 218.5
+     - 240.0
+   * - ``tx0_ready``
+     - hold
+     - 465.6
+     - 497.9
+     - 343.5
+     - 274.8
+     - 293.8
+   * - ``reg_wdata[0]``
+     - hold
+     - -28.5
+     - -16.2
+     - -9.8
+     - 1.3
+     - 8.3
+   * - ``rx_ready``
+     - clock-to-output
+     - 979.3
+     - 1,028.4
+     - 680.5
+     - 514.9
+     - 540.6
+   * - ``tx0_data[0]``
+     - clock-to-output
+     - 695.3
+     - 730.1
+     - 498.4
+     - 390.7
+     - 410.2
+   * - ``vid_out[207]``
+     - clock-to-output
+     - 740.8
+     - 777.9
+     - 545.1
+     - 433.8
+     - 455.5
+   * - ``reg_rdata[0]``
+     - clock-to-output
+     - 305.6
+     - 320.9
+     - 212.8
+     - 160.5
+     - 168.5
+
+In every row the model equals the block without derates to 0.1 ps. Over all ports at SS
+the sign-off derates add 8 to 48 ps to setup, 8 to 45 ps to hold and 14 to 57 ps to the
+latest clock-to-output, and take 13 to 48 ps from the earliest (at FF 5 to 27, 5 to 27,
+8 to 29 and 7 to 28 ps). The chip must add them with its own derates, since the model
+carries none. For hold at FF, the early model carries the
+shortest clock-to-output: 372.5 ps on ``tx0_data[0]`` against 390.7 ps in the late
+model, 419.2 against 433.8 on ``vid_out[207]`` and 152.4 against 160.5 on
+``reg_rdata[0]``, up to 29 ps apart on ``scan_out[14]``.
+
+Constraints
+-----------
+
+Each mode's constraints were read at each corner in a session of their own, as sign-off
+reads them, and written out. The functional files equal sign-off's own record of the
+constraints at every corner, line for line and value for value, apart from the unit of
+time (ps here, ns in sign-off's). The shift files did not at first: their port budgets
+counted from other registers (``u_rst_sync.sync_q[1]`` instead of
+``u_mac_array.g_unit[5].u_unit.product[36]`` at SS). The kit's clock gates carry a
+``when`` condition on their clock arcs, under which OpenSTA passes no clock edge while
+``scan_en`` holds SE at 1, so in mode ``shift`` every gated flop was unclocked and the
+mean arrival came from the ungated ones alone. The view sessions now read copies of the
+sequential libraries without that condition on the clock arcs, as sign-off does. With
+them the shift files equal sign-off's at every corner as well, and the functional models
+and constraints came out unchanged. In every file two derate lines of the SRAM macros
+stand in another order.
+
+Not checked
+-----------
+
+- No model of mode ``shift`` is written, so scan timing at the chip rests on the shift
+  constraints and the block's own sign-off.
+- The output transition tables are OpenROAD's, from the port driver alone, without the
+  wire to the pin.
+- ASAP7 has one set of extraction rules, so there is one SPEF for all corners.
+- The abstract carries no antenna data, and no antenna rule of the kit applies. It was
+  not read into a chip-level router.
+- The GDS carries one label for each supply, which the check finds on a strap of its pin.

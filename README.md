@@ -13,7 +13,8 @@ exactly three register stages.
 The specification is in `doc/`: `interface.rst` (ports, packets, registers, arithmetic,
 resets), `plan.rst` (units, memories, frame schedule and budget cases, clocking,
 floorplan, budgets) and `design_review.rst` (review findings and the runs that cover
-them). Run records are in `runs/`.
+them). `integration.rst` gives the chip team the hand-off views, pins, clocks, budgets
+and grid. Run records are in `runs/`.
 
 ## Status
 
@@ -37,6 +38,10 @@ The commits after 7bf0216 change the flow for the next pass and have not been th
 layout: the packet buffer moves to the core's north-east corner, every tie load gets a
 tie cell of its own, and the routed parasitics reach the timer in the ECO stage and the
 final reports (the second pass's flow timed the routed design without its wires).
+
+The hand-off views of run second-pass were written by `make views` from its final files
+and pass the views check, and each corner's timing model matches the block's own port
+timing (`runs/views.rst`). They are views of a block that is not signed off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -109,7 +114,7 @@ targets:
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place` | each stage's database in `build/flow`, rerun only when an input's content changes |
 | `make report-place` | placed timing in `func` and `shift` |
 | `make cts`, `grt`, `route`, `eco`, `finish`, `gds` | clock tree, global and detailed routing, timing repair on the routed database, fill and final views, GDS; `ECO=0` finishes the routed database without the repair stage |
-| `make views` | hand-off views in `build/flow/views`: abstract LEF, a timing model for each corner, netlist, SPEF, SDC, GDS and pin order |
+| `make views` | hand-off views in `build/flow/views` (`doc/integration.rst`): database, GDS, abstract LEF, late and early timing models at SS, TT and FF, netlists with and without taps and fill, SPEF, the SDC of each mode at each corner and the pin order, then the views check and its self-test; `FINAL_DIR=folder` takes the final files of a finished run as they stand |
 | `make signoff` | everything to the GDS, then `signoff run` in full (both modes, IR from the bumps), the power ratios on the final netlist with extracted parasitics, the scan shift and four-state simulations and the floorplan check; a summary in `build/signoff_summary.txt`, failing if any step failed. `ECO=0` finishes without the ECO stage; `SIGNOFF_ARGS=--record` has `signoff` write `runs/signoff.csv` (the committed file is that output of run second-pass) |
 | `make bench`, `mutants`, `coverage`, `early` | the `signoff` checks above, each with its own output folder under `build/signoff` |
 | `power/power_ratios.sh [DATABASE]` | the three power ratios and the SLVT share from gate-level activity |
@@ -123,6 +128,16 @@ zero-delay Verilator run with `scan_mode` and `scan_en` high and both clocks at 
 fails on a mismatch, a chain that misses its own `scan_out`, a scan flop on no chain or
 a chain on the wrong clock. Shift timing is left to the `shift` mode, and the run, being
 two-state, does not see unknown values.
+
+`checks/views_check.py`, which `make views` runs, holds the abstract's pins against the
+GDS labels, the netlists' ports and the pin order, checks that the supply pins lie on
+M8 and M9 and that the obstructions cover M1 to M7 with every pin cut out, and checks the
+pins, directions and clocks of every timing model against the netlist and the
+functional SDC. `checks/model_compare.py` then compares each model's setup, hold and
+clock-to-output arcs with the block's own port timing at its corner (`runs/views.rst`).
+`make views-check-selftest` expects the first to fail on an abstract with one pin renamed
+(`tests/cases/views_pin_renamed.sed`) and the second on the slow model set against the
+fast block.
 
 `checks/four_state.sh` elaborates the RTL with `read_slang` into flat Verilog, since
 Icarus does not accept all of it, and runs it through both resets at their minimum
