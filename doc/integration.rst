@@ -186,10 +186,9 @@ two-flop synchronizer of its own clock, so its clock must run while it is held.
      - 4 ``reg_clk`` cycles (40 ns)
 
 A reset of one domain alone is allowed. ``rst_n`` clears everything on ``clk`` except the
-coefficient and history memories, holds ``rx_ready`` and every ``txN_valid`` low, and
-leaves a register access that was requested meanwhile waiting until it ends.
-``reg_rst_n`` clears only the ``reg_clk`` side of the register port and abandons an access
-in progress. What firmware sees in each case is specified in the interface specification,
+coefficient and history memories and holds ``rx_ready`` and every ``txN_valid`` low, and
+``reg_rst_n`` clears only the ``reg_clk`` side of the register port. What the register
+port does when one domain is reset alone is specified in the interface specification,
 section Resets, and the lengths are derived in the Devonport-AUD design plan, section
 Resets. The video pipe is never reset. The constraints bound each reset input to one
 period of its clock and give it no hold check. In mode ``shift`` (``scan_mode`` high) both

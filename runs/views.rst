@@ -201,6 +201,12 @@ shortest clock-to-output: 372.5 ps on ``tx0_data[0]`` against 390.7 ps in the la
 model, 419.2 against 433.8 on ``vid_out[207]`` and 152.4 against 160.5 on
 ``reg_rdata[0]``, up to 29 ps apart on ``scan_out[14]``.
 
+The SS model was also read by hand into OpenSTA as the one cell of a wrapper netlist,
+with both clocks propagated and no other constraint than the one port's delay. It gave
+``rx_data[0]`` 1,115.84 ps of setup slack at a zero input delay (889 + 226.8) and a hold
+requirement of 322.20 ps, and ``tx0_data[0]`` a clock-to-output of 696.53 ps at 5 fF,
+to which the model pin's own 0.36 fF adds 1.2 ps. That run is not part of ``make views``.
+
 Constraints
 -----------
 
