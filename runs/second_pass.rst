@@ -292,12 +292,12 @@ Layout picture
 .. image:: second_pass_units.png
 
 The picture was drawn after the run by ``make picture`` from the run's final database
-(``6_final.odb``, finished with ``ECO=0``). Standard cells are coloured by the unit in
-their instance name. A gate that synthesis named only by number takes the unit of the
-named cells one or two nets away, which covers 83.9% of the 41,702 such gates, and the
-rest are grey. The clock tree has 2,252 cells with the clock gates, and the routed
-database holds 7,805 repair and 4,407 hold buffers. The faint lines are the 29,390
-routed segments on M6. ``second_pass.png`` is the GDS view of M2 to M7, now made by
+(``6_final.odb``, finished with ``ECO=0``, sha256 6ddceaf6). Standard cells are coloured
+by the unit in their instance name, and a gate that synthesis named only by number takes
+the unit of the named cells one or two nets away, or grey. The faint lines are the
+36,235 routed segments on M6. The assembler (purple) fills the strip north of the north
+history row and the MAC array (yellow) the strip south of the south row, as in run pass3
+(``floorplan_rows.rst``). ``second_pass.png`` is the GDS view of M2 to M7, now made by
 ``make picture-gds``.
 
 Changes for the next pass
