@@ -1,38 +1,28 @@
 source flow/common.tcl
-set_thread_count 8
 load_stage 3_2_place.odb
 read_constraints
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells $hold_buffer_cells]
 
-# first-level gates beside the clock port
-# the input and engine gates stand at the root beside the always-on island, so that both branches start there
-set root_gates {u_cg_input.u_icg u_cg_engine.u_icg}
-set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set gate_x [expr {[[$block getCoreArea] xMin] + [um 1.0]}]
-set core_y [[$block getCoreArea] yMin]
-set gate_y [expr {$core_y + (([$clock_pin yMin] - $core_y) / $row_height) * $row_height}]
-foreach gate $root_gates {
-  set inst [$block findInst $gate]
-  if {$inst eq "NULL"} {
-    error "cts: no clock gate named $gate"
-  }
-  $inst setLocation $gate_x $gate_y
-  $inst setPlacementStatus PLACED
-  set gate_y [expr {$gate_y - $row_height}]
-}
-
 # clock gates
-# every gate sits in the clock path, so each takes its low-threshold twin, which shortens the insertion delay
-# that the gate enables lose against their launching registers
-set gate_master [[ord::get_db] findMaster [string map {_R _L} $clock_gate_cell]]
+# every gate takes a low-threshold cell, and the named branch gates the stronger one, since the single-drive
+# gate left 100 ps of slew at its output at SS; the tree builder moves every gate to the centre of the loads
+# on its output net, so no position is given here
+set register_gate_cell [string map {_R _L} $clock_gate_cell]
+set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
-    $inst swapMaster $gate_master
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  lappend gates $inst
+  if {[string match *u_cg_* [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $branch_gate_cell]
+  } else {
+    $inst swapMaster [[ord::get_db] findMaster $register_gate_cell]
   }
 }
+utl::report "cts: [llength $gates] clock gates"
 detailed_placement
 
 # macro clock pins
@@ -53,63 +43,31 @@ foreach inst [$block getInsts] {
 utl::report "cts: [llength $macro_clocks] macro clock pins held aside"
 
 # tree
-# low-threshold buffers keep the insertion delay and its spread across corners small; clusters of at most
-# 20 um, since at 40 um a leaf of u_sched0 joined flops 60 um apart and its clock pins reached 145 ps of slew
-# at the typical corner, where the specification allows 60
-set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffer_cells -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
+# clusters of at most 20 um, since at 40 um a leaf of u_sched0 joined flops 60 um apart and its clock pins
+# reached 145 ps of slew at the typical corner, where the specification allows 60
+clock_tree_synthesis -buf_list $clock_buffer_cells -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter_um \
   -dont_use_dummy_load -repair_clock_nets
 
-# leaf nets of the tree below a gate's net, through clock buffers only
-proc leaf_nets {net} {
-  set leaves {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending current]
-    set below {}
-    foreach iterm [$current getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend below [[$inst findITerm Y] getNet]
-      }
-    }
-    if {[llength $below]} {
-      lappend pending {*}$below
-    } else {
-      lappend leaves $current
-    }
-  }
-  return $leaves
+# root buffer
+# the port's driver would carry the wire to the tree's first buffers, which put 79 ps of slew on them at SS;
+# a buffer at the pin takes that wire
+set port [$block findBTerm clk]
+set root_net [$port getNet]
+set trunk [odb::dbNet_create $block clk_trunk]
+$trunk setSigType CLOCK
+foreach iterm [$root_net getITerms] {
+  $iterm disconnect
+  $iterm connect $trunk
 }
-
-# each macro clock pin hangs on the leaf of its own gate's tree whose driver stands nearest
-foreach item $macro_clocks {
-  lassign $item iterm name
-  set pin [$iterm getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set best ""
-  foreach leaf [leaf_nets [$block findNet $name]] {
-    set driver [net_driver $leaf]
-    if {$driver eq ""} {
-      continue
-    }
-    set box [[$driver getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $leaf $distance]
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no leaf of $name for [[$iterm getInst] getName]"
-  }
-  $iterm connect [lindex $best 0]
-  utl::report [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [[lindex $best 0] getName] [to_um [lindex $best 1]]]
-}
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_port]
+[$root findITerm A] connect $root_net
+[$root findITerm Y] connect $trunk
+set pin [[lindex [$port getBPins] 0] getBBox]
+$root setLocation [[$block getCoreArea] xMin] [$pin yMin]
+$root setPlacementStatus PLACED
+detailed_placement
 
 # constraints with the tree
 # port delays now count from the registers' mean arrival, so the SDC is read again before any repair
@@ -117,14 +75,10 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# branch balance
-# the tree builder pads the ungated video branch and the input branch with delay chains to match the deep
-# engine branch, and overshoots, which puts their port registers late against the mean; each chain loses the
-# buffers that its branch stands above the mean
-# the instances from a register's clock pin up to the port, and the port
-proc clock_path {inst} {
+# the instances from a clock pin up to the port, and the port
+proc clock_path {inst {pin CLK}} {
   set path {}
-  set net [[$inst findITerm CLK] getNet]
+  set net [[$inst findITerm $pin] getNet]
   while {[llength [$net getBTerms]] == 0} {
     set driver [net_driver $net]
     if {$driver eq ""} {
@@ -142,46 +96,193 @@ proc pin_arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
-set branches {}
-set arrivals {}
+# delay chains above every gate
+# the tree builder pads the ungated branches with delay chains of its largest buffer to match the gated
+# branches, and these toggle in every cycle, idle included; a small buffer gives the same delay per stage
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [string match ICG* [$master getName]]} {
+  if {![string match delaybuf_* [$inst getName]]} {
     continue
   }
-  lassign [clock_path $inst] path port
-  if {$port ne "clk"} {
-    continue
-  }
-  set gates [lmap upper $path {expr {[string match ICG* [[$upper getMaster] getName]] ? [$upper getName] : [continue]}}]
-  if {[llength $gates]} {
-    set branch [lindex $gates end]
-  } elseif {[string match u_video.* [$inst getName]]} {
-    set branch video
-  } else {
-    set branch island
-  }
-  set arrival [pin_arrival [plain_name $inst]/CLK]
-  dict lappend arrivals $branch $arrival
-  set chain [lmap upper $path {expr {[string match delaybuf_* [$upper getName]] ? [$upper getName] : [continue]}}]
-  if {![dict exists $branches $branch]} {
-    dict set branches $branch $chain
-  } else {
-    dict set branches $branch [lmap name [dict get $branches $branch] {expr {$name in $chain ? $name : [continue]}}]
+  lassign [clock_path $inst A] path port
+  set gated [lmap upper $path {expr {[string match ICG* [[$upper getMaster] getName]] ? 1 : [continue]}}]
+  if {$port eq "clk" && [llength $gated] == 0} {
+    $inst swapMaster [[ord::get_db] findMaster $delay_chain_cell]
   }
 }
-set every [concat {*}[dict values $arrivals]]
-set mean [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]
-foreach branch [list video [lindex $root_gates 0]] {
-  set values [dict get $arrivals $branch]
-  set excess [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
-  set chain [dict get $branches $branch]
-  if {[llength $chain] == 0 || $excess <= 0} {
-    continue
+estimate_parasitics -placement
+
+# nets of the tree below a net, through clock buffers and, if asked, through gates
+proc tree_nets {net {through_gates 0}} {
+  set nets {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    lappend nets $current
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {$through_gates && [string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      }
+    }
   }
-  set step [expr {([pin_arrival [lindex $chain 0]/Y] - [pin_arrival [lindex $chain end]/A]) / [llength $chain]}]
-  set count [expr {min([llength $chain], int(round($excess / $step)))}]
-  foreach name [lrange $chain 0 [expr {$count - 1}]] {
+  return $nets
+}
+
+# long clock wires
+# the tree builder ends some upper nets of the scattered engine registers in wires of 100 um and more, with
+# 150 ps of slew at SS; on such a net every load cluster gets as many repeaters as the farthest one needs, so
+# that its branches stay balanced, spaced evenly towards the cluster, and a second round takes the nets that
+# the first left over the limit
+set repeater [[ord::get_db] findMaster $clock_repeater_cell]
+set repeaters 0
+for {set round 0} {$round < 2} {incr round} {
+  set tree [tree_nets [[$block findBTerm clk] getNet] 1]
+  foreach net $tree {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set worst 0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {$worst <= $clock_slew_limit_ps} {
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set clusters {}
+    set most 0
+    while {[llength $loads]} {
+      set far [lindex [lsort -integer -decreasing -index 1 [lmap load $loads {
+        list $load [expr {abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y)}]}]] 0 0]
+      set cluster {}
+      set rest {}
+      foreach load $loads {
+        if {abs([lindex $load 1] - [lindex $far 1]) + abs([lindex $load 2] - [lindex $far 2]) <= [um $clock_cluster_diameter_um]} {
+          lappend cluster $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set loads $rest
+      set x [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 1}]] / [llength $cluster]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 2}]] / [llength $cluster]}]
+      set distance [to_um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+      set most [expr {max($most, int(ceil($distance / $clock_repeater_distance_um)) - 1)}]
+      lappend clusters [list $cluster $x $y]
+    }
+    if {$most == 0} {
+      continue
+    }
+    foreach item $clusters {
+      lassign $item cluster x y
+      set input $net
+      for {set step 1} {$step <= $most} {incr step} {
+        set buffer [odb::dbInst_create $block $repeater "clkrep_$repeaters"]
+        set output [odb::dbNet_create $block "clkrepnet_$repeaters"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        set fraction [expr {double($step) / ($most + 1)}]
+        $buffer setLocation [expr {round($driver_x + ($x - $driver_x) * $fraction)}] \
+          [expr {round($driver_y + ($y - $driver_y) * $fraction)}]
+        $buffer setPlacementStatus PLACED
+        set input $output
+        incr repeaters
+      }
+      foreach load $cluster {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::report "cts: $repeaters repeaters on long clock nets"
+
+# branch balance
+# the chains overshoot, which puts the port registers of the branches that they pad late against the mean;
+# the registers are grouped by the gate nearest them, and a chain stage goes wherever every group that it
+# serves stands above the mean by at least half of its delay, the stages that serve most groups first, in
+# two rounds since the mean moves with the first
+proc clock_groups {} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  set users {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lassign [clock_path $inst] path port
+    if {$port ne "clk"} {
+      continue
+    }
+    set group island
+    foreach upper $path {
+      if {[string match ICG* [[$upper getMaster] getName]]} {
+        set group [$upper getName]
+        break
+      }
+    }
+    if {$group eq "island" && [string match u_video.* [$inst getName]]} {
+      set group video
+    }
+    dict lappend arrivals $group [pin_arrival [plain_name $inst]/CLK]
+    foreach upper $path {
+      if {[string match delaybuf_* [$upper getName]]} {
+        dict set users [$upper getName] $group 1
+      }
+    }
+  }
+  return [list $arrivals $users]
+}
+
+set removed 0
+for {set round 0} {$round < 2} {incr round} {
+  lassign [clock_groups] arrivals users
+  set every [concat {*}[dict values $arrivals]]
+  set mean [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]
+  set budget {}
+  dict for {group values} $arrivals {
+    dict set budget $group [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
+  }
+  set candidates {}
+  dict for {name groups} $users {
+    lappend candidates [list $name [dict size $groups]]
+  }
+  foreach item [lsort -integer -decreasing -index 1 $candidates] {
+    set name [lindex $item 0]
+    set step [expr {[pin_arrival $name/Y] - [pin_arrival $name/A]}]
+    set fits 1
+    foreach group [dict keys [dict get $users $name]] {
+      if {[dict get $budget $group] < $step / 2} {
+        set fits 0
+      }
+    }
+    if {!$fits} {
+      continue
+    }
+    foreach group [dict keys [dict get $users $name]] {
+      dict set budget $group [expr {[dict get $budget $group] - $step}]
+    }
     set buffer [$block findInst $name]
     set input [[$buffer findITerm A] getNet]
     set output [[$buffer findITerm Y] getNet]
@@ -191,15 +292,112 @@ foreach branch [list video [lindex $root_gates 0]] {
       $iterm connect $input
     }
     odb::dbNet_destroy $output
+    incr removed
   }
-  utl::report [format "cts: %s branch %.1f ps above the mean, %d of %d delay buffers removed" \
-    $branch $excess $count [llength $chain]]
+  estimate_parasitics -placement
+}
+utl::report "cts: $removed delay buffers removed"
+lassign [clock_groups] arrivals users
+set every [concat {*}[dict values $arrivals]]
+set mean [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]
+foreach group {video island u_cg_input.u_icg u_cg_engine.u_icg} {
+  set values [dict get $arrivals $group]
+  utl::report [format "cts: %s group %+.1f ps from the mean" $group [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]]
+}
+
+# macro clock pins on the register tree
+# each pin gets a buffer of its own beside the pin, fed from a net of its own gate's tree, one macro to a net;
+# the net is the one whose arrival, with the buffer and a wire that grows with the square of its length,
+# comes nearest to a little ahead of the registers' mean, with a penalty on distance, since a long clock
+# wire breaks the slew limit; the lead eases the hold checks at the macro inputs, which need about 50 ps
+# the net of a gate's tree nearest in arrival and place for a macro clock pin, other than those taken
+proc macro_source {iterm name target taken error} {
+  set block [ord::get_db_block]
+  set pin [$iterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best ""
+  foreach net [tree_nets [$block findNet $name]] {
+    set driver [net_driver $net]
+    if {$driver eq "" || [$net getName] in $taken} {
+      continue
+    }
+    set inst [$driver getInst]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [to_um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set arrival [pin_arrival [plain_name $inst]/[[$driver getMTerm] getName]]
+    set estimate [expr {$arrival + 25.0 + 0.002 * $distance * $distance + $error}]
+    set cost [expr {abs($estimate - $target) + 0.3 * $distance}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $net $cost $estimate $distance]
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no net of $name for [[$iterm getInst] getName]"
+  }
+  return $best
+}
+
+set target [expr {$mean - $macro_clock_lead_ps}]
+set taken {}
+set macro_estimates {}
+set index 0
+foreach item $macro_clocks {
+  lassign $item iterm name
+  lassign [macro_source $iterm $name $target $taken 0.0] net cost estimate distance
+  lappend taken [$net getName]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "macro_clkbuf_$index"]
+  set output [odb::dbNet_create $block "macro_clknet_$index"]
+  $output setSigType CLOCK
+  lappend taken [$output getName]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  set pin [$iterm getBBox]
+  $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  dict set macro_estimates "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]" $estimate
+  utl::report [format "cts: %s/%s from %s, %.1f um, about %.1f ps against %.1f" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$net getName] $distance $estimate $target]
+  incr index
 }
 detailed_placement
 estimate_parasitics -placement
+
+# the estimate misses the wire that the buffer adds to its source net, so each pin is moved once more to the
+# net whose estimate, corrected by that pin's own error, comes nearest
+set index 0
+foreach item $macro_clocks {
+  lassign $item iterm name
+  set pin_name "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+  set buffer [$block findInst "macro_clkbuf_$index"]
+  set source [[$buffer findITerm A] getNet]
+  set error [expr {[pin_arrival $pin_name] - [dict get $macro_estimates $pin_name]}]
+  set others [lmap other $taken {expr {$other eq [$source getName] ? [continue] : $other}}]
+  lassign [macro_source $iterm $name $target $others $error] net cost estimate distance
+  if {$net ne $source} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    lappend taken [$net getName]
+    utl::report [format "cts: %s moved from %s to %s, %.1f um, about %.1f ps" $pin_name [$source getName] \
+      [$net getName] $distance $estimate]
+  }
+  incr index
+}
+estimate_parasitics -placement
+foreach item $macro_clocks {
+  lassign $item iterm
+  set name "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+  utl::report [format "cts: %s at %.1f ps, mean %.1f" $name [pin_arrival $name] $mean]
+}
 puts "cts: timing before repair"
 report_worst_slack -max
 report_worst_slack -min
+
+# gate enables
+report_checks -path_delay max -to [get_pins -quiet {*u_cg_*/ENA}] -format end -group_path_count 20
 
 # timing at the slow and fast corners
 repair_design -verbose

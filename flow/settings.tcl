@@ -96,3 +96,16 @@ set setup_margin_ps 10
 set hold_margin_ps 12
 set hold_buffer_cells {*/HB*xp67_ASAP7_75t_*}
 set repair_tns_percent 100
+
+# clock tree
+set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter_um 20
+set branch_gate_cell ICGx4_ASAP7_75t_L
+set clock_slew_limit_ps 55
+set clock_repeater_cell BUFx12f_ASAP7_75t_L
+set clock_repeater_distance_um 40
+set delay_chain_cell BUFx2_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_lead_ps 20
