@@ -306,6 +306,89 @@ error and frame pulses a cycle late, from always-on copies, because the engine g
 may still be closed in the cycle of the pulse. The spare closing edge changes no flop,
 since every flop behind these gates holds while all their conditions are low.
 
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` port stands on the west edge at y = 104.5 um, level with the video band, in
+a core of 213 x 163 um. A ``BUFx16f`` at the pin drives the trunk, which has three loads:
+the ungated tree of the video and always-on registers, the input gate and the engine
+gate. The tree builder places every clock gate at the centre of the loads on its own
+output net, whatever position it is given, so each branch starts where its registers
+are. The trunk therefore runs east along the band to the engine gate, about 100 um from
+the pin, and north-east to the input gate, about 35 um away, while the video tree
+spans the band from the west edge to the east edge.
+
+.. list-table:: Gate positions from the tree builder (Clock tree trials, trial t10)
+   :header-rows: 1
+
+   * - Gate
+     - Position (um)
+     - Registers below
+     - Loads
+   * - ``u_cg_input``
+     - 21.5, 132.8
+     - 453
+     - extractor and FIFO write side, north-west
+   * - ``u_cg_engine``
+     - 96.5, 93.7
+     - 12,876
+     - the gates below and 1,118 registers of the register file, coefficient memory
+       and assembler, spread over the whole core
+   * - ``u_cg_seq``
+     - 86.5, 89.6
+     - 5,050
+     - sequencer, FIFO read side and histories, between the macro rows
+   * - ``u_cg_sink0`` to ``u_cg_sink3``
+     - x 153.7 to 160.8, y 118.3 to 128.5
+     - 510 each
+     - assembler lane and scheduler, north-east
+   * - ``u_cg_sink4`` to ``u_cg_sink7``
+     - x 149.3 to 160.0, y 78.3 to 88.3
+     - 510 each
+     - assembler lane and scheduler, south-east
+   * - ``u_cg_unit`` (six)
+     - x 62.4 to 169.1, y 25.9 to 63.7
+     - 438 each
+     - MAC units, south half
+
+The deepest branch passes three gates: the engine gate, a second-level gate and a
+register-level gate. Each gate's subtree spans most of the core, so each takes two to
+five buffer stages, and the deepest register sees 15 buffer stages (two of them delay
+stages and two repeaters) and three gates.
+At SS a ``BUFx16f`` stage costs 25 to 40 ps, an ``ICGx4`` 36 ps and an ``ICGx1``
+30 ps. The insertion aimed for is therefore a mean register arrival of about 470 ps
+at SS and 290 ps at FF, with every register within 50 ps of the mean at SS and 35 ps
+at FF. The macro clock pins hang on the register tree, each through a ``BUFx8`` of its
+own that is fed from its gate's tree and aimed 20 ps ahead of the mean, because each
+macro input needs about 50 ps of hold and the read paths bind setup.
+
+The port-register limit of the timing budget is split between the offset of a
+branch's mean and the spread inside the branch. The tree builder pads the shallower
+branches with delay chains, and the flow removes chain stages where every branch
+behind a stage stands above the mean. A stage is about 25 ps at SS, so a branch mean
+is set to within about 12 ps there. The ungated branches move by another 30 ps against
+the gated ones between SS and FF (video +21 ps at SS and -10 ps at FF in trial t10),
+because their chains scale differently with the corner. Branch offsets are therefore
+held within 25 ps of the mean, which leaves 19 ps on either side for the spread inside
+a branch with port registers (video, input and sinks). The other branches are bound only by
+hold. Every picosecond between neighbouring scan flops on different branches costs
+hold buffers on the shift paths, and the sequencer branch, whose 5,050 registers span
+87 ps at SS, sets that cost.
+
+The chains above every gate (on the video and always-on branch and above the input
+gate) toggle in every cycle, idle included, so they are built of ``BUFx2`` (19 to
+24 ps a stage at SS) rather than of the tree builder's largest buffer. The always-on
+registers carry no port budget, but they share the video branch's chain, so they
+stand near the mean as well. The enables of the root and second-level gates stay met
+with the gates at the centres of their loads. In trial t10 the engine gate's enable
+has 81 ps of slack at SS, the sequencer gate's 299 ps and the input gate's 55 ps.
+
+The clock-pin slew limit is 60 ps at TT, and the tree is built for 55 ps at SS. Clock
+wires are estimated on M5 (``set_wire_rc -clock``), leaf clusters are at most 20 um
+across, and every clock net that is still over the limit after the tree builder gets
+repeaters, with every load cluster of that net taking as many as its farthest one
+needs, spaced at most 40 um apart, so that its branches stay balanced.
+
 Resets
 ~~~~~~
 

@@ -98,7 +98,8 @@ proc pin_arrival {name} {
 
 # delay chains above every gate
 # the tree builder pads the ungated branches with delay chains of its largest buffer to match the gated
-# branches, and these toggle in every cycle, idle included; a small buffer gives the same delay per stage
+# branches, and these toggle in every cycle, idle included; a small buffer gives about the same delay per
+# stage for a fraction of the switched capacitance
 foreach inst [$block getInsts] {
   if {![string match delaybuf_* [$inst getName]]} {
     continue

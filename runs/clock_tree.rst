@@ -1,0 +1,288 @@
+Clock tree trials
+=================
+
+Each trial ran ``flow/cts.tcl`` alone (4 threads) on the placed database of the third
+pass, built from commit 94c0d84 (13,967 ``clk`` registers, 297 clock gates, eleven
+macros). The tree of that pass, from the script of commit 94c0d84, is the baseline. Every
+trial was measured on its ``4_cts.odb`` with placement parasitics, in one session for
+each corner (SS, FF and TT), with the SDC read as in functional mode and ``scan_en``
+held low. The figures are therefore estimates before routing, not sign-off figures.
+Trial t10 is the tree of commit 350374a, and trial t12 repeated it from that commit with
+the same figures.
+
+The measurement takes the arrival at each register clock pin as the midpoint of its
+early and late arrival at the corner, and the mean over all ``clk`` registers. Port
+registers are all registers that a port reaches through logic (1,456, a superset of
+sign-off's 1,078), with the limit at 44 ps. Slew is read at every pin of the tree:
+buffer, gate and register clock pins and the macro clock pins. Hold buffers are the
+``hold*`` instances that the stage adds, counted in the database, because the repair's
+own log line (RSZ-0032) counts fewer (6 on the baseline, 237 on t10).
+
+Trials
+------
+
+.. list-table:: Settings of each trial (each adds to the one before unless stated)
+   :header-rows: 1
+
+   * - Trial
+     - Settings
+   * - baseline
+     - stock script: ``ICGx1`` LVT gates placed beside the port, buffers up to
+       ``BUFx12f``, each macro clock pin on the nearest leaf of its gate's tree, the
+       video and input chains cut to the mean
+   * - t1
+     - named branch gates ``ICGx4``, buffers up to ``BUFx16f``, root gates placed at the
+       centre of their loads, chains above every gate of ``BUFx2``, a ``BUFx8`` for each
+       macro pin midway to the net nearest the mean
+   * - t2
+     - macro buffer at the pin, one macro to a net, wire estimate growing with the
+       square of the length
+   * - t3
+     - t2 with the root gates beside the port; stopped, since it built the same tree as
+       t2
+   * - t4
+     - a second pass that moves each macro pin by its own estimate error;
+       ``configure_cts_characterization -max_slew 60e-12``
+   * - t5
+     - ``-distance_between_buffers 50`` in place of the characterization limit; chain
+       stages cut for each group of registers behind one gate, only where the stage
+       serves that group alone
+   * - t6
+     - no buffer distance; repeaters every 40 um towards load clusters of nets over
+       55 ps at SS; chain stages cut wherever all groups behind them stand above the
+       mean, stages that serve fewest groups first
+   * - t7
+     - stages that serve most groups first, two rounds; a root buffer at the pin
+   * - t8
+     - t7 without repeaters
+   * - t9
+     - repeaters spaced evenly short of the cluster, two rounds
+   * - t10
+     - every cluster of a repaired net takes as many repeaters as its farthest one
+       (commit 350374a)
+   * - t11
+     - t10 with the macro buffer midway between its source and the pin
+   * - t12
+     - t10 again, from commit 350374a
+
+.. list-table:: Figures (ps; register insertion as least to most, with the mean)
+   :header-rows: 1
+
+   * - Trial
+     - Insertion SS
+     - Insertion FF
+     - Macro pins SS
+     - Port registers from the mean, SS / FF / TT (beyond 44 ps)
+     - Slew at TT, worst (pins over 60)
+     - Slew at SS, worst (pins over 60)
+     - Delay buffers above every gate
+     - Setup WNS SS
+     - Hold WNS FF
+     - Hold buffers added
+   * - baseline
+     - 486 to 647 (541)
+     - 275 to 392 (313)
+     - 460 to 707
+     - -38 / +34, -25 / +32, -30 / +32 (0)
+     - 145 (68)
+     - 156 (204)
+     - 38
+     - -30.4
+     - -96.8
+     - 4,562
+   * - t1
+     - 435 to 550 (479)
+     - 262 to 347 (290)
+     - 478 to 550
+     - -41 / +52 (2 at SS), -24 / +31, -29 / +38
+     - 165 (102)
+     - 171 (133)
+     - 23
+     - -0.8
+     - -8.8
+     - 3,712
+   * - t2
+     - 435 to 553 (479)
+     - 262 to 349 (290)
+     - 469 to 512
+     - -41 / +51 (2 at SS), -24 / +31, -29 / +38
+     - 165 (101)
+     - 171 (126)
+     - 23
+     - -1.0
+     - +3.3
+     - 3,246
+   * - t4
+     - 435 to 546 (479)
+     - 262 to 346 (290)
+     - 435 to 471
+     - -41 / +52 (2 at SS), -24 / +31, -29 / +38
+     - 165 (94)
+     - 171 (119)
+     - 23
+     - -4.1
+     - +8.5
+     - 2,856
+   * - t5
+     - 438 to 588 (478)
+     - 263 to 334 (288)
+     - 431 to 466
+     - -37 / +109 (817), -22 / +46 (79), -27 / +70 (416)
+     - 168 (82)
+     - 172 (127)
+     - 31
+     - -5.0
+     - +2.7
+     - 3,004
+   * - t6
+     - 428 to 557 (480)
+     - 262 to 338 (290)
+     - 446 to 467
+     - -41 / +65 (535 at SS), -21 / +35, -29 / +43
+     - 78 (6)
+     - 82 (17)
+     - 27
+     - -9.0
+     - -4.9
+     - 2,819
+   * - t7
+     - 421 to 528 (471)
+     - 263 to 332 (291)
+     - 418 to 458
+     - -36 / +33, -21 / +14, -25 / +17 (0)
+     - 96 (10)
+     - 100 (24)
+     - 23
+     - +2.8
+     - +7.7
+     - 2,461
+   * - t8
+     - 423 to 506 (470)
+     - 265 to 328 (291)
+     - 418 to 458
+     - -35 / +24, -22 / +13, -25 / +17 (0)
+     - 165 (94)
+     - 171 (121)
+     - 23
+     - +0.2
+     - +5.5
+     - 2,332
+   * - t9
+     - 422 to 526 (470)
+     - 262 to 329 (291)
+     - 415 to 458
+     - -36 / +35, -24 / +14, -24 / +17 (0)
+     - 85 (5)
+     - 89 (13)
+     - 23
+     - +7.2
+     - +9.6
+     - 2,459
+   * - t10
+     - 431 to 520 (471)
+     - 266 to 326 (291)
+     - 446 to 472
+     - -36 / +32, -18 / +17, -25 / +22 (0)
+     - 96 (1)
+     - 101 (8)
+     - 23
+     - -2.6
+     - +9.6
+     - 2,386
+   * - t11
+     - 431 to 523 (471)
+     - 266 to 327 (291)
+     - 446 to 463
+     - -36 / +33, -18 / +17, -25 / +22 (0)
+     - 143 (2)
+     - 152 (12)
+     - 23
+     - -2.9
+     - +9.6
+     - 2,390
+
+The flow's own view at the end of t10 (both corners, ``scan_en`` free) is setup
++2.81 ps, hold +9.65 ps and TNS 0, with a design area of 19,709 um2, against -24.03 ps,
+-96.82 ps, -542.58 ps and 19,817 um2 on the baseline. Before repair t10 stood at
+-152.18 ps and -38.87 ps. The worst setup endpoints were gate enables (a register-level
+gate's at -152 ps, the sink gates' down to -123 ps), which repair closed, and the hold
+repair began with 2,405 violating endpoints, against 3,662 on the baseline.
+
+Causes and fixes
+----------------
+
+The tree builder moves every clock gate to the centre of the loads on its output net.
+The baseline script placed the input and engine gates beside the port, yet its tree has
+the engine gate at (96.5, 93.7) um, and t3, with the gates beside the port, built the
+same tree as t2. The script therefore gives no gate a position.
+
+The single-drive engine gate drove its subtree's first buffer with 111.6 ps of slew
+and 61.5 ps of delay at SS. As an ``ICGx4`` it gives 33.4 ps and 36.3 ps. With
+``BUFx16f`` stages as well, the mean insertion fell from 541 to 479 ps at SS (t1).
+
+The baseline hung the packet buffer's clock pin on a leaf 74.5 um away, 166 ps after
+the mean at SS with 156 ps of slew, and the hold repair then began at
+``u_pktbuf.u_sram.u_macro/wd_in[199]`` at -140.6 ps:
+
+.. code-block:: text
+
+   cts: u_pktbuf.u_sram.u_macro/clk on clknet_leaf_17_clk_engine_regs, 74.5 um from its driver
+          0 |       0 |       0 |            0 |    +0.0% | -140.564 | -58098.902 | u_pktbuf.u_sram.u_macro/wd_in[199]
+
+A buffer of its own at each pin, fed from the net whose arrival suits, brought the
+macro pins to 446 to 472 ps at SS (t10), up to 25 ps ahead of the mean. The estimate
+alone left them up to 30 ps late (t2), because the buffer's input wire loads its
+source net, so a second pass corrects each pin by its own error (t4).
+
+The engine's own registers lie all over the core, and the tree builder reaches them
+with long leaf wires:
+
+.. code-block:: text
+
+   [INFO CTS-0098] Clock net "clk_engine_regs"
+   [INFO CTS-0099]  Sinks 325
+   [INFO CTS-0101]  Average sink wire length 95.68 um
+
+One upper net of that tree runs from x = 11.7 to 181.6 um with its driver at x = 66 um,
+and its leaf buffers saw 170 ps of slew at SS. Neither the characterization limit (t4)
+nor a buffer distance (t5) changed it. Repeaters towards the far clusters (t6) cut the
+pins over 60 ps at TT from 94 to 6, but they made the far branches faster than their
+neighbours. Giving every cluster of such a net the same number of repeaters (t10)
+keeps the branches balanced, and the sequencer branch spans 87 ps at SS against 104
+with repeaters on the far clusters only (t9).
+
+The tree builder pads the shallower branches with delay chains (234 stages on t10).
+On t6, after cutting, 13 stages stood above the video and always-on registers and 14
+above the input gate, and these toggle in every cycle. The baseline built them of ``BUFx12f``, and
+the flow now builds them of ``BUFx2``, at 19 to 24 ps a stage. Cutting only stages that
+serve one group alone (t5) left the video branch 103 ps late at SS, because the video
+and always-on registers share their chain. Cutting the stages that serve fewest groups
+first (t6) spent the input gate's own registers' margin on their short chain, and the
+registers behind its register-level gates stayed 54 ps late. Taking the shared stages
+first, in two rounds, holds every branch within 25 ps of the mean (t7 and later).
+
+The port's driver carried the wire to the first tree buffers, with 15.8 fF and 79 ps
+of slew at ``clkbuf_0_clk/A`` at SS (t6). A ``BUFx16f`` at the pin takes that wire.
+
+Most hold buffers sit on scan shift paths between neighbouring flops of different
+branches. Of the 3,712 of t1, 2,521 drive a scan input (sequencer 934, assembler 619,
+MAC array 378, register file 242), 1,599 other logic and 48 a macro input, where one
+buffer can drive several. They fall with the spread between branches, from 4,562 on
+the baseline to 2,386 on t10.
+
+Open and unchecked
+------------------
+
+- One pin stays over 60 ps at TT on t10: the input of the packet buffer's clock buffer
+  (``macro_clkbuf_11/A``, 95.7 ps). Its source net lies 141 um away, since the engine's
+  own registers do not reach the north-east corner. Moving the buffer midway (t11)
+  moved the slew to the macro pin (143 ps at TT).
+- Seven more pins exceed 60 ps at SS on t10 (up to 73 ps on the enable-side gate
+  ``_107120_`` and its first buffer). The tree was built for 55 ps at SS, and the
+  repeaters take only nets over that limit after the tree builder.
+- No trial was routed, and sign-off did not run on any of them. The figures rest on
+  placement parasitics and on the macros' typical-only timing views.
+- Clock power was not measured. The ungated delay stages fell from 38 to 23 and are
+  ``BUFx2`` instead of ``BUFx12f``, but their idle power has no figure yet.
+- The measured port-register set is larger than sign-off's. Sign-off's own
+  ``clocks`` check on the routed tree decides the pending row.
