@@ -96,6 +96,20 @@ proc pin_arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
+# register gates over the slew limit
+# a few register-level gates drive their subtree's first buffer from far off, 73 ps at SS from an ICGx1
+set stronger 0
+foreach inst $gates {
+  set pin [get_pins "[plain_name $inst]/GCLK"]
+  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $clock_slew_limit_ps} {
+    $inst swapMaster [[ord::get_db] findMaster $branch_gate_cell]
+    incr stronger
+  }
+}
+utl::report "cts: $stronger register-level gates made stronger"
+detailed_placement
+estimate_parasitics -placement
+
 # delay chains above every gate
 # the tree builder pads the ungated branches with delay chains of its largest buffer to match the gated
 # branches, and these toggle in every cycle, idle included; a small buffer gives about the same delay per
@@ -307,10 +321,11 @@ foreach group {video island u_cg_input.u_icg u_cg_engine.u_icg} {
 }
 
 # macro clock pins on the register tree
-# each pin gets a buffer of its own beside the pin, fed from a net of its own gate's tree, one macro to a net;
-# the net is the one whose arrival, with the buffer and a wire that grows with the square of its length,
-# comes nearest to a little ahead of the registers' mean, with a penalty on distance, since a long clock
-# wire breaks the slew limit; the lead eases the hold checks at the macro inputs, which need about 50 ps
+# each pin gets two buffers of its own, one midway and one beside the pin, fed from a net of its own gate's
+# tree, one macro to a net; the net is the one whose arrival, with the buffers and a wire that grows with
+# the square of its length, comes nearest to a little ahead of the registers' mean, with a penalty on
+# distance; the packet buffer's nearest source lies 140 um away, and one buffer alone left 96 ps of slew at
+# TT on that wire; the lead eases the hold checks at the macro inputs, which need about 50 ps
 # the net of a gate's tree nearest in arrival and place for a macro clock pin, other than those taken
 proc macro_source {iterm name target taken error} {
   set block [ord::get_db_block]
@@ -329,7 +344,7 @@ proc macro_source {iterm name target taken error} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set distance [to_um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
     set arrival [pin_arrival [plain_name $inst]/[[$driver getMTerm] getName]]
-    set estimate [expr {$arrival + 25.0 + 0.002 * $distance * $distance + $error}]
+    set estimate [expr {$arrival + 50.0 + 0.001 * $distance * $distance + $error}]
     set cost [expr {abs($estimate - $target) + 0.3 * $distance}]
     if {$best eq "" || $cost < [lindex $best 1]} {
       set best [list $net $cost $estimate $distance]
@@ -341,6 +356,16 @@ proc macro_source {iterm name target taken error} {
   return $best
 }
 
+# a buffer midway between its source's driver and the pin that it drives
+proc place_between {buffer driver iterm} {
+  set box [$driver getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax] + [$pin xMin] + [$pin xMax]) / 4}]
+  set y [expr {([$box yMin] + [$box yMax] + [$pin yMin] + [$pin yMax]) / 4}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 set target [expr {$mean - $macro_clock_lead_ps}]
 set taken {}
 set macro_estimates {}
@@ -350,15 +375,21 @@ foreach item $macro_clocks {
   lassign [macro_source $iterm $name $target $taken 0.0] net cost estimate distance
   lappend taken [$net getName]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "macro_clkbuf_$index"]
+  set middle [odb::dbNet_create $block "macro_clkmid_$index"]
+  $middle setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $middle
+  place_between $buffer [[net_driver $net] getInst] $iterm
+  set last [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "macro_clkpin_$index"]
   set output [odb::dbNet_create $block "macro_clknet_$index"]
   $output setSigType CLOCK
-  lappend taken [$output getName]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
+  lappend taken [$middle getName] [$output getName]
+  [$last findITerm A] connect $middle
+  [$last findITerm Y] connect $output
   $iterm connect $output
   set pin [$iterm getBBox]
-  $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
+  $last setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $last setPlacementStatus PLACED
   dict set macro_estimates "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]" $estimate
   utl::report [format "cts: %s/%s from %s, %.1f um, about %.1f ps against %.1f" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$net getName] $distance $estimate $target]
@@ -381,12 +412,14 @@ foreach item $macro_clocks {
   if {$net ne $source} {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $net
+    place_between $buffer [[net_driver $net] getInst] $iterm
     lappend taken [$net getName]
     utl::report [format "cts: %s moved from %s to %s, %.1f um, about %.1f ps" $pin_name [$source getName] \
       [$net getName] $distance $estimate]
   }
   incr index
 }
+detailed_placement
 estimate_parasitics -placement
 foreach item $macro_clocks {
   lassign $item iterm
