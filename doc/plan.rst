@@ -318,7 +318,7 @@ are. The trunk therefore runs east along the band to the engine gate, about 100 
 the pin, and north-east to the input gate, about 35 um away, while the video tree
 spans the band from the west edge to the east edge.
 
-.. list-table:: Gate positions from the tree builder (Clock tree trials, trial t10)
+.. list-table:: Gate positions from the tree builder (Clock tree trials, trial t14)
    :header-rows: 1
 
    * - Gate
@@ -353,21 +353,23 @@ spans the band from the west edge to the east edge.
 
 The deepest branch passes three gates: the engine gate, a second-level gate and a
 register-level gate. Each gate's subtree spans most of the core, so each takes two to
-five buffer stages, and the deepest register sees 15 buffer stages (two of them delay
-stages and two repeaters) and three gates.
+five buffer stages. The latest register in trial t14 (``u_sequencer.item_frame_end``,
+562 ps at SS with the late derate) sees 15 buffer stages, two of them delay stages and
+two repeaters, and three gates.
 At SS a ``BUFx16f`` stage costs 25 to 40 ps, an ``ICGx4`` 36 ps and an ``ICGx1``
 30 ps. The insertion aimed for is therefore a mean register arrival of about 470 ps
 at SS and 290 ps at FF, with every register within 50 ps of the mean at SS and 35 ps
-at FF. The macro clock pins hang on the register tree, each through a ``BUFx8`` of its
-own that is fed from its gate's tree and aimed 20 ps ahead of the mean, because each
-macro input needs about 50 ps of hold and the read paths bind setup.
+at FF. The macro clock pins hang on the register tree, each through two ``BUFx8`` of
+its own (one midway, one at the pin) that are fed from its gate's tree and aimed 20 ps
+ahead of the mean, because each macro input needs about 50 ps of hold and the read
+paths bind setup.
 
 The port-register limit of the timing budget is split between the offset of a
 branch's mean and the spread inside the branch. The tree builder pads the shallower
 branches with delay chains, and the flow removes chain stages where every branch
 behind a stage stands above the mean. A stage is about 25 ps at SS, so a branch mean
 is set to within about 12 ps there. The ungated branches move by another 30 ps against
-the gated ones between SS and FF (video +21 ps at SS and -10 ps at FF in trial t10),
+the gated ones between SS and FF (video +22 ps at SS and -10 ps at FF in trial t14),
 because their chains scale differently with the corner. Branch offsets are therefore
 held within 25 ps of the mean, which leaves 19 ps on either side for the spread inside
 a branch with port registers (video, input and sinks). The other branches are bound only by
@@ -380,14 +382,15 @@ gate) toggle in every cycle, idle included, so they are built of ``BUFx2`` (19 t
 24 ps a stage at SS) rather than of the tree builder's largest buffer. The always-on
 registers carry no port budget, but they share the video branch's chain, so they
 stand near the mean as well. The enables of the root and second-level gates stay met
-with the gates at the centres of their loads. In trial t10 the engine gate's enable
-has 81 ps of slack at SS, the sequencer gate's 299 ps and the input gate's 55 ps.
+with the gates at the centres of their loads. In trial t14 the engine gate's enable
+has 81 ps of slack at SS, the sequencer gate's 301 ps and the input gate's 50 ps.
 
 The clock-pin slew limit is 60 ps at TT, and the tree is built for 55 ps at SS. Clock
 wires are estimated on M5 (``set_wire_rc -clock``), leaf clusters are at most 20 um
 across, and every clock net that is still over the limit after the tree builder gets
 repeaters, with every load cluster of that net taking as many as its farthest one
-needs, spaced at most 40 um apart, so that its branches stay balanced.
+needs, spaced at most 40 um apart, so that its branches stay balanced. A register-level
+gate whose output is over the limit takes the ``ICGx4`` of the branch gates.
 
 Resets
 ~~~~~~

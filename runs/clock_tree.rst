@@ -7,8 +7,8 @@ macros). The tree of that pass, from the script of commit 94c0d84, is the baseli
 trial was measured on its ``4_cts.odb`` with placement parasitics, in one session for
 each corner (SS, FF and TT), with the SDC read as in functional mode and ``scan_en``
 held low. The figures are therefore estimates before routing, not sign-off figures.
-Trial t10 is the tree of commit 350374a, and trial t12 repeated it from that commit with
-the same figures.
+Trial t14 is the tree of commit 0613f6d and trial t15 repeats it from that commit. Trial
+t10, the tree of commit 350374a, was repeated as t12 with the same figures.
 
 The measurement takes the arrival at each register clock pin as the midpoint of its
 early and late arrival at the corner, and the mean over all ``clk`` registers. Port
@@ -64,6 +64,11 @@ Trials
      - t10 with the macro buffer midway between its source and the pin
    * - t12
      - t10 again, from commit 350374a
+   * - t13
+     - t10 with two buffers for each macro pin, one midway and one beside the pin
+   * - t14
+     - register-level gates whose output is over 55 ps at SS take ``ICGx4``
+       (commit 0613f6d)
 
 .. list-table:: Figures (ps; register insertion as least to most, with the mean)
    :header-rows: 1
@@ -200,13 +205,35 @@ Trials
      - -2.9
      - +9.6
      - 2,390
+   * - t13
+     - 431 to 520 (471)
+     - 266 to 326 (291)
+     - 445 to 468
+     - -36 / +32, -18 / +17, -25 / +22 (0)
+     - 53 (0)
+     - 73 (7)
+     - 23
+     - +4.1
+     - +9.6
+     - 2,326
+   * - t14
+     - 431 to 520 (470)
+     - 266 to 326 (291)
+     - 445 to 468
+     - -36 / +28, -18 / +14, -24 / +17 (0)
+     - 53 (0)
+     - 62 (5)
+     - 23
+     - +3.0
+     - +5.5
+     - 2,278
 
-The flow's own view at the end of t10 (both corners, ``scan_en`` free) is setup
-+2.81 ps, hold +9.65 ps and TNS 0, with a design area of 19,709 um2, against -24.03 ps,
--96.82 ps, -542.58 ps and 19,817 um2 on the baseline. Before repair t10 stood at
--152.18 ps and -38.87 ps. The worst setup endpoints were gate enables (a register-level
-gate's at -152 ps, the sink gates' down to -123 ps), which repair closed, and the hold
-repair began with 2,405 violating endpoints, against 3,662 on the baseline.
+The flow's own view at the end of t14 (both corners, ``scan_en`` free) is setup
++7.24 ps, hold +9.65 ps and TNS 0, with a design area of 19,701 um2, against -24.03 ps,
+-96.82 ps, -542.58 ps and 19,817 um2 on the baseline. Before repair t14 stood at
+-156.57 ps and -38.87 ps. The worst setup endpoints were gate enables (a register-level
+gate's at -157 ps, the sink gates' down to -123 ps), which repair closed. The hold
+repair began with 2,296 violating endpoints on t14 and 3,662 on the baseline.
 
 Causes and fixes
 ----------------
@@ -217,8 +244,35 @@ the engine gate at (96.5, 93.7) um, and t3, with the gates beside the port, buil
 same tree as t2. The script therefore gives no gate a position.
 
 The single-drive engine gate drove its subtree's first buffer with 111.6 ps of slew
-and 61.5 ps of delay at SS. As an ``ICGx4`` it gives 33.4 ps and 36.3 ps. With
-``BUFx16f`` stages as well, the mean insertion fell from 541 to 479 ps at SS (t1).
+and 61.5 ps of delay at SS. As an ``ICGx4`` it gives 33.4 ps and 36.3 ps, on the path
+to the latest register of t14 (fanout, load in fF, slew, delay and time in ps, at SS):
+
+.. code-block:: text
+
+     1    2.8   20.5    6.3    6.3 ^ clk (in)
+     2   15.3   18.5   26.0   32.3 ^ clkbuf_port/Y (BUFx16f_ASAP7_75t_L)
+     2    6.0   12.9   39.9   72.2 ^ clkbuf_0_clk/Y (BUFx16f_ASAP7_75t_L)
+     1    7.4   12.9   24.4   96.6 ^ clkbuf_1_1__f_clk/Y (BUFx16f_ASAP7_75t_L)
+     2    8.8   33.4   36.3  132.9 ^ u_cg_engine.u_icg/GCLK (ICGx4_ASAP7_75t_L)
+     2   11.6   17.5   32.3  165.2 ^ clkbuf_0_clk_engine/Y (BUFx16f_ASAP7_75t_L)
+     2   19.0   23.6   31.9  197.1 ^ clkbuf_1_1_0_clk_engine/Y (BUFx16f_ASAP7_75t_L)
+     2   11.4   17.5   41.8  238.8 ^ clkbuf_leaf_4_clk_engine/Y (BUFx16f_ASAP7_75t_L)
+     2    6.8   27.0   37.2  276.0 ^ u_cg_seq.u_icg/GCLK (ICGx4_ASAP7_75t_L)
+     3   13.1   19.0   29.7  305.6 ^ clkbuf_0_clk_seq/Y (BUFx16f_ASAP7_75t_L)
+     4   13.9   19.9   31.4  337.0 ^ clkbuf_2_3_0_clk_seq/Y (BUFx16f_ASAP7_75t_L)
+     1    3.1    9.8   25.6  362.6 ^ delaybuf_97_clk/Y (BUFx16f_ASAP7_75t_L)
+     7   23.7   28.0   27.2  389.8 ^ delaybuf_98_clk/Y (BUFx16f_ASAP7_75t_L)
+     4   14.4   20.2   32.5  422.2 ^ clkbuf_leaf_15_clk_seq/Y (BUFx16f_ASAP7_75t_L)
+     1    2.3   32.1   30.0  452.2 ^ _107197_/GCLK (ICGx1_ASAP7_75t_L)
+     2    9.8   16.0   28.3  480.5 ^ clkbuf_0__057745_/Y (BUFx16f_ASAP7_75t_L)
+     2   11.0   16.4   30.6  511.1 ^ clkbuf_1_1__f__057745_/Y (BUFx16f_ASAP7_75t_L)
+     1    7.0   14.0   24.9  536.0 ^ clkrep_24/Y (BUFx12f_ASAP7_75t_L)
+     1    5.5   11.6   23.2  559.2 ^ clkrep_25/Y (BUFx12f_ASAP7_75t_L)
+                14.1    2.9  562.0 ^ u_sequencer.item_frame_end$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+
+With ``BUFx16f`` stages as well, the mean insertion fell from 541 to 479 ps at SS
+(t1). One register-level gate (``_107120_``) drove its subtree's first buffer from far off
+with 73 ps of slew at SS (t13), and such gates now take ``ICGx4`` as well (t14).
 
 The baseline hung the packet buffer's clock pin on a leaf 74.5 um away, 166 ps after
 the mean at SS with 156 ps of slew, and the hold repair then began at
@@ -232,7 +286,11 @@ the mean at SS with 156 ps of slew, and the hold repair then began at
 A buffer of its own at each pin, fed from the net whose arrival suits, brought the
 macro pins to 446 to 472 ps at SS (t10), up to 25 ps ahead of the mean. The estimate
 alone left them up to 30 ps late (t2), because the buffer's input wire loads its
-source net, so a second pass corrects each pin by its own error (t4).
+source net, so a second pass corrects each pin by its own error (t4). The packet
+buffer's nearest source net lies 141 um away, since the engine's own registers do not
+reach the north-east corner. One buffer at the pin left 95.7 ps of slew at TT on its
+input (t10), and one midway moved that slew to the macro pin (143 ps at TT, t11). Two
+buffers, one midway and one at the pin, keep both under 54 ps (t13).
 
 The engine's own registers lie all over the core, and the tree builder reaches them
 with long leaf wires:
@@ -273,13 +331,9 @@ the baseline to 2,386 on t10.
 Open and unchecked
 ------------------
 
-- One pin stays over 60 ps at TT on t10: the input of the packet buffer's clock buffer
-  (``macro_clkbuf_11/A``, 95.7 ps). Its source net lies 141 um away, since the engine's
-  own registers do not reach the north-east corner. Moving the buffer midway (t11)
-  moved the slew to the macro pin (143 ps at TT).
-- Seven more pins exceed 60 ps at SS on t10 (up to 73 ps on the enable-side gate
-  ``_107120_`` and its first buffer). The tree was built for 55 ps at SS, and the
-  repeaters take only nets over that limit after the tree builder.
+- No pin exceeds 60 ps at TT on t14, but five exceed it at SS, by up to 1.7 ps, all on
+  one register-level gate's subtree (``clkbuf_4_13_0__057846_/A``, 61.7 ps). The
+  repeaters take nets over 55 ps only once the tree builder is done, and in two rounds.
 - No trial was routed, and sign-off did not run on any of them. The figures rest on
   placement parasitics and on the macros' typical-only timing views.
 - Clock power was not measured. The ungated delay stages fell from 38 to 23 and are

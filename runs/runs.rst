@@ -58,13 +58,13 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - 1,278 router violations after eight rounds; 1,289 markers in sign-off; 61 shorts in LVS
      - 19,817 (57% with macros) before fill; 11,488 in sign-off's cell area
      - ``second_pass.rst``
-   * - clock-tree-t10
-     - 350374a (tree stage only, on the placed database of 94c0d84)
+   * - clock-tree-t14
+     - 0613f6d (tree stage only, on the placed database of 94c0d84)
      - clock tree and its repair
-     - +2.8 (flow)
+     - +7.2 (flow)
      - 0
      - +9.7 (flow)
      - not routed
      - not routed
-     - 19,709 (57% with macros)
+     - 19,701 (57% with macros)
      - ``clock_tree.rst``
