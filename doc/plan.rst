@@ -372,10 +372,10 @@ is set to within about 12 ps there. The ungated branches move by another 30 ps a
 the gated ones between SS and FF (video +22 ps at SS and -10 ps at FF in trial t14),
 because their chains scale differently with the corner. Branch offsets are therefore
 held within 25 ps of the mean, which leaves 19 ps on either side for the spread inside
-a branch with port registers (video, input and sinks). The other branches are bound only by
-hold. Every picosecond between neighbouring scan flops on different branches costs
-hold buffers on the shift paths, and the sequencer branch, whose 5,050 registers span
-87 ps at SS, sets that cost.
+a branch with port registers (video, input and sinks). The other branches are bound
+only by hold. Every picosecond between neighbouring scan flops on different branches
+costs hold buffers on the shift paths, and the sequencer branch, whose 5,050 registers
+span 87 ps at SS, sets that cost.
 
 The chains above every gate (on the video and always-on branch and above the input
 gate) toggle in every cycle, idle included, so they are built of ``BUFx2`` (19 to

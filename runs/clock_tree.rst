@@ -7,8 +7,9 @@ macros). The tree of that pass, from the script of commit 94c0d84, is the baseli
 trial was measured on its ``4_cts.odb`` with placement parasitics, in one session for
 each corner (SS, FF and TT), with the SDC read as in functional mode and ``scan_en``
 held low. The figures are therefore estimates before routing, not sign-off figures.
-Trial t14 is the tree of commit 0613f6d and trial t15 repeats it from that commit. Trial
-t10, the tree of commit 350374a, was repeated as t12 with the same figures.
+Trial t14 is the tree of commit 0613f6d, and t15 repeated it from that commit with the
+same figures. Trial t10, the tree of commit 350374a, was repeated as t12, also with the
+same figures.
 
 The measurement takes the arrival at each register clock pin as the midpoint of its
 early and late arrival at the corner, and the mean over all ``clk`` registers. Port
@@ -271,8 +272,8 @@ to the latest register of t14 (fanout, load in fF, slew, delay and time in ps, a
                 14.1    2.9  562.0 ^ u_sequencer.item_frame_end$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
 
 With ``BUFx16f`` stages as well, the mean insertion fell from 541 to 479 ps at SS
-(t1). One register-level gate (``_107120_``) drove its subtree's first buffer from far off
-with 73 ps of slew at SS (t13), and such gates now take ``ICGx4`` as well (t14).
+(t1). One register-level gate (``_107120_``) drove its subtree's first buffer from far
+off with 73 ps of slew at SS (t13), and such gates now take ``ICGx4`` as well (t14).
 
 The baseline hung the packet buffer's clock pin on a leaf 74.5 um away, 166 ps after
 the mean at SS with 156 ps of slew, and the hold repair then began at
@@ -309,15 +310,15 @@ neighbours. Giving every cluster of such a net the same number of repeaters (t10
 keeps the branches balanced, and the sequencer branch spans 87 ps at SS against 104
 with repeaters on the far clusters only (t9).
 
-The tree builder pads the shallower branches with delay chains (234 stages on t10).
-On t6, after cutting, 13 stages stood above the video and always-on registers and 14
-above the input gate, and these toggle in every cycle. The baseline built them of ``BUFx12f``, and
-the flow now builds them of ``BUFx2``, at 19 to 24 ps a stage. Cutting only stages that
-serve one group alone (t5) left the video branch 103 ps late at SS, because the video
-and always-on registers share their chain. Cutting the stages that serve fewest groups
-first (t6) spent the input gate's own registers' margin on their short chain, and the
-registers behind its register-level gates stayed 54 ps late. Taking the shared stages
-first, in two rounds, holds every branch within 25 ps of the mean (t7 and later).
+The tree builder pads the shallower branches with delay chains (234 stages on t10). On
+t6, after cutting, 13 stages stood above the video and always-on registers and 14 above
+the input gate, and these toggle in every cycle. The baseline built them of ``BUFx12f``,
+and the flow now builds them of ``BUFx2``, at 19 to 24 ps a stage. Cutting only stages
+that serve one group alone (t5) left the video branch 103 ps late at SS, because the
+video and always-on registers share their chain. Cutting the stages that serve fewest
+groups first (t6) spent the input gate's own registers' margin on their short chain, and
+the registers behind its register-level gates stayed 54 ps late. Taking the shared
+stages first, in two rounds, holds every branch within 25 ps of the mean (t7 and later).
 
 The port's driver carried the wire to the first tree buffers, with 15.8 fF and 79 ps
 of slew at ``clkbuf_0_clk/A`` at SS (t6). A ``BUFx16f`` at the pin takes that wire.
@@ -326,7 +327,7 @@ Most hold buffers sit on scan shift paths between neighbouring flops of differen
 branches. Of the 3,712 of t1, 2,521 drive a scan input (sequencer 934, assembler 619,
 MAC array 378, register file 242), 1,599 other logic and 48 a macro input, where one
 buffer can drive several. They fall with the spread between branches, from 4,562 on
-the baseline to 2,386 on t10.
+the baseline to 2,278 on t14.
 
 Open and unchecked
 ------------------
