@@ -68,3 +68,13 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - not routed
      - 19,817 (57% with macros) after global route
      - ``floorplan_rows.rst``
+   * - clock-tree-t14
+     - 0613f6d (tree stage only, on the placed database of 94c0d84)
+     - clock tree and its repair
+     - +7.2 (flow)
+     - 0
+     - +9.7 (flow)
+     - not routed
+     - not routed
+     - 19,701 (57% with macros)
+     - ``clock_tree.rst``
