@@ -320,9 +320,9 @@ and every gate's enable is high in each cycle whose closing edge may change a fl
 behind it. Every gate's test enable is ``scan_en``. Macro clock pins hang on the
 register tree.
 
-The engine and sequencer gates stand next to the root, so they sample their enables a
-whole branch latency (about 500 ps at SS after the first clock tree) before the flops
-that form the conditions launch. Their enables therefore come from two always-on
+The engine and sequencer gates stand at the top of the tree, so they sample their
+enables most of a branch latency (about 500 ps at SS after the first clock tree) before
+the flops that form the conditions launch. Their enables therefore come from two always-on
 registers (``engine_on_q``, ``seq_on_q``) that take the conditions one cycle earlier.
 Each branch opens one cycle after its first condition rises and closes one cycle after
 the last one falls. The synchronized register request also opens the engine gate
