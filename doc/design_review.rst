@@ -227,7 +227,9 @@ configuration copies and the gate timing table).
      - medium
      - Each lane takes ``CS_RATE`` at position 0 of its block, and the interface says
        that a change takes effect from the sink's next channel status block.
-     - open (run ``config`` with a ``CS_RATE`` write at position 25)
+     - run ``config`` (a ``CS_RATE`` write lands between the items at positions 24 and 25
+       of one layout 0 packet, and the next block carries the new value); the earlier
+       lane, which took the rate at each item, fails it at position 25
    * - DR-23
      - The Resets section says that every other flop on ``clk`` is cleared two cycles
        after assertion. When the engine gate is closed at assertion, its registered

@@ -275,7 +275,8 @@ Each sink keeps its own channel status block position, from 0 to 191. It is 0 fo
 first output frame after the sink is enabled or after its channel count or ratio
 changes, and it advances by one per output frame, wrapping at 192. Position 0 sets the
 frame's ``B`` bit. The C bit at position q is bit q of the captured input block, except
-bits 24 to 27, which are bits 0 to 3 of the sink's ``CS_RATE`` field. The block is
+bits 24 to 27, which are bits 0 to 3 of the sink's ``CS_RATE`` field as it stood when
+the packet holding the block's position 0 was built. The block is
 captured from the C bit of input channel 0 of every frame, in frame order, at the position that the input's ``B`` marks (position 0 at a
 frame with ``B`` set, one more for each following frame, wrapping at 192). The captured
 block is all zero after reset. A packet that holds frame n is built from the block as
@@ -346,7 +347,8 @@ whole of that frame. A change therefore takes effect at a frame boundary. A sink
 enabled in a frame's configuration and was disabled in the previous frame's, or whose
 channel count or ratio differs from the previous frame's, restarts its fill and its
 channel status position, and drops a layout 0 output packet that is not yet complete.
-Changing ``CS_RATE`` takes effect from the next packet built.
+A ``CS_RATE`` write takes effect from the sink's next channel status block, so the
+four rate bits of one block always come from one value.
 
 Disabling a sink (``ENABLE`` written 0) empties its ring, abandons the packet being sent
 and drops ``txN_valid`` at the second ``clk`` edge after the write is performed, before

@@ -56,6 +56,7 @@ module aud_packet_assembler (
   logic [1:0]       lane_count [8];
   logic [2:0][55:0] lane_subpacket [8];
   logic [2:0]       lane_block_start [8];
+  logic [3:0]       lane_rate [8];
 
   // item decode
   logic       item_carried;
@@ -143,7 +144,7 @@ module aud_packet_assembler (
   logic [3:0] stage_cs_rate;
   logic       status_bit;
 
-  assign stage_cs_rate = sink_cs_rate[stage_sink];
+  assign stage_cs_rate = lane_rate[stage_sink];
   assign status_bit = (stage_position[7:2] == 6'd6) ? stage_cs_rate[stage_position[1:0]]
                                                      : captured_block[stage_position];
 
@@ -250,6 +251,7 @@ module aud_packet_assembler (
     logic             enable_q;
     logic [2:0][55:0] subpacket;
     logic [2:0]       block_start;
+    logic [3:0]       rate;
 
     // configuration copy
     // each lane copies its sink's enable and CS_RATE on the engine clock, which runs at the edge after every
@@ -286,6 +288,13 @@ module aud_packet_assembler (
       end
     end
 
+    // the rate is taken at position 0, so bits 24 to 27 of one block never mix two writes
+    always_ff @(posedge clk_sink[n]) begin
+      if (item_here & item_has_samples & (frame_position == 8'd0)) begin
+        rate <= sink_cs_rate[n];
+      end
+    end
+
     always_ff @(posedge clk_sink[n]) begin
       for (int k = 0; k < 3; k++) begin
         if (store_here & (stage_slot == 2'(k))) begin
@@ -299,6 +308,7 @@ module aud_packet_assembler (
     assign lane_count[n] = count;
     assign lane_subpacket[n] = subpacket;
     assign lane_block_start[n] = block_start;
+    assign lane_rate[n] = rate;
 
     assign sink_active[n] = item_here
                           | (stage_valid & (stage_sink == 3'(n)))

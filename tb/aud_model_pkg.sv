@@ -295,6 +295,7 @@ package aud_model_pkg;
     logic [15:0]      sink_config [SINKS];
     logic [15:0]      used_config [SINKS];
     int               position [SINKS];
+    logic [3:0]       block_rate [SINKS];
     // a sink's history holds its fill, newest first, up to 48 frames
     logic [7:0][23:0] history [SINKS][$];
     aud_output_frame  pending [SINKS][$];
@@ -320,6 +321,7 @@ package aud_model_pkg;
         sink_config[s] = '0;
         used_config[s] = '0;
         position[s] = 0;
+        block_rate[s] = '0;
         history[s].delete();
         pending[s].delete();
         expected[s].delete();
@@ -382,9 +384,12 @@ package aud_model_pkg;
       return sat24((sum + 64'sd16384) >>> 15);
     endfunction
 
+    // CS_RATE is taken at position 0 of each block
     function bit status_bit(input int s, input int q);
+      if (q == 0)
+        block_rate[s] = sink_config[s][15:12];
       if (q >= 24 && q <= 27)
-        return sink_config[s][12 + q - 24];
+        return block_rate[s][q - 24];
       return block[q];
     endfunction
 

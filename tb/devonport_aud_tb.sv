@@ -2214,6 +2214,24 @@ class aud_bench;
         send(layout0_packet(4), 200);
       wait_idle();
     end
+
+    // a CS_RATE write between the items of the packet at positions 24 to 27 takes effect at the next block
+    set_sink(0, 0, 1, 0, 0);
+    set_sink(0, 1, 2, 0, 10);
+    burst_start();
+    for (int p = 0; p < 6; p++)
+      send(layout0_packet(4), 200);
+    wait_idle();
+    burst_start();
+    send(layout0_packet(4));
+    wait_sent();
+    wait_cycles(70);
+    set_sink(0, 1, 2, 0, 5);
+    wait_idle();
+    burst_start();
+    for (int p = 0; p < 48; p++)
+      send(layout0_packet(4), 200);
+    wait_idle();
     check_counters("configuration");
   endtask
 
