@@ -212,10 +212,15 @@ configuration copies and the gate timing table).
        restarts when the sink is enabled, so it gives no single outcome. The RTL sends
        the item (the lane tests its ``ENABLE`` copy when the item arrives).
      - medium
-     - Each sequencer copy keeps a flag that a disable was seen since the last frame
-       load, so the next frame restarts, and the lane drops items of frames loaded
-       before the re-enable. The interface states this outcome.
-     - open (run ``config`` with a disable and re-enable inside one frame)
+     - Each sequencer copy keeps a flag, on the engine clock, that a disable was seen
+       since the last frame load, so the next frame restarts. Frames in flight at the
+       disable lose their restart, and the lane takes no item after a disable until a
+       restart, so it drops the items of frames loaded before the enable. The interface
+       states this outcome.
+     - run ``config`` (sink 2 disabled and enabled again while an output frame is in the
+       engine, once plainly and once with that frame restarting the sink, and sink 6
+       disabled and enabled between frames); the former RTL sends the frame in flight
+       and carries the old history on
    * - DR-22
      - ``CS_RATE`` changed inside a block. A two-channel sink fed by layout 0 packets of
        four frames holds channel status positions 24 to 27 in one packet. Each

@@ -343,11 +343,13 @@ that acknowledge, so a write is in effect everywhere before the master sees it
 acknowledged.
 
 The sequencer reads each sink's configuration when it loads a frame, and uses it for the
-whole of that frame. A change therefore takes effect at a frame boundary. A sink that is
-enabled in a frame's configuration and was disabled in the previous frame's, or whose
-channel count or ratio differs from the previous frame's, restarts its fill and its
-channel status position, and drops a layout 0 output packet that is not yet complete.
-A ``CS_RATE`` write takes effect from the sink's next channel status block, so the
+whole of that frame. A change therefore takes effect at a frame boundary. A sink restarts
+at a frame in which it is enabled if it was disabled at any time since the previous frame
+was loaded, or if its channel count or ratio differs from the previous frame's. A restart
+clears its fill and its channel status position and drops a layout 0 output packet that is
+not yet complete, as a fresh enable does. A disable and an enable between two frame loads,
+even while a frame is being processed, therefore always restart the sink at the next
+frame. A ``CS_RATE`` write takes effect from the sink's next channel status block, so the
 four rate bits of one block always come from one value.
 
 Disabling a sink (``ENABLE`` written 0) empties its ring, abandons the packet being sent
@@ -356,7 +358,9 @@ the write is acknowledged, even in the middle of a packet. The link layer discar
 packet that ends without ``txN_last``. Disabling also drops the sink's incomplete layout 0
 packet and restarts its channel status position, as a restart does. Sink frames still
 in flight for a disabled sink are dropped without being counted, and no packet is sent
-to a disabled sink.
+to a disabled sink. This holds for every frame loaded before the disable, even when the
+sink is enabled again before that frame's packet is built, so the first packet after an
+enable holds only frames loaded after the enable.
 
 Ring and drops
 ~~~~~~~~~~~~~~

@@ -551,7 +551,8 @@ At most one item a cycle, with no back-pressure.
    * - ``item_restart``
      - out
      - 1
-     - first item since the sink was enabled or its channel count or ratio changed
+     - first item since the sink was enabled (or disabled and enabled again) or its
+       channel count or ratio changed
    * - ``item_channels``
      - out
      - 3
@@ -689,6 +690,14 @@ The synchronized request holds the engine gate open until well after the acknowl
 the engine clock runs at the edge after every write, and every copy takes the write at
 that edge, all together. No reader therefore sees part of a write, and a disabled sink's
 lane and scheduler clear their state at the same edge (DR-14).
+
+Beside each sequencer copy a flag on the engine clock records that the sink's ``ENABLE``
+was 0 at some edge since the last frame load, and is cleared in the cycle after a load.
+It sits on the engine clock because the sequencer clock may be stopped between two loads
+while the master disables and enables a sink. The sequencer restarts a sink whose flag is
+set at the next load, and while a sink is disabled it clears the restart of every frame
+in flight for it. Each assembler lane takes no item after a disable until an item with
+``item_restart``, so the frames loaded before the enable are dropped (DR-21).
 
 On the second full pass the worst routed setup path ran from ``u_regs.config_q[4][0]`` to
 ``u_assembler.g_lane[4].count[0]`` at -483 ps, through a placement buffer that drove

@@ -57,6 +57,7 @@ module aud_packet_assembler (
   logic [2:0][55:0] lane_subpacket [8];
   logic [2:0]       lane_block_start [8];
   logic [3:0]       lane_rate [8];
+  logic [7:0]       lane_waiting;
 
   // item decode
   logic       item_carried;
@@ -72,7 +73,7 @@ module aud_packet_assembler (
   logic [1:0] count_next;
 
   assign item_carried = item_valid & (item_has_samples | item_packet_end);
-  assign lane_item = item_carried & sink_enable[item_sink];
+  assign lane_item = item_carried & sink_enable[item_sink] & (!lane_waiting[item_sink] | item_restart);
 
   assign frame_position = item_restart ? 8'd0 : lane_position[item_sink];
   assign count_base = item_restart ? 2'd0 : lane_count[item_sink];
@@ -244,6 +245,7 @@ module aud_packet_assembler (
   // lanes
   for (genvar n = 0; n < 8; n++) begin : g_lane
     logic [4:0]       config_copy;
+    logic             item_enabled;
     logic             item_here;
     logic             store_here;
     logic [7:0]       position;
@@ -252,6 +254,7 @@ module aud_packet_assembler (
     logic [2:0][55:0] subpacket;
     logic [2:0]       block_start;
     logic [3:0]       rate;
+    logic             waiting;
 
     // configuration copy
     // each lane copies its sink's enable and CS_RATE on the engine clock, which runs at the edge after every
@@ -268,7 +271,10 @@ module aud_packet_assembler (
     assign sink_enable[n] = config_copy[0];
     assign sink_cs_rate[n] = config_copy[4:1];
 
-    assign item_here = item_carried & (item_sink == 3'(n)) & sink_enable[n];
+    // after a disable the lane takes nothing until the restart of a frame loaded after the enable, so the frames
+    // in flight at the disable are dropped even when the sink is enabled again before they arrive
+    assign item_enabled = item_carried & (item_sink == 3'(n)) & sink_enable[n];
+    assign item_here = item_enabled & (!waiting | item_restart);
     assign store_here = stage_store & (stage_sink == 3'(n));
 
     always_ff @(posedge clk_sink[n]) begin
@@ -276,14 +282,17 @@ module aud_packet_assembler (
         position <= 8'd0;
         count <= 2'd0;
         enable_q <= 1'b0;
+        waiting <= 1'b1;
       end else begin
         enable_q <= sink_enable[n];
         if (!sink_enable[n]) begin
           position <= 8'd0;
           count <= 2'd0;
+          waiting <= 1'b1;
         end else if (item_here) begin
           position <= position_next;
           count <= count_next;
+          waiting <= 1'b0;
         end
       end
     end
@@ -309,8 +318,9 @@ module aud_packet_assembler (
     assign lane_subpacket[n] = subpacket;
     assign lane_block_start[n] = block_start;
     assign lane_rate[n] = rate;
+    assign lane_waiting[n] = waiting;
 
-    assign sink_active[n] = item_here
+    assign sink_active[n] = item_enabled
                           | (stage_valid & (stage_sink == 3'(n)))
                           | ring_push[n]
                           | (sink_enable[n] ^ enable_q);

@@ -13,6 +13,7 @@ module aud_sequencer #(
   output logic [15:0]                 cycle_count,
 
   input  logic [127:0]                sink_config,
+  input  logic [7:0]                  sink_disabled,
 
   output logic                        coef_hold,
   input  logic                        coef_reg_busy,
@@ -273,7 +274,7 @@ module aud_sequencer #(
       config_channels[sink] = sink_config[16*sink+4 +: 3];
       config_ratio[sink] = sink_config[16*sink+9] ? 2'd2 : sink_config[16*sink+8 +: 2];
       config_restart[sink] = config_enable[sink]
-                           && (!previous_enable[sink]
+                           && (!previous_enable[sink] || sink_disabled[sink]
                                || config_channels[sink] != previous_channels[sink]
                                || config_ratio[sink] != previous_ratio[sink]);
     end
@@ -318,7 +319,9 @@ module aud_sequencer #(
     end
   end
 
+  // a frame in flight at a disable loses its restart, so that the lane drops its items
   always_ff @(posedge clk) begin
+    load_restart <= load_restart & config_enable;
     if (load_start) begin
       load_pairs <= fifo_head_desc[2:0];
       load_packet_end <= fifo_head_desc[3];
@@ -460,6 +463,7 @@ module aud_sequencer #(
   end
 
   always_ff @(posedge clk) begin
+    downmix_restart <= downmix_restart & config_enable;
     if (downmix_start) begin
       downmix_pairs <= load_pairs;
       downmix_upper_group <= load_groups[1];
@@ -591,6 +595,7 @@ module aud_sequencer #(
   end
 
   always_ff @(posedge clk) begin
+    record_restart <= record_restart & config_enable;
     if (record_start) begin
       record_pair <= 2'd0;
       record_left <= start_last_pair;
@@ -641,6 +646,7 @@ module aud_sequencer #(
       stage_pending <= '0;
       restart_pending <= '0;
     end else begin
+      restart_pending <= restart_pending & config_enable;
       if (stage_start) begin
         stage_active <= 1'b1;
         stage_pending <= record_pending;

@@ -355,6 +355,7 @@ module devonport_aud #(
   // the sequencer's fields (enable, channels, ratio) are copied on the engine clock, which runs at the edge
   // after every configuration write, so the wire from the register file ends in a flop
   logic [127:0] sequencer_config;
+  logic [7:0]   sequencer_disabled;
 
   for (genvar n = 0; n < 8; n++) begin : g_sequencer_config
     logic [5:0] copy;
@@ -369,6 +370,20 @@ module devonport_aud #(
     );
 
     assign sequencer_config[16 * n +: 16] = {6'd0, copy[5:4], 1'b0, copy[3:1], 3'd0, copy[0]};
+
+    // a disable seen since the last frame load, held on the engine clock because the sequencer clock may be
+    // stopped between two loads; the sequencer restarts the sink at the next load
+    logic disabled;
+
+    always_ff @(posedge clk_engine) begin
+      if (!rst_sync_n) begin
+        disabled <= 1'b1;
+      end else begin
+        disabled <= !copy[0] || (disabled && !(fifo_rd_en && fifo_rd_word == 3'd0));
+      end
+    end
+
+    assign sequencer_disabled[n] = disabled;
   end
 
   // engine
@@ -385,6 +400,7 @@ module devonport_aud #(
     .fifo_pop         (fifo_pop),
     .cycle_count      (cycle_count),
     .sink_config      (sequencer_config),
+    .sink_disabled    (sequencer_disabled),
     .coef_hold        (coef_hold),
     .coef_reg_busy    (coef_reg_busy),
     .coef_rd_en       (coef_rd_en),

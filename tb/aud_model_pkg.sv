@@ -357,6 +357,7 @@ package aud_model_pkg;
         pending[s].delete();
         expected[s].delete();
         position[s] = 0;
+        used_config[s][0] = 0;
       end
       sink_config[s] = value;
     endfunction
@@ -521,7 +522,7 @@ package aud_model_pkg;
         if (config_now[0]) begin
           channels = int'(config_now[6:4]) + 1;
           ratio = ratio_of(config_now[9:8]);
-          // a disable and enable between two frames restarts only the status position, at the disable
+          // a disable since the previous frame restarts the sink as a fresh enable does
           restart = !config_before[0] || config_before[6:4] != config_now[6:4] ||
                     ratio_of(config_before[9:8]) != ratio;
           if (restart) begin

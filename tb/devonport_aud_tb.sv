@@ -1993,6 +1993,15 @@ class aud_bench;
     end
   endtask
 
+  // one frame more when needed, so that the next frame is an output frame of the 2:1 sinks
+  task odd_frame_next();
+    if (model.frame_number % 2 == 0) begin
+      burst_start();
+      send_frame(16);
+      wait_idle();
+    end
+  endtask
+
   task test_config();
     int count_before [8];
     int inputs;
@@ -2038,11 +2047,7 @@ class aud_bench;
     phase_begin();
     for (int attempt = 0; attempt < 4; attempt++) begin
       int received;
-      if (model.frame_number % 2 == 0) begin
-        burst_start();
-        send_frame(16);
-        wait_idle();
-      end
+      odd_frame_next();
       received = packets_received[0];
       burst_start();
       send_frame(16);
@@ -2063,11 +2068,7 @@ class aud_bench;
     // a disable that meets the sink's frame in the engine sends nothing and counts nothing
     for (int attempt = 0; attempt < 2; attempt++) begin
       int received;
-      if (model.frame_number % 2 == 0) begin
-        burst_start();
-        send_frame(16);
-        wait_idle();
-      end
+      odd_frame_next();
       received = packets_received[0];
       burst_start();
       send_frame(16);
@@ -2081,6 +2082,30 @@ class aud_bench;
       burst_start();
       send_frame(16);
       send_frame(16);
+      wait_idle();
+    end
+
+    // a disable and enable inside one frame drop that frame's packet and restart the sink at the next frame
+    for (int s = 0; s < 8; s++)
+      set_sink(s, 1, 8, (s == 0) ? 0 : 1, s);
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      int received;
+      odd_frame_next();
+      // the second time the frame in flight also restarts the sink, for a new channel count
+      if (attempt == 1)
+        set_sink(2, 1, 6, 1, 2);
+      received = packets_received[2];
+      burst_start();
+      send_frame(16);
+      wait_sent();
+      set_sink(2, 0, 1, 0, 0);
+      set_sink(2, 1, 8, 1, 2);
+      wait_idle();
+      if (packets_received[2] != received)
+        fail("sink 2 sent the frame that was in flight at its disable and enable");
+      burst_start();
+      for (int f = 0; f < 3; f++)
+        send_frame(16);
       wait_idle();
     end
 
