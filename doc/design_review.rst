@@ -186,8 +186,10 @@ configuration copies and the gate timing table).
        Sink row: every cycle with a sink frame, ring write, ring read or beat of sink
        n, and the cycle after its ``ENABLE`` copy changes. The monitor takes the same
        rules.
-     - open (monitor rules, and a bad input in ``tests/cases`` that holds the engine
-       gate closed during a write)
+     - ``make gating`` (monitor rules ``engine_open``, ``engine_register``,
+       ``sink_open``, ``sink_frame`` and ``sink_enable`` in every bench run);
+       ``make gating-selftest`` fails each new rule on a faulty copy, the engine gate
+       closed at a write among them
    * - DR-20
      - The clock branch table gives the input gate's enable as ``rx_valid``, a packet
        in progress and reset, while the gate timing row asks for it in the cycle
@@ -199,7 +201,9 @@ configuration copies and the gate timing table).
      - low
      - Add a pending change of ``rx_ready`` to the input gate's enable in the clock
        branch table, and an open rule for it to the monitor.
-     - open (monitor rule)
+     - ``make gating`` (monitor rule ``input_ready``); ``make gating-selftest`` fails it
+       in run ``config``, where the FIFO fills and frees its slots between packets, on a
+       copy without the pending change
    * - DR-21
      - Disable and re-enable inside one frame. Sink 2 runs at 2:1 and frame n is
        loaded with ``ENABLE`` 1. During its downmix the master writes ``ENABLE`` 0

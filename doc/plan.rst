@@ -288,12 +288,12 @@ Clocks, resets and gating
        gate enable logic and the registered enables of the engine and sequencer gates
    * - input
      - ``u_cg_input``
-     - ``rx_valid``, packet in progress, reset
+     - ``rx_valid``, packet in progress, a pending change of ``rx_ready``, reset
      - ``u_extractor``, FIFO write side
    * - engine
      - ``u_cg_engine``
-     - frame in FIFO, packet in progress, engine work, any sink active, register request
-       or access, reset
+     - frame in FIFO, packet in progress, engine work, any gate below it enabled, register
+       request or access, reset
      - register file, coefficient memory, packet buffer, assembler common part,
        configuration copies
    * - sequencer
@@ -306,8 +306,8 @@ Clocks, resets and gating
      - MAC unit n
    * - sink n
      - ``u_cg_sinkN`` under engine
-     - a sink frame for sink n, a packet in its ring or in flight, a change of its
-       enable, reset
+     - a sink frame for sink n while it is enabled, a packet in its ring or in flight, a
+       change of its enable, reset
      - assembler lane n, ``u_schedN``
 
 Register-level gates below these are inferred in synthesis. ``rx_valid`` is synchronous
@@ -339,11 +339,16 @@ cycle from which it must be low. Cycle w is the last cycle in which any of the g
 conditions holds, and a gate is closed in cycle w + N when its enable is low there. The
 conditions are read where the ports or the unit interfaces show them: a frame in the
 FIFO is ``fifo_empty`` low or ``fifo_frame_ready`` high, sequencer work is
-``engine_busy``, a sink frame is ``item_valid`` with its ``item_sink``, and a packet in
-a ring is ``ring_push``, ``pb_rd_req`` or ``pb_rd_grant`` of that sink or its
-``txN_valid``. A register access lasts from ``reg_req`` rising until ``reg_ack`` falls,
-or while ``reg_rst_n`` is low, and the ``clk`` side is done with it 8 cycles later, since
-its request synchronizer and acknowledge take 4.
+``engine_busy``, a sink frame is ``item_valid`` with its ``item_sink`` and
+``item_has_samples`` or ``item_packet_end``, and a packet in a ring is ``ring_push``,
+``pb_rd_req`` or ``pb_rd_grant`` of that sink or its ``txN_valid``. The synchronized
+register request is ``req_seen`` of the register file, which performs the access at the
+edge at which its ``xack`` rises. A pending change of ``rx_ready`` is a cycle outside a
+packet in which ``rx_ready`` differs from what the FIFO's free slots call for (at least
+four, and five while the first packet of a 3D frame waits for its second). A register
+access lasts from ``reg_req`` rising until ``reg_ack`` falls, or while ``reg_rst_n`` is
+low, and the ``clk`` side is done with it 8 cycles later, since its request synchronizer
+and acknowledge take 4.
 
 .. list-table:: Gate enables
    :header-rows: 1
@@ -353,7 +358,8 @@ its request synchronizer and acknowledge take 4.
      - Closed from
    * - ``u_cg_input``
      - every cycle with ``rx_valid`` high, from the first accepted beat of a packet to
-       its last, and the cycle before each change of ``rx_ready``
+       its last, and every cycle with a pending change of ``rx_ready``, which is the
+       cycle before the change
      - w + 8 after the last accepted beat, once ``rx_ready`` has been high for 2 cycles
    * - ``u_cg_seq``
      - the cycle after any cycle with a frame in the FIFO, a packet in progress or
@@ -361,8 +367,9 @@ its request synchronizer and acknowledge take 4.
      - w + 2, with the 8 cycles after the last accepted beat counted as a packet in
        progress
    * - ``u_cg_engine``
-     - every cycle in which ``u_cg_seq`` is enabled, and the cycle after any cycle in
-       which a unit or sink gate is enabled
+     - every cycle in which a gate below it is enabled, and every cycle from
+       ``req_seen`` rising until the edge after the access is performed, at which the
+       copies load
      - w + 2 after the last enabled cycle of every gate below it, the last condition of
        ``u_cg_seq`` and the end of every register access
    * - ``u_cg_unitN``
@@ -370,7 +377,9 @@ its request synchronizer and acknowledge take 4.
      - w + 4 after the last condition of ``u_cg_seq``, because the sequencer waits for
        every result that it issued
    * - ``u_cg_sinkN``
-     - every cycle with ``txN_valid`` high
+     - every cycle with a sink frame for sink n while its ``ENABLE`` copy is 1, a ring
+       write, a ring read or ``txN_valid`` high, and the cycle after its ``ENABLE``
+       copy changes
      - w + 8 after its last sink frame, ring write, ring read, beat or change of
        ``ENABLE``
 

@@ -16,12 +16,13 @@ module aud_gate_monitor;
   typedef enum int {
     RESET_OPEN_RULE, INPUT_OPEN_RULE, INPUT_CLOSE_RULE, SEQUENCER_OPEN_RULE, SEQUENCER_CLOSE_RULE,
     UNIT_CLOSE_RULE, SINK_OPEN_RULE, SINK_CLOSE_RULE, DISABLED_SINK_RULE, ENGINE_OPEN_RULE, ENGINE_CLOSE_RULE,
-    IDLE_RULE, RULES
+    IDLE_RULE, ENGINE_REGISTER_RULE, SINK_FRAME_RULE, SINK_ENABLE_RULE, INPUT_READY_RULE, RULES
   } rule_t;
 
   string rule_name [RULES] = '{"reset_open", "input_open", "input_close", "sequencer_open", "sequencer_close",
                                "unit_close", "sink_open", "sink_close", "disabled_sink_closed", "engine_open",
-                               "engine_close", "idle_closed"};
+                               "engine_close", "idle_closed", "engine_register", "sink_frame", "sink_enable",
+                               "input_ready"};
   longint armed [RULES];
   longint failed [RULES];
 
@@ -60,6 +61,10 @@ module aud_gate_monitor;
   logic         engine_busy;
   logic         item_valid;
   logic [2:0]   item_sink;
+  logic         item_carried;
+  logic         request_seen;
+  logic         access_done;
+  logic [4:0]   free_slots;
   logic [127:0] sink_config;
   logic [7:0]   ring_push;
   logic [7:0]   ring_read;
@@ -75,6 +80,11 @@ module aud_gate_monitor;
   assign engine_busy   = devonport_aud_tb.dut.u_regs.engine_busy;
   assign item_valid    = devonport_aud_tb.dut.u_sequencer.item_valid;
   assign item_sink     = devonport_aud_tb.dut.u_sequencer.item_sink;
+  assign item_carried  = devonport_aud_tb.dut.u_sequencer.item_has_samples ||
+                         devonport_aud_tb.dut.u_sequencer.item_packet_end;
+  assign request_seen  = devonport_aud_tb.dut.u_regs.req_seen;
+  assign access_done   = devonport_aud_tb.dut.u_regs.xack;
+  assign free_slots    = devonport_aud_tb.dut.u_fifo.fifo_free_slots;
   assign sink_config   = devonport_aud_tb.dut.u_regs.sink_config;
   assign ring_push     = devonport_aud_tb.dut.u_assembler.ring_push;
   assign ring_read     = devonport_aud_tb.dut.u_pktbuf.pb_rd_req | devonport_aud_tb.dut.u_pktbuf.pb_rd_grant;
@@ -94,8 +104,12 @@ module aud_gate_monitor;
   int   since_enable_change [8];
   bit   in_packet = 0;
   bit   sequencer_wanted = 0;
-  bit   branch_was_on = 0;
+  bit   access_done_seen = 0;
+  bit   header_next = 1;
+  bit   packet_3d_first = 0;
+  bit   frame_3d_waiting = 0;
   logic [7:0] enable_seen = '0;
+  logic [7:0] copy_changed = '0;
 
   // longest closing delay seen, for the record
   int   longest_input = 0;
@@ -134,6 +148,8 @@ module aud_gate_monitor;
     bit           sink_work;
     bit           child_on;
     bit           sinks_quiet;
+    bit           ready_known;
+    bit           ready_required;
     logic [7:0]   enable_now;
 
     // reset, a condition of every gate
@@ -192,11 +208,31 @@ module aud_gate_monitor;
       for (int s = 0; s < 8; s++)
         if (tx_valid[s])
           judge(SINK_OPEN_RULE, sink_on[s], $sformatf("sink %0d gate closed with tx%0d_valid high", s, s));
-      // the sequencer's enable is registered like the engine's, the others are not
-      if (sequencer_on)
-        judge(ENGINE_OPEN_RULE, engine_on, "engine gate closed with the sequencer gate open");
-      if (branch_was_on)
-        judge(ENGINE_OPEN_RULE, engine_on, "engine gate closed a cycle after a unit or sink gate opened");
+      for (int s = 0; s < 8; s++) begin
+        if (ring_push[s] || ring_read[s])
+          judge(SINK_OPEN_RULE, sink_on[s], $sformatf("sink %0d gate closed at a ring write or read", s));
+        if (item_valid && item_carried && item_sink == 3'(s) && enable_seen[s])
+          judge(SINK_FRAME_RULE, sink_on[s], $sformatf("sink %0d gate closed at a sink frame for it", s));
+        if (copy_changed[s])
+          judge(SINK_ENABLE_RULE, sink_on[s], $sformatf("sink %0d gate closed after its ENABLE copy changed", s));
+      end
+
+      // every gate below the engine gate hangs on its branch in the same cycle
+      if (child_on)
+        judge(ENGINE_OPEN_RULE, engine_on,
+              $sformatf("engine gate closed under an open gate (sequencer %b units %b sinks %b)", sequencer_on,
+                        unit_on, sink_on));
+      if (request_seen || (access_done && !access_done_seen))
+        judge(ENGINE_REGISTER_RULE, engine_on, request_seen ? "engine gate closed with the register request seen" :
+              "engine gate closed at the edge after a register access");
+
+      // a change of rx_ready that the free count asks for outside a packet; with four slots free it depends on a
+      // held 3d frame, which the ports show only for a packet that passed its checks, so that case is left out
+      ready_known = !in_packet && !rx_valid && since_beat >= INPUT_CLOSE && (free_slots != 5'd4 || !frame_3d_waiting);
+      ready_required = free_slots >= 5'd4;
+      if (ready_known && rx_ready !== ready_required)
+        judge(INPUT_READY_RULE, input_on, $sformatf("input gate closed with rx_ready %b and %0d slots free", rx_ready,
+                                                    free_slots));
 
       // closed after the last work
       if (!rx_valid && !in_packet && since_beat >= INPUT_CLOSE && since_ready_low >= BRANCH_CLOSE)
@@ -247,7 +283,18 @@ module aud_gate_monitor;
       in_packet = 0;
     else if (rx_taken)
       in_packet = !rx_last;
-    branch_was_on = (unit_on != '0) || (sink_on != 8'd0);
+    if (!rst_n) begin
+      header_next = 1;
+      frame_3d_waiting = 0;
+    end else if (rx_taken) begin
+      if (header_next)
+        packet_3d_first = devonport_aud_tb.io.rx_data[7:0] == 8'h0B && devonport_aud_tb.io.rx_data[12];
+      if (rx_last)
+        frame_3d_waiting = packet_3d_first;
+      header_next = rx_last;
+    end
+    access_done_seen = access_done;
+    copy_changed = enable_now ^ enable_seen;
     enable_seen = enable_now;
   end
 
