@@ -4,7 +4,7 @@ Devonport-AUD design review
 The plan was reviewed against the requirements by working concrete cases through it.
 Each row gives the failing case, its severity, the fix, and the bench run or flow run
 that covers it, or "open" where that run is still to be named. The fixes of DR-1 to
-DR-16 are in the specification, and those of DR-17 onwards are proposed. DR-1 to DR-9 come from the first review of the
+DR-16 and DR-18 to DR-24 are in the specification, and that of DR-17 is proposed. DR-1 to DR-9 come from the first review of the
 plan, DR-10 to DR-14 from the second, DR-15 and DR-16 from the timing reports of the
 layout runs, and DR-17 onwards from the review of the architecture change that followed
 them (macro rows against the core's edges, registered history and coefficient reads,
@@ -68,13 +68,15 @@ configuration copies and the gate timing table).
      - The outer history macros' hold buffers had no room, since their pins face a
        channel kept free of cells.
      - medium
-     - Hold and repair buffers of the outer macros may stand in the escape channel,
-       and the crossing uses M6.
+     - Hold and repair buffers of the outer macros may stand in the escape channel, and
+       the outer macro's wires run along the channel on M3, M5 and M7 (amended by
+       DR-24).
      - placement run with buffer locations and congestion map in ``runs/``
    * - DR-8
      - FIFO and coefficient memory stacked in the north-west did not fit.
      - medium
-     - The coefficient memory moves to the south-west, MY, beside the register file.
+     - The coefficient memory moves to the south-west corner beside the register file,
+       in R180 with its pins facing east (amended by DR-24).
      - floorplan run and the floorplan check
    * - DR-9
      - Timing budgets were derived two ways and some figures were wrong.
@@ -169,7 +171,8 @@ configuration copies and the gate timing table).
      - State the pin layers (M4 on the west and east edges, M5 on the north and
        south), the two-track pitch and each group's span, and give the gap row the
        pin edge's own use.
-     - floorplan script's pin count check; CI floorplan check (pin sides)
+     - ``make check-floorplan``: its floorplan stage stops when a group has fewer than two
+       tracks a pin, and the check holds the pin sides
    * - DR-19
      - The gate enables table asks less than the branches need, and the bench's gate
        monitor checks exactly the table. An idle ``SINK_CONFIG`` write (video on, no

@@ -413,8 +413,15 @@ seen the acknowledge when ``rst_n`` falls, it lowers its request within three ``
 cycles, and the ``clk`` side must see that low level before it leaves reset, or it would
 take the old request for a new one and its acknowledge would complete the next access.
 Three ``reg_clk`` cycles and three ``clk`` cycles are 33 ns, or 38 ``clk`` cycles, so the
-minimum is set at 64 cycles (57 ns). Every other flop on ``clk`` is cleared two cycles
-after assertion.
+minimum is set at 64 cycles (57 ns).
+
+The always-on flops and those behind the input gate are cleared at the third ``clk`` edge
+after ``rst_n`` falls. The engine and sequencer gates take their enables from registers,
+so when one of them is closed at assertion the flops behind it are cleared an edge later,
+at the fourth. These are the register file with ``SINK_CONFIG``, the coefficient memory
+port, the configuration copies, the assembler, the rings and schedulers, the sequencer
+and the MAC units. No port sees the later edge, because every ``txN_valid`` is 0 while
+the engine gate is closed.
 
 The minimum ``reg_rst_n`` length is four ``reg_clk`` cycles. The request level is then
 low for at least two ``reg_clk`` cycles, against the three ``clk`` cycles that the ``clk``
@@ -776,7 +783,12 @@ route holds back.
      - 214 (two inner macros)
      - 1,080 (M3, M5, M7)
      - 20%
-   * - north sink pin gap
+   * - north sink pins
+     - 26.1 um of M5 pin edge
+     - 268
+     - 543 (M5, two tracks a pin)
+     - 99%
+   * - north sink pin gap, routing
      - 27.3 um
      - 268
      - 1,250 (M3, M5, M7)
@@ -807,6 +819,83 @@ the south row, and their traffic to the centre crossed the rows over M5 and M7 o
 which the count above leaves at zero. On the same global-route script (five congestion
 rounds) the placed database then overflowed 2,700 times, and 24 times with the rows
 against the edges, with 17% less wirelength.
+
+The floorplan script places the ports in the order of ``flow/pin_order.cfg``, spread
+evenly over each group's span on every second track (96 nm). Pins on the west and east
+edges are on M4 and those on the north and south edges on M5, so each pin lies on a
+layer that runs across its edge. The script stops when a span has fewer than two tracks
+a pin. The spans are fractions of the die edge, counted from the south on the west and
+east edges and from the west on the north and south edges, and the tracks are those of
+the kit's 48 nm M4 and M5 grids.
+
+.. list-table:: Pin groups
+   :header-rows: 1
+
+   * - Edge
+     - Span
+     - Ports
+     - Length (um)
+     - Layer, tracks
+     - Tracks taken
+   * - west
+     - 0.03 to 0.13
+     - scan, 34
+     - 16.7
+     - M4, 348
+     - 20%
+   * - west
+     - 0.15 to 0.36
+     - register port, 79
+     - 35.1
+     - M4, 731
+     - 22%
+   * - west
+     - 0.37 to 0.39
+     - ``reg_rst_n``, ``reg_clk``
+     - 3.3
+     - M4, 69
+     - 6%
+   * - west
+     - 0.40 to 0.60
+     - ``vid_in``, 208
+     - 33.4
+     - M4, 696
+     - 60%
+   * - west
+     - 0.61 to 0.63
+     - ``rst_n``, ``clk``
+     - 3.3
+     - M4, 69
+     - 6%
+   * - west
+     - 0.64 to 0.97
+     - packet input, 67
+     - 55.2
+     - M4, 1,149
+     - 12%
+   * - east
+     - 0.40 to 0.60
+     - ``vid_out``, 208
+     - 33.4
+     - M4, 696
+     - 60%
+   * - north
+     - 0.71 to 0.83
+     - sinks 0 to 3, 268
+     - 26.1
+     - M5, 543
+     - 99%
+   * - south
+     - 0.71 to 0.98
+     - sinks 4 to 7, 268
+     - 58.7
+     - M5, 1,222
+     - 44%
+
+The north group is the tight one, since it must stay between the north history row and
+the packet buffer: four more ports, or a span 0.4 um shorter, would stop the script. Its
+wires leave the pins on M5 and spread onto M3 and M7 in the gap below, which the routing
+count above gives at 21%.
 
 Signals stay within M1 to M7: the router starts at M2, since M1 holds the cells' pins and
 the rails, and reaches the pins from there. Placement aims at a density of 0.50, a few
