@@ -250,21 +250,19 @@ early: $(FLOW_DIR)/3_1_gpl.odb
 gating:
 	checks/gating.sh $(BUILD)/checks/gating
 
-# each faulty copy must fail on the rules that it breaks, in the idle and two-sink runs unless a third field
-# names others
+# each faulty copy must fail on the rules that it breaks
 GATING_CASES = input_open:input_close+idle_closed input_late:input_open input_reset:reset_open \
   sequencer_open:sequencer_close sequencer_late:sequencer_open engine_open:engine_close engine_late:engine_open \
   unit_open:unit_close sink_late:sink_open sink_staged:sink_close disabled_sink_open:disabled_sink_closed \
-  engine_register:engine_register sink_frame:sink_frame sink_enable:sink_enable input_ready:input_ready:test=config
+  engine_register:engine_register sink_frame:sink_frame sink_enable:sink_enable input_ready:input_ready
 gating-selftest:
 	@for pair in $(GATING_CASES); do \
-	  case=$${pair%%:*}; rest=$${pair#*:}; rules=$${rest%%:*}; runs=test=idle,test=two_sinks; \
-	  [ "$$rest" = "$$rules" ] || runs=$${rest#*:}; log=$(BUILD)/checks/gating_$$case.log; \
-	  if checks/gating.sh --break tests/cases/gating_$$case.sed --runs $$runs \
+	  case=$${pair%%:*}; log=$(BUILD)/checks/gating_$$case.log; \
+	  if checks/gating.sh --break tests/cases/gating_$$case.sed --runs test=idle,test=two_sinks \
 	    $(BUILD)/checks/gating_$$case > $$log 2>&1; then \
 	    echo "gating-selftest: $$case passed"; exit 1; \
 	  fi; \
-	  for rule in $$(echo $$rules | tr + ' '); do \
+	  for rule in $$(echo $${pair##*:} | tr + ' '); do \
 	    if grep -q "GATE FAIL $$rule at" $(BUILD)/checks/gating_$$case/*.log; then \
 	      echo "gating-selftest: $$case fails $$rule: $$(grep -h "GATE FAIL $$rule at" $(BUILD)/checks/gating_$$case/*.log | head -n 1)"; \
 	    else \

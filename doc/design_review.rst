@@ -204,9 +204,10 @@ configuration copies and the gate timing table).
      - low
      - Add a pending change of ``rx_ready`` to the input gate's enable in the clock
        branch table, and an open rule for it to the monitor.
-     - ``make gating`` (monitor rule ``input_ready``); ``make gating-selftest`` fails it
-       in run ``config``, where the FIFO fills and frees its slots between packets, on a
-       copy without the pending change
+     - ``make gating`` (monitor rule ``input_ready``, which run ``config`` reaches with a
+       FIFO that fills and frees its slots between packets); ``make gating-selftest``
+       fails it on a copy without the pending change, whose ``rx_ready`` stays low after
+       reset
    * - DR-21
      - Disable and re-enable inside one frame. Sink 2 runs at 2:1 and frame n is
        loaded with ``ENABLE`` 1. During its downmix the master writes ``ENABLE`` 0

@@ -276,9 +276,10 @@ first output frame after the sink is enabled or after its channel count or ratio
 changes, and it advances by one per output frame, wrapping at 192. Position 0 sets the
 frame's ``B`` bit. The C bit at position q is bit q of the captured input block, except
 bits 24 to 27, which are bits 0 to 3 of the sink's ``CS_RATE`` field as it stood when
-the packet holding the block's position 0 was built. The block is
-captured from the C bit of input channel 0 of every frame, in frame order, at the position that the input's ``B`` marks (position 0 at a
-frame with ``B`` set, one more for each following frame, wrapping at 192). The captured
+the sink built its output frame at position 0. The block is captured from the C bit of
+input channel 0 of every frame, in frame order, at the position that the input's ``B``
+marks (position 0 at a frame with ``B`` set, one more for each following frame, wrapping
+at 192). The captured
 block is all zero after reset. A packet that holds frame n is built from the block as
 captured up to and including frame n, and from no later frame.
 

@@ -371,8 +371,8 @@ module devonport_aud #(
 
     assign sequencer_config[16 * n +: 16] = {6'd0, copy[5:4], 1'b0, copy[3:1], 3'd0, copy[0]};
 
-    // a disable seen since the last frame load, held on the engine clock because the sequencer clock may be
-    // stopped between two loads; the sequencer restarts the sink at the next load
+    // a disable seen since the last frame load, which restarts the sink at the next load. It is held on the engine
+    // clock because the sequencer clock may be stopped between two loads.
     logic disabled;
 
     always_ff @(posedge clk_engine) begin

@@ -226,8 +226,9 @@ module aud_gate_monitor;
         judge(ENGINE_REGISTER_RULE, engine_on, request_seen ? "engine gate closed with the register request seen" :
               "engine gate closed at the edge after a register access");
 
-      // a change of rx_ready that the free count asks for outside a packet; with four slots free it depends on a
-      // held 3d frame, which the ports show only for a packet that passed its checks, so that case is left out
+      // a change of rx_ready that the free count asks for outside a packet. With four slots free the answer
+      // depends on a held 3d frame, which the ports show only for a packet that passed its checks, so that case is
+      // left out
       ready_known = !in_packet && !rx_valid && since_beat >= INPUT_CLOSE && (free_slots != 5'd4 || !frame_3d_waiting);
       ready_required = free_slots >= 5'd4;
       if (ready_known && rx_ready !== ready_required)

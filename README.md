@@ -120,7 +120,7 @@ targets:
 | `power/power_ratios.sh [DATABASE]` | the three power ratios and the SLVT share from gate-level activity |
 | `checks/scan_shift.sh [DATABASE]` | a shift through all sixteen scan chains of a database's netlist |
 | `checks/four_state.sh` | the four-state simulation of the RTL in Icarus |
-| `make gating`, `gating-selftest` | every bench run on the RTL with `tb/aud_gate_monitor.sv` holding the clock gate enables to the gate timing table of the plan; the self-test shows each rule failing on a faulty RTL copy from `tests/cases/gating_*.sed` (about 7 minutes, outside CI) |
+| `make gating`, `gating-selftest` | every bench run on the RTL with `tb/aud_gate_monitor.sv` holding the clock gate enables to the gate timing table of the plan; the self-test shows each rule failing on a faulty RTL copy from `tests/cases/gating_*.sed` (about 10 minutes, outside CI) |
 
 `checks/scan_shift.sh` writes the netlist of a database and finds each chain by walking
 it from its `scan_in` port through buffers, inverters and scan flops. It then shifts a
