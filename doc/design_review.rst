@@ -172,7 +172,8 @@ configuration copies and the gate timing table).
        south), the two-track pitch and each group's span, and give the gap row the
        pin edge's own use.
      - ``make check-floorplan``: its floorplan stage stops when a group has fewer than two
-       tracks a pin, and the check holds the pin sides
+       tracks a pin, and the check holds the pin sides (commit 264960f: the north
+       group's 268 pins on 544 M5 tracks)
    * - DR-19
      - The gate enables table asks less than the branches need, and the bench's gate
        monitor checks exactly the table. An idle ``SINK_CONFIG`` write (video on, no

@@ -786,7 +786,7 @@ route holds back.
    * - north sink pins
      - 26.1 um of M5 pin edge
      - 268
-     - 543 (M5, two tracks a pin)
+     - 544 (M5, two tracks a pin)
      - 99%
    * - north sink pin gap, routing
      - 27.3 um
@@ -825,8 +825,9 @@ evenly over each group's span on every second track (96 nm). Pins on the west an
 edges are on M4 and those on the north and south edges on M5, so each pin lies on a
 layer that runs across its edge. The script stops when a span has fewer than two tracks
 a pin. The spans are fractions of the die edge, counted from the south on the west and
-east edges and from the west on the north and south edges, and the tracks are those of
-the kit's 48 nm M4 and M5 grids.
+east edges and from the west on the north and south edges. The tracks are those of the
+kit's 48 nm M4 and M5 grids within each span, counted on the floorplan database of
+commit 264960f.
 
 .. list-table:: Pin groups
    :header-rows: 1
@@ -865,7 +866,7 @@ the kit's 48 nm M4 and M5 grids.
      - 0.61 to 0.63
      - ``rst_n``, ``clk``
      - 3.3
-     - M4, 69
+     - M4, 70
      - 6%
    * - west
      - 0.64 to 0.97
@@ -883,17 +884,18 @@ the kit's 48 nm M4 and M5 grids.
      - 0.71 to 0.83
      - sinks 0 to 3, 268
      - 26.1
-     - M5, 543
+     - M5, 544
      - 99%
    * - south
      - 0.71 to 0.98
      - sinks 4 to 7, 268
      - 58.7
-     - M5, 1,222
+     - M5, 1,223
      - 44%
 
 The north group is the tight one, since it must stay between the north history row and
-the packet buffer: four more ports, or a span 0.4 um shorter, would stop the script. Its
+the packet buffer. Its 268 pins leave 8 tracks spare, so five more ports, or a span
+0.45 um shorter, would stop the script. Its
 wires leave the pins on M5 and spread onto M3 and M7 in the gap below, which the routing
 count above gives at 21%.
 
