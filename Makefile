@@ -356,7 +356,8 @@ gating:
 # each faulty copy must fail on the rules that it breaks
 GATING_CASES = input_open:input_close+idle_closed input_late:input_open input_reset:reset_open \
   sequencer_open:sequencer_close sequencer_late:sequencer_open engine_open:engine_close engine_late:engine_open \
-  unit_open:unit_close sink_late:sink_open sink_staged:sink_close disabled_sink_open:disabled_sink_closed
+  unit_open:unit_close sink_late:sink_open sink_staged:sink_close disabled_sink_open:disabled_sink_closed \
+  engine_register:engine_register sink_frame:sink_frame sink_enable:sink_enable input_ready:input_ready
 gating-selftest:
 	@for pair in $(GATING_CASES); do \
 	  case=$${pair%%:*}; log=$(BUILD)/checks/gating_$$case.log; \

@@ -4,7 +4,7 @@ Devonport-AUD design review
 The plan was reviewed against the requirements by working concrete cases through it.
 Each row gives the failing case, its severity, the fix, and the bench run or flow run
 that covers it, or "open" where that run is still to be named. The fixes of DR-1 to
-DR-16 are in the specification, and those of DR-17 onwards are proposed. DR-1 to DR-9 come from the first review of the
+DR-16 and DR-18 to DR-24 are in the specification, and that of DR-17 is proposed. DR-1 to DR-9 come from the first review of the
 plan, DR-10 to DR-14 from the second, DR-15 and DR-16 from the timing reports of the
 layout runs, and DR-17 onwards from the review of the architecture change that followed
 them (macro rows against the core's edges, registered history and coefficient reads,
@@ -68,13 +68,15 @@ configuration copies and the gate timing table).
      - The outer history macros' hold buffers had no room, since their pins face a
        channel kept free of cells.
      - medium
-     - Hold and repair buffers of the outer macros may stand in the escape channel,
-       and the crossing uses M6.
+     - Hold and repair buffers of the outer macros may stand in the escape channel, and
+       the outer macro's wires run along the channel on M3, M5 and M7 (amended by
+       DR-24).
      - placement run with buffer locations and congestion map in ``runs/``
    * - DR-8
      - FIFO and coefficient memory stacked in the north-west did not fit.
      - medium
-     - The coefficient memory moves to the south-west, MY, beside the register file.
+     - The coefficient memory moves to the south-west corner beside the register file,
+       in R180 with its pins facing east (amended by DR-24).
      - floorplan run and the floorplan check
    * - DR-9
      - Timing budgets were derived two ways and some figures were wrong.
@@ -171,7 +173,9 @@ configuration copies and the gate timing table).
      - State the pin layers (M4 on the west and east edges, M5 on the north and
        south), the two-track pitch and each group's span, and give the gap row the
        pin edge's own use.
-     - floorplan script's pin count check; CI floorplan check (pin sides)
+     - ``make check-floorplan``: its floorplan stage stops when a group has fewer than two
+       tracks a pin, and the check holds the pin sides (commit 264960f: the north
+       group's 268 pins on 544 M5 tracks)
    * - DR-19
      - The gate enables table asks less than the branches need, and the bench's gate
        monitor checks exactly the table. An idle ``SINK_CONFIG`` write (video on, no
@@ -188,8 +192,10 @@ configuration copies and the gate timing table).
        Sink row: every cycle with a sink frame, ring write, ring read or beat of sink
        n, and the cycle after its ``ENABLE`` copy changes. The monitor takes the same
        rules.
-     - open (monitor rules, and a bad input in ``tests/cases`` that holds the engine
-       gate closed during a write)
+     - ``make gating`` (monitor rules ``engine_open``, ``engine_register``,
+       ``sink_open``, ``sink_frame`` and ``sink_enable`` in every bench run);
+       ``make gating-selftest`` fails each new rule on a faulty copy, the engine gate
+       closed at a write among them
    * - DR-20
      - The clock branch table gives the input gate's enable as ``rx_valid``, a packet
        in progress and reset, while the gate timing row asks for it in the cycle
@@ -201,7 +207,10 @@ configuration copies and the gate timing table).
      - low
      - Add a pending change of ``rx_ready`` to the input gate's enable in the clock
        branch table, and an open rule for it to the monitor.
-     - open (monitor rule)
+     - ``make gating`` (monitor rule ``input_ready``, which run ``config`` reaches with a
+       FIFO that fills and frees its slots between packets); ``make gating-selftest``
+       fails it on a copy without the pending change, whose ``rx_ready`` stays low after
+       reset
    * - DR-21
      - Disable and re-enable inside one frame. Sink 2 runs at 2:1 and frame n is
        loaded with ``ENABLE`` 1. During its downmix the master writes ``ENABLE`` 0
@@ -214,10 +223,15 @@ configuration copies and the gate timing table).
        restarts when the sink is enabled, so it gives no single outcome. The RTL sends
        the item (the lane tests its ``ENABLE`` copy when the item arrives).
      - medium
-     - Each sequencer copy keeps a flag that a disable was seen since the last frame
-       load, so the next frame restarts, and the lane drops items of frames loaded
-       before the re-enable. The interface states this outcome.
-     - open (run ``config`` with a disable and re-enable inside one frame)
+     - Each sequencer copy keeps a flag, on the engine clock, that a disable was seen
+       since the last frame load, so the next frame restarts. Frames in flight at the
+       disable lose their restart, and the lane takes no item after a disable until a
+       restart, so it drops the items of frames loaded before the enable. The interface
+       states this outcome.
+     - run ``config`` (sink 2 disabled and enabled again while an output frame is in the
+       engine, once plainly and once with that frame restarting the sink, and sink 6
+       disabled and enabled between frames); the former RTL sends the frame in flight
+       and carries the old history on
    * - DR-22
      - ``CS_RATE`` changed inside a block. A two-channel sink fed by layout 0 packets of
        four frames holds channel status positions 24 to 27 in one packet. Each
@@ -229,7 +243,9 @@ configuration copies and the gate timing table).
      - medium
      - Each lane takes ``CS_RATE`` at position 0 of its block, and the interface says
        that a change takes effect from the sink's next channel status block.
-     - open (run ``config`` with a ``CS_RATE`` write at position 25)
+     - run ``config`` (a ``CS_RATE`` write lands between the items at positions 24 and 25
+       of one layout 0 packet, and the next block carries the new value); the earlier
+       lane, which took the rate at each item, fails it at position 25
    * - DR-23
      - The Resets section says that every other flop on ``clk`` is cleared two cycles
        after assertion. When the engine gate is closed at assertion, its registered

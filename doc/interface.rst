@@ -275,9 +275,11 @@ Each sink keeps its own channel status block position, from 0 to 191. It is 0 fo
 first output frame after the sink is enabled or after its channel count or ratio
 changes, and it advances by one per output frame, wrapping at 192. Position 0 sets the
 frame's ``B`` bit. The C bit at position q is bit q of the captured input block, except
-bits 24 to 27, which are bits 0 to 3 of the sink's ``CS_RATE`` field. The block is
-captured from the C bit of input channel 0 of every frame, in frame order, at the position that the input's ``B`` marks (position 0 at a
-frame with ``B`` set, one more for each following frame, wrapping at 192). The captured
+bits 24 to 27, which are bits 0 to 3 of the sink's ``CS_RATE`` field as it stood when
+the sink built its output frame at position 0. The block is captured from the C bit of
+input channel 0 of every frame, in frame order, at the position that the input's ``B``
+marks (position 0 at a frame with ``B`` set, one more for each following frame, wrapping
+at 192). The captured
 block is all zero after reset. A packet that holds frame n is built from the block as
 captured up to and including frame n, and from no later frame.
 
@@ -342,11 +344,14 @@ that acknowledge, so a write is in effect everywhere before the master sees it
 acknowledged.
 
 The sequencer reads each sink's configuration when it loads a frame, and uses it for the
-whole of that frame. A change therefore takes effect at a frame boundary. A sink that is
-enabled in a frame's configuration and was disabled in the previous frame's, or whose
-channel count or ratio differs from the previous frame's, restarts its fill and its
-channel status position, and drops a layout 0 output packet that is not yet complete.
-Changing ``CS_RATE`` takes effect from the next packet built.
+whole of that frame. A change therefore takes effect at a frame boundary. A sink restarts
+at a frame in which it is enabled if it was disabled at any time since the previous frame
+was loaded, or if its channel count or ratio differs from the previous frame's. A restart
+clears its fill and its channel status position and drops a layout 0 output packet that is
+not yet complete, as a fresh enable does. A disable and an enable between two frame loads,
+even while a frame is being processed, therefore always restart the sink at the next
+frame. A ``CS_RATE`` write takes effect from the sink's next channel status block, so the
+four rate bits of one block always come from one value.
 
 Disabling a sink (``ENABLE`` written 0) empties its ring, abandons the packet being sent
 and drops ``txN_valid`` at the second ``clk`` edge after the write is performed, before
@@ -354,7 +359,9 @@ the write is acknowledged, even in the middle of a packet. The link layer discar
 packet that ends without ``txN_last``. Disabling also drops the sink's incomplete layout 0
 packet and restarts its channel status position, as a restart does. Sink frames still
 in flight for a disabled sink are dropped without being counted, and no packet is sent
-to a disabled sink.
+to a disabled sink. This holds for every frame loaded before the disable, even when the
+sink is enabled again before that frame's packet is built, so the first packet after an
+enable holds only frames loaded after the enable.
 
 Ring and drops
 ~~~~~~~~~~~~~~

@@ -288,12 +288,12 @@ Clocks, resets and gating
        gate enable logic and the registered enables of the engine and sequencer gates
    * - input
      - ``u_cg_input``
-     - ``rx_valid``, packet in progress, reset
+     - ``rx_valid``, packet in progress, a pending change of ``rx_ready``, reset
      - ``u_extractor``, FIFO write side
    * - engine
      - ``u_cg_engine``
-     - frame in FIFO, packet in progress, engine work, any sink active, register request
-       or access, reset
+     - frame in FIFO, packet in progress, engine work, any gate below it enabled, register
+       request or access, reset
      - register file, coefficient memory, packet buffer, assembler common part,
        configuration copies
    * - sequencer
@@ -306,8 +306,8 @@ Clocks, resets and gating
      - MAC unit n
    * - sink n
      - ``u_cg_sinkN`` under engine
-     - a sink frame for sink n, a packet in its ring or in flight, a change of its
-       enable, reset
+     - a sink frame for sink n while it is enabled, a packet in its ring or in flight, a
+       change of its enable, reset
      - assembler lane n, ``u_schedN``
 
 Register-level gates below these are inferred in synthesis. ``rx_valid`` is synchronous
@@ -339,11 +339,16 @@ cycle from which it must be low. Cycle w is the last cycle in which any of the g
 conditions holds, and a gate is closed in cycle w + N when its enable is low there. The
 conditions are read where the ports or the unit interfaces show them: a frame in the
 FIFO is ``fifo_empty`` low or ``fifo_frame_ready`` high, sequencer work is
-``engine_busy``, a sink frame is ``item_valid`` with its ``item_sink``, and a packet in
-a ring is ``ring_push``, ``pb_rd_req`` or ``pb_rd_grant`` of that sink or its
-``txN_valid``. A register access lasts from ``reg_req`` rising until ``reg_ack`` falls,
-or while ``reg_rst_n`` is low, and the ``clk`` side is done with it 8 cycles later, since
-its request synchronizer and acknowledge take 4.
+``engine_busy``, a sink frame is ``item_valid`` with its ``item_sink`` and
+``item_has_samples`` or ``item_packet_end``, and a packet in a ring is ``ring_push``,
+``pb_rd_req`` or ``pb_rd_grant`` of that sink or its ``txN_valid``. The synchronized
+register request is ``req_seen`` of the register file, which performs the access at the
+edge at which its ``xack`` rises. A pending change of ``rx_ready`` is a cycle outside a
+packet in which ``rx_ready`` differs from what the FIFO's free slots call for (at least
+four, and five while the first packet of a 3D frame waits for its second). A register
+access lasts from ``reg_req`` rising until ``reg_ack`` falls, or while ``reg_rst_n`` is
+low, and the ``clk`` side is done with it 8 cycles later, since its request synchronizer
+and acknowledge take 4.
 
 .. list-table:: Gate enables
    :header-rows: 1
@@ -353,7 +358,8 @@ its request synchronizer and acknowledge take 4.
      - Closed from
    * - ``u_cg_input``
      - every cycle with ``rx_valid`` high, from the first accepted beat of a packet to
-       its last, and the cycle before each change of ``rx_ready``
+       its last, and every cycle with a pending change of ``rx_ready``, which is the
+       cycle before the change
      - w + 8 after the last accepted beat, once ``rx_ready`` has been high for 2 cycles
    * - ``u_cg_seq``
      - the cycle after any cycle with a frame in the FIFO, a packet in progress or
@@ -361,8 +367,9 @@ its request synchronizer and acknowledge take 4.
      - w + 2, with the 8 cycles after the last accepted beat counted as a packet in
        progress
    * - ``u_cg_engine``
-     - every cycle in which ``u_cg_seq`` is enabled, and the cycle after any cycle in
-       which a unit or sink gate is enabled
+     - every cycle in which a gate below it is enabled, and every cycle from
+       ``req_seen`` rising until the edge after the access is performed, at which the
+       copies load
      - w + 2 after the last enabled cycle of every gate below it, the last condition of
        ``u_cg_seq`` and the end of every register access
    * - ``u_cg_unitN``
@@ -370,7 +377,9 @@ its request synchronizer and acknowledge take 4.
      - w + 4 after the last condition of ``u_cg_seq``, because the sequencer waits for
        every result that it issued
    * - ``u_cg_sinkN``
-     - every cycle with ``txN_valid`` high
+     - every cycle with a sink frame for sink n while its ``ENABLE`` copy is 1, a ring
+       write, a ring read or ``txN_valid`` high, and the cycle after its ``ENABLE``
+       copy changes
      - w + 8 after its last sink frame, ring write, ring read, beat or change of
        ``ENABLE``
 
@@ -490,8 +499,15 @@ seen the acknowledge when ``rst_n`` falls, it lowers its request within three ``
 cycles, and the ``clk`` side must see that low level before it leaves reset, or it would
 take the old request for a new one and its acknowledge would complete the next access.
 Three ``reg_clk`` cycles and three ``clk`` cycles are 33 ns, or 38 ``clk`` cycles, so the
-minimum is set at 64 cycles (57 ns). Every other flop on ``clk`` is cleared two cycles
-after assertion.
+minimum is set at 64 cycles (57 ns).
+
+The always-on flops and those behind the input gate are cleared at the third ``clk`` edge
+after ``rst_n`` falls. The engine and sequencer gates take their enables from registers,
+so when one of them is closed at assertion the flops behind it are cleared an edge later,
+at the fourth. These are the register file with ``SINK_CONFIG``, the coefficient memory
+port, the configuration copies, the assembler, the rings and schedulers, the sequencer
+and the MAC units. No port sees the later edge, because every ``txN_valid`` is 0 while
+the engine gate is closed.
 
 The minimum ``reg_rst_n`` length is four ``reg_clk`` cycles. The request level is then
 low for at least two ``reg_clk`` cycles, against the three ``clk`` cycles that the ``clk``
@@ -637,7 +653,8 @@ At most one item a cycle, with no back-pressure.
    * - ``item_restart``
      - out
      - 1
-     - first item since the sink was enabled or its channel count or ratio changed
+     - first item since the sink was enabled (or disabled and enabled again) or its
+       channel count or ratio changed
    * - ``item_channels``
      - out
      - 3
@@ -776,6 +793,14 @@ the engine clock runs at the edge after every write, and every copy takes the wr
 that edge, all together. No reader therefore sees part of a write, and a disabled sink's
 lane and scheduler clear their state at the same edge (DR-14).
 
+Beside each sequencer copy a flag on the engine clock records that the sink's ``ENABLE``
+was 0 at some edge since the last frame load, and is cleared in the cycle after a load.
+It sits on the engine clock because the sequencer clock may be stopped between two loads
+while the master disables and enables a sink. The sequencer restarts a sink whose flag is
+set at the next load, and while a sink is disabled it clears the restart of every frame
+in flight for it. Each assembler lane takes no item after a disable until an item with
+``item_restart``, so the frames loaded before the enable are dropped (DR-21).
+
 On the second full pass the worst routed setup path ran from ``u_regs.config_q[4][0]`` to
 ``u_assembler.g_lane[4].count[0]`` at -483 ps, through a placement buffer that drove
 78 fF over an 11.7 kOhm net (second-pass run record, what the reports show). The copies
@@ -844,7 +869,12 @@ route holds back.
      - 214 (two inner macros)
      - 1,080 (M3, M5, M7)
      - 20%
-   * - north sink pin gap
+   * - north sink pins
+     - 26.1 um of M5 pin edge
+     - 268
+     - 544 (M5, two tracks a pin)
+     - 99%
+   * - north sink pin gap, routing
      - 27.3 um
      - 268
      - 1,250 (M3, M5, M7)
@@ -877,6 +907,85 @@ the south row, and their traffic to the centre crossed the rows over M5 and M7 o
 which the count above leaves at zero. On the same global-route script (five congestion
 rounds) the placed database then overflowed 2,700 times, and 24 times with the rows
 against the edges, with 17% less wirelength.
+
+The floorplan script places the ports in the order of ``flow/pin_order.cfg``, spread
+evenly over each group's span on every second track (96 nm). Pins on the west and east
+edges are on M4 and those on the north and south edges on M5, so each pin lies on a
+layer that runs across its edge. The script stops when a span has fewer than two tracks
+a pin. The spans are fractions of the die edge, counted from the south on the west and
+east edges and from the west on the north and south edges. The tracks are those of the
+kit's 48 nm M4 and M5 grids within each span, counted on the floorplan database of
+commit 264960f.
+
+.. list-table:: Pin groups
+   :header-rows: 1
+
+   * - Edge
+     - Span
+     - Ports
+     - Length (um)
+     - Layer, tracks
+     - Tracks taken
+   * - west
+     - 0.03 to 0.13
+     - scan, 34
+     - 16.7
+     - M4, 348
+     - 20%
+   * - west
+     - 0.15 to 0.36
+     - register port, 79
+     - 35.1
+     - M4, 731
+     - 22%
+   * - west
+     - 0.37 to 0.39
+     - ``reg_rst_n``, ``reg_clk``
+     - 3.3
+     - M4, 69
+     - 6%
+   * - west
+     - 0.40 to 0.60
+     - ``vid_in``, 208
+     - 33.4
+     - M4, 696
+     - 60%
+   * - west
+     - 0.61 to 0.63
+     - ``rst_n``, ``clk``
+     - 3.3
+     - M4, 70
+     - 6%
+   * - west
+     - 0.64 to 0.97
+     - packet input, 67
+     - 55.2
+     - M4, 1,149
+     - 12%
+   * - east
+     - 0.40 to 0.60
+     - ``vid_out``, 208
+     - 33.4
+     - M4, 696
+     - 60%
+   * - north
+     - 0.71 to 0.83
+     - sinks 0 to 3, 268
+     - 26.1
+     - M5, 544
+     - 99%
+   * - south
+     - 0.71 to 0.98
+     - sinks 4 to 7, 268
+     - 58.7
+     - M5, 1,223
+     - 44%
+
+The north group is the tight one, since it must stay between the north history row and
+the packet buffer. Its 268 pins leave 8 tracks spare, so five more ports, or a span
+0.45 um shorter, would stop the script. Its
+wires leave the pins on M5 and spread onto M3 and M7 in the gap below, which the routing
+count above gives at 21%.
 
 Signals stay within M1 to M7: the router starts at M2, since M1 holds the cells' pins and
 the rails, and reaches the pins from there. Placement aims at a density of 0.50, a few

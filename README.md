@@ -82,7 +82,9 @@ every bench run, but `signoff`'s mutant count cannot see that check, because the
 that `design.json` names may not reach inside the design. The one branch that the bench does not reach is the
 scan-mode bypass of the reset synchronizer, which the scan shift simulation drives.
 Timing of paths through the macros rests on their typical-only views, and those figures
-are estimates.
+are estimates. The utilization at floorplan has risen to 54.3% (commit 264960f) against
+53% within one point, which the floorplan check fails, since the restart and channel
+status rate logic of DR-21 and DR-22 came after RTL freeze.
 
 Synthesis keeps every register of the RTL with its name: register arrays become flops
 before yosys's memory passes, no state machine is recoded, and no optimization rests on
@@ -125,7 +127,7 @@ targets:
 | `power/power_ratios.sh [DATABASE]` | the three power ratios and the SLVT share from gate-level activity |
 | `checks/scan_shift.sh [DATABASE]` | a shift through all sixteen scan chains of a database's netlist |
 | `checks/four_state.sh` | the four-state simulation of the RTL in Icarus |
-| `make gating`, `gating-selftest` | every bench run on the RTL with `tb/aud_gate_monitor.sv` holding the clock gate enables to the gate timing table of the plan; the self-test shows each rule failing on a faulty RTL copy from `tests/cases/gating_*.sed` (about 7 minutes, outside CI) |
+| `make gating`, `gating-selftest` | every bench run on the RTL with `tb/aud_gate_monitor.sv` holding the clock gate enables to the gate timing table of the plan; the self-test shows each rule failing on a faulty RTL copy from `tests/cases/gating_*.sed` (about 10 minutes, outside CI) |
 
 `checks/scan_shift.sh` writes the netlist of a database and finds each chain by walking
 it from its `scan_in` port through buffers, inverters and scan flops. It then shifts a
