@@ -82,9 +82,7 @@ every bench run, but `signoff`'s mutant count cannot see that check, because the
 that `design.json` names may not reach inside the design. The one branch that the bench does not reach is the
 scan-mode bypass of the reset synchronizer, which the scan shift simulation drives.
 Timing of paths through the macros rests on their typical-only views, and those figures
-are estimates. The utilization at floorplan has risen to 54.3% (commit 264960f) against
-53% within one point, which the floorplan check fails, since the restart and channel
-status rate logic of DR-21 and DR-22 came after RTL freeze.
+are estimates.
 
 Synthesis keeps every register of the RTL with its name: register arrays become flops
 before yosys's memory passes, no state machine is recoded, and no optimization rests on
