@@ -6,8 +6,10 @@ usage() {
 usage: power/power_ratios.sh [options] [DATABASE [OUTPUT]]
 
 Estimates standard-cell power at the typical corner from gate-level activity of the
-three power workloads, and prints the idle and two-sink ratios to full load and the
-SLVT share of cells. DATABASE defaults to build/flow/3_2_place.odb, OUTPUT to build/power.
+three power workloads, and prints the idle and two-sink ratios to full load, the power
+of the video pipe and the macros, which the ratios leave out, and the SLVT share of
+cells. The power by unit and class goes to OUTPUT/power_breakdown.txt. DATABASE
+defaults to build/flow/3_2_place.odb, OUTPUT to build/power.
 The exit status is 1 when a target is missed or a step fails.
 
   --spef FILE              extracted parasitics in place of the placement estimate
@@ -68,7 +70,7 @@ for file in "$database" $bench_files constraints/devonport_aud.sdc power/power_w
 done
 [ -z "$spef" ] || [ -f "$spef" ] || fail "missing file $spef"
 mkdir -p "$output"
-rm -f "$output"/*.saif "$output"/*.rpt "$output"/*.log "$output"/power_ratios.txt
+rm -f "$output"/*.saif "$output"/*.rpt "$output"/*.log "$output"/power_ratios.txt "$output"/power_breakdown.txt "$output"/cell_classes.txt
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export POWER_DB=$database POWER_OUT=$output POWER_SPEF=$spef
 start=$(date +%s)
@@ -87,6 +89,7 @@ step() {
 # netlist and cell models
 step netlist openroad -no_init -no_splash -exit power/write_netlist.tcl
 step cells yosys -q -c power/cell_models.tcl
+step classes openroad -no_init -no_splash -exit power/cell_classes.tcl
 
 # bench on the netlist
 step verilate verilator --binary --timing --trace-saif --trace-underscore \
@@ -178,7 +181,7 @@ echo "power: done in $(( $(date +%s) - begin )) s"
 
 # figures and targets
 summary=0
-python3 power/power_summary.py "$output" "${limits[@]}" | tee "$output/power_ratios.txt" || summary=1
+python3 power/power_summary.py "$output" "${limits[@]}" --breakdown "$output/power_breakdown.txt" | tee "$output/power_ratios.txt" || summary=1
 for failed in "$output"/*.bench.failed; do
   [ -e "$failed" ] || continue
   echo "FAIL $(cat "$failed")" | tee -a "$output/power_ratios.txt"

@@ -7,15 +7,7 @@ set out_dir $::env(POWER_OUT)
 set workload $::env(POWER_WORKLOAD)
 
 # design, typical libraries and parasitics
-read_db $::env(POWER_DB)
-foreach vt $vt_flavours {
-  foreach lib [flavour_libs $vt TT] {
-    read_liberty $lib
-  }
-}
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
-}
+source power/typical_design.tcl
 set_layer_parasitics
 set ::sdc_mode func
 read_sdc $sdc_file
