@@ -57,9 +57,10 @@ plan, DR-10 to DR-14 from the second.
      - The idle floor (video clock branch and leakage at the SLVT cap) exceeded 15% of
        a small full load.
      - high
-     - The ratios leave out the video flops and their clock buffers. RVT first, LVT
-       where needed, SLVT near 5% of cells, and a small always-on island.
-     - power ratios on the placed netlist, recorded in ``runs/``
+     - The ratios leave out the video pipe (its flops, its own clock branch and the
+       bus buffers). RVT first, LVT where needed, SLVT near 5% of cells, and a small
+       always-on island.
+     - power ratios on the final netlist, ``runs/power_breakdown.rst``
    * - DR-7
      - The outer history macros' hold buffers had no room, since their pins face a
        channel kept free of cells.

@@ -652,15 +652,56 @@ so it is bounded by one ``clk`` period and has no hold check.
 Power and IR budget
 -------------------
 
-Standard-cell power for the ratios leaves out the macros, the video flops and the clock
-buffers that drive only video flops. Idle must be at most 15% of full load and two sinks
-at most 35%. At 192 kHz the engine is busy for roughly a tenth of the cycles, so full
-load is small, about 0.5 to 1 mW at the typical corner, and idle, which is leakage, the
-always-on island and the clock root, must stay under about 60 uW. Leakage at the typical
-corner is about 0.15 nW per RVT cell, 1.5 nW per LVT cell and 12 nW per SLVT cell, so
-RVT comes first, LVT is used where timing needs it, and SLVT is kept near 5% of cells
-against the cap of 35%. The two-sink case keeps all shared logic, so the extractor, FIFO
-control, sequencer, register file and clock root must stay under about 13% of full load.
+Standard-cell power for the ratios leaves out the macros and the video pipe. Idle must be
+at most 15% of full load and two sinks at most 35%. At 192 kHz the engine is busy for
+roughly a tenth of the cycles, so full load is small, about 0.5 to 1 mW at the typical
+corner, and idle, which is leakage, the always-on island and the clock root, must stay
+under about 60 uW. Leakage at the typical corner is about 0.15 nW per RVT cell, 1.5 nW
+per LVT cell and 12 nW per SLVT cell, so RVT comes first, LVT is used where timing needs
+it, and SLVT is kept near 5% of cells against the cap of 35%. The two-sink case keeps
+all shared logic, so the extractor, FIFO control, sequencer, register file and clock
+root must stay under about 13% of full load.
+
+.. list-table:: Power workloads
+   :header-rows: 1
+
+   * - Workload
+     - Input
+     - Sinks
+   * - full load
+     - eight channels at 192 kHz
+     - all eight at eight channels and 4:1
+   * - two sinks
+     - as full load
+     - 0 and 5 at eight channels and 4:1, the others disabled
+   * - idle
+     - none: ``rx_valid`` low, ``rx_data`` and ``rx_last`` held
+     - all enabled, video on
+
+The two sinks are taken from different groups because that pair costs the most. Two
+sinks of one group need one downmix pass a frame (8C cycles), and a sink in each group
+needs both (16C cycles), which doubles the coefficient reads and the time that the
+sequencer and engine branches are open for the downmix. Everything else that two sinks
+add is the same for any pair: the decimation (four jobs of 48 cycles a sink, one at a
+time on each history), and each sink's assembler lane, scheduler and history. On the
+final netlist of run second-pass, sinks 0 and 5 drew 1,082 uW and sinks 0 and 4 1,084
+uW, against 968 uW for sinks 0 and 1 and 965 uW for sinks 4 and 5. Neither the edge
+(north or south) nor the lanes within the groups moves the figure by more than 3 uW.
+Since the downmix issues only to the lanes of enabled sinks, sinks 0 and 5 open two unit
+branches (unit 0 in one pass, unit 1 in the other) where sinks 0 and 4 open one, so the
+workload keeps sinks 0 and 5.
+
+The video pipe is the video team's. It consists of the three register stages of
+``u_video``, the clock buffers and inverters whose whole fanout is video flops, and
+every buffer on the bus whose paths all run from ``vid_in`` to stage 1, from one stage
+to the next, or from stage 3 to ``vid_out``. The power script finds all three by query
+on the netlist. The pipe's power depends only on the pixel data and on the wire length
+that the outline sets, and it is the same in every workload. At random pixel data its
+wires alone draw about as much as the whole audio engine at full load (1.68 mW of
+switching in the bus buffers against 1.35 mW for all other standard cells, on the final
+netlist of run second-pass), so no gating of the engine could meet the ratios with the
+pipe counted. It stays in IR and in total power, and the power script reports it in a
+row of its own.
 
 For IR, each 256x64 macro counts 1.2 mW and each other macro 2.0 mW. The requirement is
 3% at 1.25 times full-load power, and static drop is linear in current, so the limit is

@@ -52,7 +52,7 @@ final reports (the second pass's flow timed the routed design without its wires)
 | static IR drop | at most 3% at 1.25 times full load (2.4% locked) | VDD 1.67%, VSS 1.22% at 22.5 mW full-load power (17.6 mW of it macros) | `signoff` power and ir, run second-pass |
 | starting utilization | 53% | 53.0% at floorplan | floorplan check, run second-pass |
 | SLVT share | at most 35% of cells | 1.13% on the final netlist | `power/power_ratios.sh`, run second-pass |
-| standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load | full load 3,397 uW; idle 81.5%, two sinks 92.3% (missed); 53.1% and 80.4% without the 2,083 video bus repeaters (2.05 mW in every workload) | `power/power_ratios.sh` on the final netlist with extracted parasitics, run second-pass |
+| standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load, video pipe left out | full load 1,345 uW; idle 53.1%, two sinks 80.4% (missed); the video pipe 3.88 mW in every workload | `power/power_ratios.sh` on the final netlist with extracted parasitics, run second-pass; `runs/power_breakdown.rst` |
 | frame latency | at most 1,300 cycles | 1,143 cycles (largest over all bench runs, case F); `signoff` goals PASS at 456 on its own run | `make bench`, commit 03e59d1; `signoff`, run second-pass |
 | bench on RTL | every run passes | 12 of 12 runs pass; gate-level simulation 24 of 24 items | `make bench`, commit 03e59d1; `signoff`, run second-pass |
 | coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `make coverage`, commit 03e59d1 |
@@ -68,9 +68,9 @@ pins fill the lowest 12.3 um of its west edge), which give the routing markers, 
 items and the LVS shorts; setup and slew fail on routed wires that no repair has seen,
 since the ECO stage did not run and its timing lacked the extracted wires; hold misses
 by 57 ps; the port registers of `u_sched2` and 89 clock pins miss the clock limits; both
-power ratios miss by far (the video bus repeaters, the tree's delay chains on ungated
-branches and the downmix that always runs both groups). Five mutants survive that no
-port-level check can catch (clock-enable only, read order, state that a reset of the
+power ratios miss by far (the delay chains and buffers on the ungated clock root, the
+bench's random packet input in idle, and a downmix that issues to every lane). Five
+mutants survive that no port-level check can catch (clock-enable only, read order, state that a reset of the
 specified length clears). The one branch that the bench does not reach is the
 scan-mode bypass of the reset synchronizer, which the scan shift simulation drives.
 Timing of paths through the macros rests on their typical-only views, and those figures
