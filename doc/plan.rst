@@ -675,8 +675,12 @@ root must stay under about 13% of full load.
      - as full load
      - 0 and 5 at eight channels and 4:1, the others disabled
    * - idle
-     - none: ``rx_valid`` low, ``rx_data`` and ``rx_last`` held
+     - none, ``rx_valid`` low
      - all enabled, video on
+
+In every workload ``rx_data`` and ``rx_last`` hold their value while ``rx_valid`` is low,
+and ``scan_in`` is held, so that the figures count the block's own activity and not
+that of inputs which it ignores. The video bus carries random data in every cycle.
 
 The two sinks are taken from different groups because that pair costs the most. Two
 sinks of one group need one downmix pass a frame (8C cycles), and a sink in each group

@@ -283,9 +283,11 @@ Extractor input in idle. The bench drives random ``rx_data`` and ``rx_last`` in 
 cycle that ``rx_valid`` is low, so the extractor's 66 input buffers and 182 hold buffers
 switch in idle, and its flops see their inputs change with the clock gated: 87.8 uW,
 12% of idle. The
-specification now holds those inputs in the idle workload. A run of the same netlist
-with the bench holding them gave 626.5 uW in idle (46.6% of full load), the extractor
-at 0.3 uW and every other unit as above.
+specification now holds those inputs while ``rx_valid`` is low in every workload. A run
+of the same netlist with the bench holding them in idle gave 626.5 uW (46.6% of full
+load), the extractor at 0.3 uW and every other unit as above. At full load the extractor
+draws 88.6 uW, nearly all of it between packets, so with the inputs held there too full
+load would be about 1,258 uW and idle 49.8%.
 
 Pairs of sinks
 --------------
@@ -339,10 +341,14 @@ Ratios before and after
      - 1,345
      - 80.4%
      - 53.1%
-   * - with the bench holding ``rx_data`` in idle (measured)
+   * - the bench holding ``rx_data`` in idle (measured)
      - 1,345
      - 80.4%
      - 46.6%
+   * - the bench holding ``rx_data`` in every workload (estimate)
+     - 1,258
+     - 79%
+     - 49.8%
 
 Not run
 -------
