@@ -242,28 +242,36 @@ Causes
 
 Delay chains on the ungated root. The tree builder balanced the video branch and the
 input branch against the deep engine branch with chains of ``BUFx12f`` delay buffers,
-and both chains stand above any gate. Of the 27 buffers of the video branch's chain,
-24 are left after the clock-tree stage removed three, and they also clock the
-always-on island (``u_regs``, ``u_rst_sync``, the two enable registers of the top), so
-they are not the video pipe's own branch and count in the ratios: 196.1 uW. The 18
-left of the input branch's 21 stand between the root and ``u_cg_input``: 140.6 uW.
-Together with 13 root buffers (149.7 uW for the trunk that the video branch shares with
-the island, 11.2 uW ahead of the input gate, 24.7 uW ahead of the engine gate) and the
-two root gates, the ungated root outside the video pipe draws 523 uW in every workload,
-39% of full load and 73% of idle. That is a change to ``flow/cts.tcl`` (the island on a branch of its
-own apart from the video branch, and the input branch's delay below its gate), which
-this record leaves to the flow. The 244 delay buffers below the gates cost 46.3 uW
-with two sinks, since their branches are mostly closed.
+and both chains stand above any gate. The clock-tree log of run second-pass:
+
+.. code-block:: text
+
+   [INFO CTS-0036]  inserted 292 delay buffers
+   cts: video branch 57.4 ps above the mean, 3 of 27 delay buffers removed
+   cts: u_cg_input.u_icg branch 56.3 ps above the mean, 3 of 21 delay buffers removed
+
+The 24 buffers left of the video branch's chain also clock the always-on island
+(``u_regs``, ``u_rst_sync`` and the two enable registers of the top), so they are not
+the video pipe's own branch and count in the ratios: 196.1 uW. The 18 left of the input
+branch's chain stand between the root and ``u_cg_input``: 140.6 uW. With 13 root
+buffers (149.7 uW for the trunk that the video branch shares with the island, 11.2 uW
+ahead of the input gate, 24.7 uW ahead of the engine gate) and the two root gates, the
+ungated root outside the video pipe draws 523 uW in every workload, 39% of full load
+and 73% of idle. The cure is in ``flow/cts.tcl``: the island on a small branch of its
+own, apart from the video branch, and the input branch's delay below its gate. This
+record leaves it to the flow. The 244 delay buffers below the gates cost 46.3 uW with
+two sinks, since their branches are mostly closed, and the 835 buffers below
+``u_cg_seq`` 55.3 uW.
 
 Downmix over every lane. With sinks 0 and 5 enabled, units 2 and 3 took 34,304 clock
 edges in the two-sink window, although no enabled sink uses their lanes (sinks 2, 3, 6
 and 7), and units 0 and 1 ran in both groups' passes, where each is needed in one. The
 sequencer issued every downmix word to units 0 to 3. Units 2 and 3 drew 52.4 uW between
-them in their named flops, gates and clock buffers (the logic that synthesis named goes
-to the array as a whole), and the array 197.2 uW in all. The fix issues the
-word only to the lanes of the group's enabled sinks. Both groups still run with a sink
-in each, which the two-sink workload keeps on purpose (the specification, Power and IR
-budget).
+them in their flops, gates and clock buffers, and the array 197.2 uW in all (its logic
+cells carry no unit in their names, so they count for the array as a whole). The fix
+issues the word only to the lanes of the group's enabled sinks. Both groups still run
+with a sink in each, which the two-sink workload keeps on purpose (the specification,
+Power and IR budget).
 
 Gate hierarchy. Every gate lies below its parent in the netlist: ``u_cg_input`` and
 ``u_cg_engine`` on the root, ``u_cg_seq``, the six unit gates and the eight sink gates
@@ -282,12 +290,11 @@ in every workload. The fix loads them only while ``reg_req`` is high.
 Extractor input in idle. The bench drives random ``rx_data`` and ``rx_last`` in every
 cycle that ``rx_valid`` is low, so the extractor's 66 input buffers and 182 hold buffers
 switch in idle, and its flops see their inputs change with the clock gated: 87.8 uW,
-12% of idle. The
-specification now holds those inputs while ``rx_valid`` is low in every workload. A run
-of the same netlist with the bench holding them in idle gave 626.5 uW (46.6% of full
-load), the extractor at 0.3 uW and every other unit as above. At full load the extractor
-draws 88.6 uW, nearly all of it between packets, so with the inputs held there too full
-load would be about 1,258 uW and idle 49.8%.
+12% of idle. The specification now holds those inputs while ``rx_valid`` is low in
+every workload. A run of the same netlist with the bench holding them in idle gave
+626.5 uW (46.6% of full load), the extractor at 0.3 uW and every other unit as above.
+At full load the extractor draws 88.6 uW, nearly all of it between packets, so with the
+inputs held there too full load would be about 1,258 uW and idle 49.8%.
 
 Pairs of sinks
 --------------
@@ -320,8 +327,8 @@ mask changed in a copy outside the repository, and through ``power/report_power.
      - 80.4%
 
 A sink in each group costs about 115 uW more, from the second downmix pass (MAC array
-198 against 139 uW, sequencer 111 against 80 uW). The edge and the lanes change less than
-3 uW.
+198 against 139 uW, sequencer 111 against 80 uW). The edge and the lanes change less
+than 3 uW.
 
 Ratios before and after
 -----------------------
