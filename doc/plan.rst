@@ -136,9 +136,11 @@ Load and downmix
    The sequencer takes the FIFO's head frame, reads its channel pairs into the 16-channel
    sample bank (one word a cycle), reads each sink's configuration, and queues the
    frame's channel status bit, which goes to the assembler with the frame's first item. For each sink group g with an enabled sink (sinks 4g to
-   4g + 3), output channel o and input channel i < C, one coefficient word feeds units 0
-   to 3, one lane each, with sample x_i. That is 16C cycles for both groups, 256 at
-   most. Results go to the downmix bank (eight sinks of eight channels).
+   4g + 3), output channel o and input channel i < C, one coefficient word feeds unit l
+   of units 0 to 3 with lane l, for sink 4g + l, and sample x_i. Only the units whose
+   sinks are enabled take the word, so the others' gates stay closed. That is 16C
+   cycles for both groups, 256 at most. Results go to the downmix bank (eight sinks of
+   eight channels).
 
 Decimation
    The stage starts when the previous frame's decimation is finished and this frame's

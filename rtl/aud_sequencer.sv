@@ -137,6 +137,7 @@ module aud_sequencer #(
   logic                  downmix_result_group;
   logic [2:0]            downmix_result_output;
   logic [7:0][191:0]     downmix_row;
+  logic [3:0]            downmix_lanes;
 
   // decimation stage
   logic                  record_start;
@@ -529,8 +530,8 @@ module aud_sequencer #(
     end
   end
 
-  // downmix results, units 0 to 3 in step
-  assign downmix_result = result_valid[0] && !result_decimate[0];
+  // downmix results, the units of the group's enabled sinks in step
+  assign downmix_result = (result_valid[3:0] & ~result_decimate[3:0]) != 4'd0;
   assign downmix_result_last = downmix_result && downmix_result_output == 3'd7
                              && (downmix_result_group || !downmix_upper_group);
 
@@ -973,10 +974,13 @@ module aud_sequencer #(
   end
 
   // unit control, issue stage then the cycle of the memory data
+  // a downmix issues only to the lanes of the group's enabled sinks, so the other units' gates stay closed
+  assign downmix_lanes = downmix_group ? downmix_enable[7:4] : downmix_enable[3:0];
+
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
       if (unit < 4 && downmix_running) begin
-        issue_next_valid[unit] = 1'b1;
+        issue_next_valid[unit] = downmix_lanes[unit];
         issue_next_decimate[unit] = 1'b0;
         issue_next_second[unit] = 1'b0;
         issue_next_first[unit] = downmix_input == 4'd0;

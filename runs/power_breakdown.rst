@@ -330,6 +330,24 @@ A sink in each group costs about 115 uW more, from the second downmix pass (MAC 
 198 against 139 uW, sequencer 111 against 80 uW). The edge and the lanes change less
 than 3 uW.
 
+Fixes in the RTL
+----------------
+
+Two fixes followed, each kept to behaviour at the ports. Bench, coverage and mutants
+passed on them (16 of 16 bench items, 100% of lines and 99.8% of branches, mutants 2 of
+2 items), run on the main line of commit 6a455fe with these commits merged.
+
+- The sequencer issues a downmix word only to the units whose sinks are enabled in the
+  group (``aud_sequencer.sv``), and takes the downmix results from any of units 0 to 3
+  rather than from unit 0. With sinks 0 and 5, units 2 and 3 stay closed and units 0 and
+  1 run one pass each, about 60,000 unit clock edges in place of 163,072. Scaled by
+  their clock edges, the units' own flops, gates and buffers save about 80 uW, and the
+  multiplies for disabled sinks about 20 uW more, so two sinks should fall by about
+  100 uW. Full load and idle do not change.
+- The register port's field flops load only while ``reg_req`` is high
+  (``aud_reg_port.sv``), so their register gate stays closed between accesses: about
+  11 uW in every workload.
+
 Ratios before and after
 -----------------------
 
@@ -356,10 +374,16 @@ Ratios before and after
      - 1,258
      - 79%
      - 49.8%
+   * - and both RTL fixes (estimate)
+     - 1,247
+     - 71%
+     - 49.4%
 
 Not run
 -------
 
-The RTL fixes have not been through a layout, so their effect is not measured here.
-The clock-tree change is not made. The ratios were measured at the typical corner only,
-from zero-delay activity, and the macro figures rest on typical-only views.
+The RTL fixes have not been through a layout, so their savings are estimates from the
+clock edges and the unit figures above. The clock-tree change is not made, and the
+bench does not yet hold ``rx_data`` between packets. The ratios were measured at the
+typical corner only, from zero-delay activity, and the macro figures rest on
+typical-only views.
