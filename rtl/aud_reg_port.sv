@@ -44,9 +44,10 @@ module aud_reg_port (
 
   // the field port flops double as the held fields of the crossing. they stop
   // loading on the edge that raises the request, so they hold the sample taken
-  // with req_q even when a master in reset drops its request in between
+  // with req_q even when a master in reset drops its request in between. they
+  // load only while reg_req is high, so that their gate stays closed between accesses
   always_ff @(posedge clk) begin
-    if (!xreq && !take) begin
+    if (reg_req && !xreq && !take) begin
       we_q    <= reg_we;
       addr_q  <= reg_addr;
       wdata_q <= reg_wdata;
