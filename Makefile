@@ -126,7 +126,7 @@ report-place: $(FLOW_DIR)/3_2_place.odb flow/report_modes.tcl
 	done
 
 # clock tree, routing and finishing
-.PHONY: cts grt route eco finish gds picture
+.PHONY: cts grt route eco finish gds picture picture-gds
 
 $(FLOW_DIR)/4_cts.stamp: FORCE $(FLOW_COMMON) flow/cts.tcl $(FLOW_DIR)/3_2_place.odb
 	$(call content_stamp)
@@ -192,12 +192,25 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_gds.stamp
 
 gds: $(FLOW_DIR)/6_final.gds
 
-# layout picture of the GDS, for the run records
+# layout pictures for the run records
+# the unit picture reads the database as it stands and builds nothing, since a prerequisite on 6_final.odb would
+# run the ECO stage under the default ECO=1 when the run was finished with ECO=0
+PICTURE_DB ?= $(FLOW_DIR)/6_final.odb
+PICTURE = $(FLOW_DIR)/$(basename $(notdir $(PICTURE_DB)))
+picture: flow/layout_boxes.tcl flow/draw_layout.py
+	@test -f $(PICTURE_DB) || { echo "picture: no database $(PICTURE_DB)"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "picture: $(OPENROAD) flow/layout_boxes.tcl ($(PICTURE_DB))"
+	@LAYOUT_DB=$(PICTURE_DB) LAYOUT_BOXES=$(PICTURE).boxes $(OPENROAD) -no_init -exit flow/layout_boxes.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 || \
+	  { tail -n 20 $(FLOW_DIR)/logs/picture.log; echo "picture: failed, see $(FLOW_DIR)/logs/picture.log"; exit 1; }
+	@$(PYTHON) flow/draw_layout.py $(PICTURE).boxes $(PICTURE).png 900 700 $(PICTURE)_small.png
+	@ls $(PICTURE).png $(PICTURE)_small.png
+
 PICTURE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
-$(FLOW_DIR)/6_final.png: flow/layout_picture.py $(FLOW_DIR)/6_final.gds
+$(FLOW_DIR)/6_final_gds.png: flow/layout_picture.py $(FLOW_DIR)/6_final.gds
 	$(PICTURE_PYTHON) flow/layout_picture.py $(FLOW_DIR)/6_final.gds $@ 900 700
 
-picture: $(FLOW_DIR)/6_final.png
+picture-gds: $(FLOW_DIR)/6_final_gds.png
 
 # hand-off views: abstract, timing models at each corner, netlist, parasitics and constraints
 VIEWS = $(FLOW_DIR)/views
@@ -232,12 +245,37 @@ coverage:
 early: $(FLOW_DIR)/3_1_gpl.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_1_gpl.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/early
 
-# continuous integration: function checks, flow through global placement, early sign-off
-ci: bench mutants coverage flow-ci early
+# clock gate enables against the gating rules of the plan, in every bench run
+.PHONY: gating gating-selftest
+gating:
+	checks/gating.sh $(BUILD)/checks/gating
+
+# each faulty copy must fail on the rules that it breaks
+GATING_CASES = input_open:input_close+idle_closed input_late:input_open input_reset:reset_open \
+  sequencer_open:sequencer_close sequencer_late:sequencer_open engine_open:engine_close engine_late:engine_open \
+  unit_open:unit_close sink_late:sink_open sink_staged:sink_close disabled_sink_open:disabled_sink_closed
+gating-selftest:
+	@for pair in $(GATING_CASES); do \
+	  case=$${pair%%:*}; log=$(BUILD)/checks/gating_$$case.log; \
+	  if checks/gating.sh --break tests/cases/gating_$$case.sed --runs test=idle,test=two_sinks \
+	    $(BUILD)/checks/gating_$$case > $$log 2>&1; then \
+	    echo "gating-selftest: $$case passed"; exit 1; \
+	  fi; \
+	  for rule in $$(echo $${pair##*:} | tr + ' '); do \
+	    if grep -q "GATE FAIL $$rule at" $(BUILD)/checks/gating_$$case/*.log; then \
+	      echo "gating-selftest: $$case fails $$rule: $$(grep -h "GATE FAIL $$rule at" $(BUILD)/checks/gating_$$case/*.log | head -n 1)"; \
+	    else \
+	      tail -n 20 $$log; echo "gating-selftest: $$case failed without breaking $$rule"; exit 1; \
+	    fi; \
+	  done; \
+	done
+
+# continuous integration: function checks, gating, flow through global placement, early sign-off
+ci: bench mutants coverage gating flow-ci early
 
 # full sign-off from the final database, then the project's own checks
 # every step runs even when an earlier one fails, and the summary fails if any did
-SIGNOFF_STEPS = signoff-run power-final scan-shift four-state check-floorplan
+SIGNOFF_STEPS = signoff-run power-final scan-shift four-state gating check-floorplan
 SUMMARY = $(BUILD)/signoff_summary.txt
 
 .PHONY: signoff $(SIGNOFF_STEPS)

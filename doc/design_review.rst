@@ -4,7 +4,8 @@ Devonport-AUD design review
 The plan was reviewed against the requirements by working concrete cases through it.
 Each row gives the failing case, its severity, the fix now in the specification, and
 the bench run or flow run that covers it. DR-1 to DR-9 come from the first review of the
-plan, DR-10 to DR-14 from the second.
+plan, DR-10 to DR-14 from the second, and DR-15 onwards from the timing reports of the
+layout runs.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +122,26 @@ plan, DR-10 to DR-14 from the second.
      - Disabling a sink empties its ring, abandons its packet in flight and lowers
        ``txN_valid``.
      - run ``config``
+   * - DR-15
+     - Global route of the first full pass: history read data into the pre-add of
+       unit 3 (``u_mac_array.g_unit[3].u_unit.pre_operand[19]``) at -289.7 ps, launched
+       by an operand register driving 44.5 fF with a 708 ps slew. Each history drives
+       48 bits to every unit, where the 8:1 select picks one.
+     - high
+     - Every history word and the coefficient word are registered beside their macro,
+       and each unit holds its control, sample and tap index for that cycle in an input
+       stage, so a result comes nine cycles after its issue.
+     - runs ``budget_1`` and ``budget_2`` (cases A to G) and every other bench run;
+       slack of the next layout
+   * - DR-16
+     - Routed timing of the second full pass at SS: ``u_regs.config_q[4][0]`` to
+       ``u_assembler.g_lane[4].count[0]`` at -483 ps, through a placement buffer's
+       78 fF on an 11.7 kOhm net. One register file in the south-west column drives
+       the configuration to the sequencer, all assembler lanes and all schedulers.
+     - high
+     - Every reader keeps its own copy of the fields it uses, loaded at every engine
+       edge and kept through synthesis. A write takes effect in every unit at the
+       second edge after it is performed, all at once, so no lane or scheduler acts on
+       half a write and a disable still empties the ring before the acknowledge.
+     - runs ``config``, ``resets`` and ``reset_handshake``; copy flops counted in the
+       synthesized netlist; slack of the next layout

@@ -157,6 +157,11 @@ Decimation
    sends only a packet-end item, when the frame ends its input packet. The stage ends
    with a frame-end item.
 
+Each result follows its term by the MAC unit's depth, nine cycles from the issue. The
+register at the history and coefficient reads adds one of them, which lengthens the
+drain of every phase by a cycle and leaves the issue rate of one term a cycle per unit
+unchanged.
+
 The assembler takes one sink frame a cycle and writes its packet into the ring at once,
 ahead of any scheduler read. A frame is complete when its last packet is written, or its
 history is written if no packet holds it.
@@ -224,6 +229,9 @@ MAC unit
 
    * - Stage
      - Work
+   * - Input
+     - control, sample and tap index held for the cycle in which the history and
+       coefficient words are registered beside their macros
    * - Operand
      - history select (8:1 of 48 bits) or sample, coefficient lane or tap select, into
        operand registers
@@ -239,11 +247,27 @@ MAC unit
    * - Round
      - rounding and saturation to 24 bits
 
-A history read carries 218 ps of macro access (240 ps with the 10% derate), wire and the
-8:1 select, so it ends at the operand registers. A decimation job holds the word of tap
-k until the word of tap 47 - k arrives, pre-adds both channels of the pair, and feeds
-the multiplier channel A then channel B, so a unit does one multiply a cycle in both
-modes.
+Every history word and the coefficient word are registered beside their macro in the
+cycle after the read. The wires from those registers to the units, with the 8:1 history
+select or the 2:1 select of the coefficient lane, have the next cycle to themselves, and
+the macro access (218 ps, 240 ps with the 10% derate) never shares a cycle with a
+crossing of the MAC channel. The input stage holds each term's control, sample and tap
+index for that cycle, so a term's result is written nine cycles after its issue (issue,
+unit control, input, operand, pre-add, two multiply stages, accumulate, round).
+
+On the first full pass the operand registers were fed straight from the macros, and
+the worst global-route path was history data into the pre-add of unit 3
+(``pre_operand[19]`` at -289.7 ps, first-pass run record, global route and timing),
+launched by an operand register that drove 44.5 fF with a 708 ps slew. The coefficient
+word gets
+the same register although each downmix unit takes only one 16-bit lane of it. Without
+it the units would need their own coefficient register for the same cycle, so it costs
+no flop, and its wire from the south-west column to the MAC channel is longer than any
+history wire.
+
+A decimation job holds the word of tap k until the word of tap 47 - k arrives, pre-adds
+both channels of the pair, and feeds the multiplier channel A then channel B, so a unit
+does one multiply a cycle in both modes.
 
 Clocks, resets and gating
 -------------------------
@@ -272,7 +296,8 @@ Clocks, resets and gating
      - ``u_cg_engine``
      - frame in FIFO, packet in progress, engine work, any sink active, register request
        or access, reset
-     - register file, coefficient memory, packet buffer, assembler common part
+     - register file, coefficient memory, packet buffer, assembler common part,
+       configuration copies
    * - sequencer
      - ``u_cg_seq`` under engine
      - frame in FIFO, packet in progress, sequencer work, reset
@@ -307,6 +332,64 @@ directly, since it comes from one flop. The register file counts the input branc
 error and frame pulses a cycle late, from always-on copies, because the engine gate
 may still be closed in the cycle of the pulse. The spare closing edge changes no flop,
 since every flop behind these gates holds while all their conditions are low.
+
+Gate timing
+~~~~~~~~~~~
+
+The table gives, for each gate, the cycles in which its enable must be high and the
+cycle from which it must be low. Cycle w is the last cycle in which any of the gate's
+conditions holds, and a gate is closed in cycle w + N when its enable is low there. The
+conditions are read where the ports or the unit interfaces show them: a frame in the
+FIFO is ``fifo_empty`` low or ``fifo_frame_ready`` high, sequencer work is
+``engine_busy``, a sink frame is ``item_valid`` with its ``item_sink``, and a packet in
+a ring is ``ring_push``, ``pb_rd_req`` or ``pb_rd_grant`` of that sink or its
+``txN_valid``. A register access lasts from ``reg_req`` rising until ``reg_ack`` falls,
+or while ``reg_rst_n`` is low, and the ``clk`` side is done with it 8 cycles later, since
+its request synchronizer and acknowledge take 4.
+
+.. list-table:: Gate enables
+   :header-rows: 1
+
+   * - Gate
+     - Open
+     - Closed from
+   * - ``u_cg_input``
+     - every cycle with ``rx_valid`` high, from the first accepted beat of a packet to
+       its last, and the cycle before each change of ``rx_ready``
+     - w + 8 after the last accepted beat, once ``rx_ready`` has been high for 2 cycles
+   * - ``u_cg_seq``
+     - the cycle after any cycle with a frame in the FIFO, a packet in progress or
+       sequencer work
+     - w + 2, with the 8 cycles after the last accepted beat counted as a packet in
+       progress
+   * - ``u_cg_engine``
+     - every cycle in which ``u_cg_seq`` is enabled, and the cycle after any cycle in
+       which a unit or sink gate is enabled
+     - w + 2 after the last enabled cycle of every gate below it, the last condition of
+       ``u_cg_seq`` and the end of every register access
+   * - ``u_cg_unitN``
+     - every cycle with operands or results in unit n
+     - w + 4 after the last condition of ``u_cg_seq``, because the sequencer waits for
+       every result that it issued
+   * - ``u_cg_sinkN``
+     - every cycle with ``txN_valid`` high
+     - w + 8 after its last sink frame, ring write, ring read, beat or change of
+       ``ENABLE``
+
+The sequencer and engine rows follow from the registered enables above: a condition in
+cycle w holds the registered enable high in w + 1 only. The input figure allows for the
+registered beat, the parity check and the last FIFO write and descriptor update, which
+take 4 cycles. A sink frame is written into the ring in the cycle after it arrives and its
+read is requested at once, so a sink's conditions leave no gap until its last beat is
+taken, and its gate then closes within 2 cycles. The figures of 4 and 8 are allowances,
+so a pipeline stage inside a branch lengthens its work but leaves them valid.
+
+Three cases follow from the table. In idle (video on, no audio, no register access)
+every gate is closed once the closing delays have passed. The gate of a sink whose
+``ENABLE`` is 0 is closed, apart from the 8 cycles after the write that cleared it and
+after a sink frame for it that was already in flight. Every gate is open from the fourth
+``clk`` edge after ``rst_n`` falls until ``rst_n`` rises, which covers the two-cycle
+synchronizer and the registered enables.
 
 Resets
 ~~~~~~
@@ -420,7 +503,7 @@ Sequencer to memories
    * - ``coef_rd_data``
      - in
      - 64
-     - in the cycle after ``coef_rd_en``
+     - two cycles after ``coef_rd_en``, from a register beside the macro, to units 0 to 3
    * - ``hist_ce``, ``hist_we``
      - out
      - 8, 8
@@ -432,7 +515,8 @@ Sequencer to memories
    * - ``hist_rdata``
      - in
      - 512
-     - per-sink read word, in the cycle after the read
+     - per-sink read word, two cycles after the read, from a register beside the macro,
+       to every unit
 
 Sequencer to assembler
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -544,7 +628,7 @@ Register file
    * - ``sink_config``
      - out
      - 128
-     - the eight ``SINK_CONFIG`` registers
+     - the eight ``SINK_CONFIG`` registers, to the readers' copies
    * - ``cm_req``, ``cm_we``, ``cm_addr``, ``cm_wdata``
      - out
      - 1, 1, 9, 32
@@ -582,35 +666,136 @@ Register file
      - 1, 32
      - acknowledge level and held read data
 
+The register file stands in the south-west column, and the configuration fields go to
+readers across the die. Each reader keeps its own copy in ``aud_config_copy``, a flop for
+each field that loads from ``sink_config`` at every edge of the engine clock, so every
+long wire ends in a flop and has a whole cycle.
+
+.. list-table:: Configuration copies
+   :header-rows: 1
+
+   * - Instance
+     - Fields
+     - Flops
+   * - ``u_assembler.g_lane[n].u_config``
+     - ``ENABLE``, ``CS_RATE`` of sink n
+     - 8 x 5
+   * - ``u_schedN.u_config``
+     - ``ENABLE`` of sink N
+     - 8 x 1
+   * - ``g_sequencer_config[n].u_config``
+     - ``ENABLE``, ``CHANNELS``, ``RATIO`` of sink n
+     - 8 x 6
+
+The synchronized request holds the engine gate open until well after the acknowledge, so
+the engine clock runs at the edge after every write, and every copy takes the write at
+that edge, all together. No reader therefore sees part of a write, and a disabled sink's
+lane and scheduler clear their state at the same edge (DR-14).
+
+On the second full pass the worst routed setup path ran from ``u_regs.config_q[4][0]`` to
+``u_assembler.g_lane[4].count[0]`` at -483 ps, through a placement buffer that drove
+78 fF over an 11.7 kOhm net (second-pass run record, what the reports show). The copies
+load at every engine edge rather than on a write strobe, because the register gates that
+synthesis infers would put all copies of one sink behind one gate, whose enable would
+cross the die again. They carry the ``keep`` attribute, because yosys's ``opt_merge``
+merges flops with the same inputs and would bring the fan-out back. The synthesis script
+runs it with ``-keepdc``, which already spares flops without an initial value, and the
+attribute holds the copies if that changes. ``make synth`` at commit bf1b3ad kept all
+96. It gives 14,809 flops against 14,052 at commit 94c0d84, the other 661 being the
+read-data registers and the MAC units' input stages.
+
 Floorplan
 ---------
 
-The die is 1.3 times as wide as tall, and the core is sized at floorplan for 53%
-utilization from the first synthesis. Data flows west to east. The west column holds the
-packet input, extractor and FIFO in its north half, and the register port, register file
-and coefficient memory (MY, pins facing east) in its south half. The MAC array sits in a
-north-south channel with the eight histories in two rows on either side of it, the outer
-columns reaching the array on M6 through escape channels of at least 5 um. The east
-column holds the assembler and the packet buffer, which stands in the north-east corner
-against the core's upper edge rather than in the north macro row: its read-data pins
-fill the lowest 12.3 um of its west edge, and in the row they met the band's edge, where
-the router could not clear them (second pass). Schedulers 0 to 3 lie along the north
-edge under their pins and 4 to 7 along the south edge. The video band crosses at
-mid-height with no macro in it, stage 1 at the west edge, stage 3 at the east edge and
-stage 2 near the middle outside the MAC channel. Every macro is R0 or MY with its pin
-edge facing the logic that reads it, and halos leave room for about five hold buffers per
-macro input. A row segment beside a macro is at least 14 um long or blocked. The macro
-rows stand 5 um back from the band's edges, since the vertical routes between the rows
-turn into the band there. With a 1 um halo alone, global route overflowed along the
-lower edge of the north row.
+The die is 217.30 x 167.13 um (36,317 um2), 1.3 times as wide as tall. It was fixed at
+RTL freeze from that synthesis (cells 10,220 um2, macros 8,157 um2, 53% of the core), and
+later RTL changes move the utilization, not the die. Data flows west to east. The two
+history rows stand against the core's north and south edges, so that no logic lies
+beyond a macro row, and everything between them is one region of logic with the video
+band at mid-height. The west column holds the packet input, extractor and FIFO (MY, in
+the north-west corner) and the register port, register file and coefficient memory
+(R180, in the south-west corner). The MAC array and the sequencer fill the centre, with
+the MAC channel between the inner history columns. The east column holds the assembler
+between the schedulers, and the packet buffer stands in the north-east corner. Schedulers
+0 to 3 lie in the gap between the north row and the packet buffer, under their pins, and
+4 to 7 in the south-east corner. Stage 1 of the video band is at the west edge, stage 3
+at the east edge and stage 2 near the middle outside the MAC channel.
+
+Every macro faces its pin edge toward the logic that uses it and its read-data pins,
+which fill the lower part of the pin edge in R0, toward the centre: the north row is MY
+(west columns) and R0 (east columns), the south row R180 and MX. Halos leave room for
+about five hold buffers per macro input, in a soft-blocked zone beside the pins. A row
+segment beside a macro is at least 14 um long or blocked.
+
+The arrangement follows from a count of the signals that must cross each edge and
+channel against the tracks there. Tracks are those of M2 to M7 across the opening, less
+the power straps (about 7% of M5, 13% of M6, 11% of M7) and the quarter that global
+route holds back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge or channel
+     - Opening
+     - Signals
+     - Tracks
+     - Use
+   * - history read pins, each macro
+     - 18.1 um of M4 pin edge
+     - 48
+     - 283 (M4)
+     - 17%
+   * - packet buffer read pins
+     - 12.3 um of M4 pin edge
+     - 256
+     - 256 (M4, every track)
+     - 100%
+   * - escape channel between two histories
+     - 4.0 um, 42 um long
+     - 107 (outer macro's read, write, address, controls)
+     - 180 (M3, M5, M7)
+     - 59%
+   * - MAC channel at a history row
+     - 23.6 um, 42 um long
+     - 214 (two inner macros)
+     - 1,080 (M3, M5, M7)
+     - 20%
+   * - north sink pin gap
+     - 27.3 um
+     - 268
+     - 1,250 (M3, M5, M7)
+     - 21%
+   * - video band, lengthwise
+     - 32.6 um
+     - 208
+     - 1,470 (M2, M4, M6)
+     - 14%
+   * - band, crosswise
+     - 213 um
+     - about 1,500 (576 read bits, the packet buffer's 256 to the south schedulers,
+       control)
+     - 9,750 (M3, M5, M7)
+     - 15%
+   * - a history row, crosswise
+     - 42 um of macro
+     - none
+     - M5 and M7 over the macros
+     - 0
+
+The packet buffer's read pins take every M4 track of their 12.3 um, so their wires turn
+onto M3 and M5 within the zone beside the pins: at 35 usable vertical tracks per um the
+256 wires need about 7.3 um, and the zone is 5 um wide with the halo beyond it. With
+strips of logic north and south of the rows (run second-pass, and the placed database of
+run pass3), the placer put the assembler north of the north row and the MAC array south of
+the south row, and their traffic to the centre crossed the rows over M5 and M7 only,
+which the count above leaves at zero. On the same global-route script (five congestion
+rounds) the placed database then overflowed 2,700 times, and 24 times with the rows
+against the edges, with 17% less wirelength.
 
 Signals stay within M1 to M7: the router starts at M2, since M1 holds the cells' pins and
 the rails, and reaches the pins from there. Placement aims at a density of 0.50, a few
 points above the cells' share of the free area (44%), so that the band does not fill
-beyond about 60% once repair and the clock tree add their cells. The macros' read-data
-pins lie in the lowest part of each pin edge (the packet buffer's 256 within its lowest
-12.3 um), so the north row's lower edge, above the band, is where global route is most
-crowded.
+beyond about 60% once repair and the clock tree add their cells.
 
 The chip grid's bumps stand at the crossings of each rail's M8 and M9 straps, 50 um
 apart for each rail, starting 12.5 um from the core's lower-left corner (VSS) and 37.5 um
@@ -644,6 +829,13 @@ derate.
    * - register port (10 ns)
      - 4,000
      - 5,678
+
+A path from a macro's read pins gets the access, 218 ps at the typical view and 240 ps
+with the 10% derate, out of the 811 ps. The history and coefficient reads, which cross
+the MAC channel to the units, are therefore registered beside their macros (see MAC
+unit), and each crossing wire starts from a flop with the whole budget less
+clock-to-output and setup. The configuration fields that leave the register file end in
+a copy beside each reader for the same reason (see Register file).
 
 Port delays count from the mean clock arrival at the port registers, and those
 registers must lie within 5% of the period (44 ps) of the mean at every corner. Hold is

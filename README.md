@@ -53,7 +53,7 @@ final reports (the second pass's flow timed the routed design without its wires)
 | starting utilization | 53% | 53.0% at floorplan | floorplan check, run second-pass |
 | SLVT share | at most 35% of cells | 1.13% on the final netlist | `power/power_ratios.sh`, run second-pass |
 | standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load, video pipe left out | full load 1,345 uW; idle 53.1%, two sinks 80.4% (missed); the video pipe 3.88 mW in every workload | `power/power_ratios.sh` on the final netlist with extracted parasitics, run second-pass; `runs/power_breakdown.rst` |
-| frame latency | at most 1,300 cycles | 1,143 cycles (largest over all bench runs, case F); `signoff` goals PASS at 456 on its own run | `make bench`, commit 03e59d1; `signoff`, run second-pass |
+| frame latency | at most 1,300 cycles | 1,143 cycles, the largest over all twelve bench runs (case F in `test=budget_2`); this is the figure that `signoff`'s goal judged (`bench_max_frame_latency_cycles`, PASS); the full-load run alone reaches 456 (`bench_frame_latency_cycles`, the figure kept in `runs/signoff.csv`) | `make bench`, commit 94c0d84; `signoff` goals, run second-pass |
 | bench on RTL | every run passes | 12 of 12 runs pass; gate-level simulation 24 of 24 items | `make bench`, commit 03e59d1; `signoff`, run second-pass |
 | coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `make coverage`, commit 03e59d1 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make mutants`, commit 03e59d1 |
@@ -69,9 +69,12 @@ items and the LVS shorts; setup and slew fail on routed wires that no repair has
 since the ECO stage did not run and its timing lacked the extracted wires; hold misses
 by 57 ps; the port registers of `u_sched2` and 89 clock pins miss the clock limits; both
 power ratios miss by far (the delay chains and buffers on the ungated clock root, the
-bench's random packet input in idle, and a downmix that issues to every lane). Five
+bench's random packet input in idle, and a downmix that issued to every lane). Five
 mutants survive that no port-level check can catch (clock-enable only, read order, state that a reset of the
-specified length clears). The one branch that the bench does not reach is the
+specified length clears). The clock-enable survivor (the assembler's sink activity)
+fails `make gating`, which holds every gate enable to the plan's gate timing table in
+every bench run, but `signoff`'s mutant count cannot see that check, because the bench
+that `design.json` names may not reach inside the design. The one branch that the bench does not reach is the
 scan-mode bypass of the reset synchronizer, which the scan shift simulation drives.
 Timing of paths through the macros rests on their typical-only views, and those figures
 are estimates.
@@ -100,7 +103,7 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff` on the lock, the design description and the bench, then the mutants
-and the coverage, then the flow through global placement with the floorplan check and
+and the coverage, the gating simulation, then the flow through global placement with the floorplan check and
 its self-test, and `signoff --early` on the placed database, in about 15 minutes. Other
 targets:
 
@@ -109,12 +112,15 @@ targets:
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place` | each stage's database in `build/flow`, rerun only when an input's content changes |
 | `make report-place` | placed timing in `func` and `shift` |
 | `make cts`, `grt`, `route`, `eco`, `finish`, `gds` | clock tree, global and detailed routing, timing repair on the routed database, fill and final views, GDS; `ECO=0` finishes the routed database without the repair stage |
+| `make picture` | layout picture of `build/flow/6_final.odb` as it stands, in `6_final.png` (900 x 700) and `6_final_small.png` (450 wide) beside it, with macros, cells coloured by unit, the clock tree, repair and hold buffers, the video band and its stages, pins and the M6 wires. It runs no flow stage and fails when the database is missing. `PICTURE_DB=` names another database, for example a placed one, and the pictures take its file name |
+| `make picture-gds` | the GDS view of M2 to M7 through klayout, in `build/flow/6_final_gds.png` (builds the GDS first) |
 | `make views` | hand-off views in `build/flow/views`: abstract LEF, a timing model for each corner, netlist, SPEF, SDC, GDS and pin order |
 | `make signoff` | everything to the GDS, then `signoff run` in full (both modes, IR from the bumps), the power ratios on the final netlist with extracted parasitics, the scan shift and four-state simulations and the floorplan check; a summary in `build/signoff_summary.txt`, failing if any step failed. `ECO=0` finishes without the ECO stage; `SIGNOFF_ARGS=--record` has `signoff` write `runs/signoff.csv` (the committed file is that output of run second-pass) |
 | `make bench`, `mutants`, `coverage`, `early` | the `signoff` checks above, each with its own output folder under `build/signoff` |
 | `power/power_ratios.sh [DATABASE]` | the three power ratios and the SLVT share from gate-level activity |
 | `checks/scan_shift.sh [DATABASE]` | a shift through all sixteen scan chains of a database's netlist |
 | `checks/four_state.sh` | the four-state simulation of the RTL in Icarus |
+| `make gating`, `gating-selftest` | every bench run on the RTL with `tb/aud_gate_monitor.sv` holding the clock gate enables to the gate timing table of the plan; the self-test shows each rule failing on a faulty RTL copy from `tests/cases/gating_*.sed` (about 7 minutes, outside CI) |
 
 `checks/scan_shift.sh` writes the netlist of a database and finds each chain by walking
 it from its `scan_in` port through buffers, inverters and scan flops. It then shifts a
