@@ -139,6 +139,7 @@ for name, value, limit, side in checks:
     if missed:
         failures.append(f"{name} {value:.2f} {side} {limit:g}")
 
+
 def write_breakdown(path):
     classes = ("clock_buffer", "clock_gate", "flop", "logic")
     cells = {}

@@ -333,20 +333,54 @@ than 3 uW.
 Fixes in the RTL
 ----------------
 
-Two fixes followed, each kept to behaviour at the ports. Bench, coverage and mutants
-passed on them (16 of 16 bench items, 100% of lines and 99.8% of branches, mutants 2 of
-2 items), run on the main line of commit 6a455fe with these commits merged.
+Two fixes followed, each kept to behaviour at the ports.
 
 - The sequencer issues a downmix word only to the units whose sinks are enabled in the
   group (``aud_sequencer.sv``), and takes the downmix results from any of units 0 to 3
   rather than from unit 0. With sinks 0 and 5, units 2 and 3 stay closed and units 0 and
-  1 run one pass each, about 60,000 unit clock edges in place of 163,072. Scaled by
-  their clock edges, the units' own flops, gates and buffers save about 80 uW, and the
-  multiplies for disabled sinks about 20 uW more, so two sinks should fall by about
-  100 uW. Full load and idle do not change.
+  1 run one pass each, about 60,000 unit clock edges in place of 163,072.
 - The register port's field flops load only while ``reg_req`` is high
-  (``aud_reg_port.sv``), so their register gate stays closed between accesses: about
-  11 uW in every workload.
+  (``aud_reg_port.sv``), so their register gate stays closed between accesses.
+
+On merge 1bc4f01 (the main line at 859112c with these commits) ``make bench`` passed 16
+of 16 items, ``make coverage`` reached 100% of lines and 99.8% of branches, ``make
+gating`` passed every rule, and ``make mutants`` caught 27 of 30 and 18 of 20, with the
+same five survivors as before.
+
+Their savings were measured on two clock-tree databases built from that merge in
+separate clones, one with the two RTL files of 859112c and one with the fixes, each
+with ``make cts`` and then ``power/power_ratios.sh --jobs 4 build/flow/4_cts.odb
+build/power_cts`` (placement parasitics, 913 s and 945 s). The layouts differ, so a unit
+that the fixes do not touch moves by up to 4 uW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (uW)
+     - Without the fixes
+     - With the fixes
+   * - full load
+     - 1,206.8
+     - 1,189.3
+   * - two sinks
+     - 956.5 (79.3%)
+     - 837.0 (70.4%)
+   * - idle
+     - 599.5 (49.7%)
+     - 579.3 (48.7%)
+   * - ``u_mac_array``, two sinks
+     - 196.9
+     - 104.3
+   * - ``u_sequencer``, two sinks
+     - 89.7
+     - 83.1
+   * - ``u_reg_port``, every workload
+     - 18.9
+     - 8.7
+
+The downmix fix saves 92.6 uW in the array and 6.6 uW in the sequencer with two sinks,
+and nothing at full load or in idle. The register port fix saves 10.2 uW in every
+workload.
 
 Ratios before and after
 -----------------------
@@ -374,16 +408,16 @@ Ratios before and after
      - 1,258
      - 79%
      - 49.8%
-   * - and both RTL fixes (estimate)
-     - 1,247
+   * - and both RTL fixes (estimate from the savings above)
+     - 1,248
      - 71%
      - 49.4%
 
 Not run
 -------
 
-The RTL fixes have not been through a layout, so their savings are estimates from the
-clock edges and the unit figures above. The clock-tree change is not made, and the
-bench does not yet hold ``rx_data`` between packets. The ratios were measured at the
+The RTL fixes were measured on clock-tree databases with placement parasitics, not on
+a routed layout. The clock-tree change is not made, and the bench does not yet hold
+``rx_data`` between packets. The ratios were measured at the
 typical corner only, from zero-delay activity, and the macro figures rest on
 typical-only views.
