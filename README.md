@@ -69,7 +69,8 @@ items and the LVS shorts; setup and slew fail on routed wires that no repair has
 since the ECO stage did not run and its timing lacked the extracted wires; hold misses
 by 57 ps; the port registers of `u_sched2` and 89 clock pins miss the clock limits; both
 power ratios miss by far (the delay chains and buffers on the ungated clock root, the
-bench's random packet input in idle, and a downmix that issued to every lane). Five
+bench's random packet input in idle, and a downmix that issued to every lane, fixed
+since but not through a layout). Five
 mutants survive that no port-level check can catch (clock-enable only, read order, state that a reset of the
 specified length clears). The clock-enable survivor (the assembler's sink activity)
 fails `make gating`, which holds every gate enable to the plan's gate timing table in
