@@ -3,12 +3,12 @@ source flow/libraries.tcl
 set out_dir $::env(POWER_OUT)
 
 # standard cells of the netlist, less the clock gate, which has its own model
-# the flow swaps gates to other threshold flavours, which share the model under their own names
+# the flow swaps gates to other threshold flavours and sizes, which share the model under their own names
 set wanted {}
 set gate_flavours {}
 set stream [open $out_dir/masters.txt]
 foreach {name type} [read $stream] {
-  if {[string match ICGx1_ASAP7_75t_* $name] && ![file exists power/cells/$name.v]} {
+  if {[regexp {^ICGx[0-9p]+_ASAP7_75t_} $name] && ![file exists power/cells/$name.v]} {
     lappend gate_flavours $name
   } elseif {[string match CORE* $type] && ![file exists power/cells/$name.v]} {
     lappend wanted $name
