@@ -382,6 +382,30 @@ The downmix fix saves 92.6 uW in the array and 6.6 uW in the sequencer with two 
 and nothing at full load or in idle. The register port fix saves 10.2 uW in every
 workload.
 
+Main line with the new tree
+---------------------------
+
+The main line at 5559375, whose clock-tree stage builds its delay stages of ``BUFx2``
+and cuts the shared ones first, was merged with this branch at 019326b in a separate
+clone and run the same way, through ``make cts`` and ``power/power_ratios.sh --jobs 4
+build/flow/4_cts.odb build/power_cts`` (900 s). Commit 019326b gives the ``ICGx4``
+gates of that tree the clock gate model, without which the script stopped.
+
+.. code-block:: text
+
+   power full_load_uw 1072.67
+   power two_sinks_uw 701.58
+   power idle_uw 411.84
+   ratio idle_pct 38.39
+   ratio two_sinks_pct 65.41
+
+The ungated delay stages fall to 26 cells and 41.2 uW. The root outside the video pipe
+still draws 252 uW in idle, 170.4 uW of it in 14 ``BUFx16f`` and ``BUFx12f`` buffers
+whose loads are the video branch and the always-on island together, and 20.6 uW in the
+13 delay stages that the two also share. The island is 14 flops, so a branch of its own
+would leave those buffers to the video pipe. The extractor draws 69.3 uW in idle from
+the bench's random ``rx_data``.
+
 Ratios before and after
 -----------------------
 
@@ -412,6 +436,11 @@ Ratios before and after
      - 1,248
      - 71%
      - 49.4%
+   * - main line 5559375 with the RTL fixes and the new tree, clock-tree database
+       (measured)
+     - 1,073
+     - 65.4%
+     - 38.4%
 
 Not run
 -------
