@@ -30,11 +30,18 @@ repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_iterations 600 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
+# a change of threshold voltage keeps the cell's footprint and pins, so its wires stay as routed; on run pass4,
+# 2,616 of the 2,742 resized cells were such swaps, and rerouting their nets took the incremental global route
+# past 40 minutes
+proc same_footprint {old new} {
+  return [expr {[regsub {_ASAP7_75t_(R|L|SL)$} $old ""] eq [regsub {_ASAP7_75t_(R|L|SL)$} $new ""]}]
+}
+
 # only new and resized cells move in legalization, so the wires of every other cell stay as routed
 set locked 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before $name] && [same_footprint [lindex [dict get $before $name] 0] [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     incr locked
   }
@@ -51,8 +58,11 @@ check_placement -verbose
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$location eq [$inst getLocation] && [same_footprint $master [[$inst getMaster] getName]]} {
+      continue
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -67,7 +77,7 @@ dict for {name net} $touched {
   }
 }
 utl::report "eco: [dict size $touched] nets of new, resized or moved cells rerouted"
-global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
 
 # detailed route of the changed nets, then antennas as in the routing stage
 # bounded like the routing stage: these rounds search only around the changed nets and the violations left

@@ -444,8 +444,11 @@ class aud_bench;
       if (rx_gap_left > 0)
         rx_gap_left--;
       vif.rx_valid = 1'b0;
-      vif.rx_data = {$urandom(), $urandom()};
-      vif.rx_last = $urandom_range(1);
+      // the power workloads hold the packet input while rx_valid is low, as the specification asks
+      if (test_name != "workload" && test_name != "two_sinks" && test_name != "idle") begin
+        vif.rx_data = {$urandom(), $urandom()};
+        vif.rx_last = $urandom_range(1);
+      end
     end
     rx_pending_transfer = vif.rx_valid && (vif.rx_ready === 1'b1);
 
