@@ -9,8 +9,10 @@ clocks and resets, and passes a 208-bit video bus through in three cycles. What 
 ports carry is specified in the Devonport-AUD interface specification. This document
 gives what the chip needs to place, connect, time and power the block.
 
-The figures below come from run second-pass, the latest routed database. The block is
-not signed off, and the items that are still open are listed at the end.
+The figures below come from run second-pass, whose final files the views were written
+from, except the pins and the open items, which are those of run pass4, the latest
+routed database. The block is not signed off, and the items that are still open are
+listed at the end.
 
 Hand-off views
 --------------
@@ -104,11 +106,12 @@ from the die's lower-left corner.
    * - ``tx0_*`` to ``tx3_*`` (sink 0 in the west)
      - north
      - M5
-     - x 113.148 to 212.796, 25 um a sink
+     - x 154.332 to 180.300, 6.5 um a sink, between the north history row and the
+       packet buffer
    * - ``tx4_*`` to ``tx7_*`` (sink 4 in the west)
      - south
      - M5
-     - x 113.148 to 212.796, 25 um a sink
+     - x 154.380 to 212.844, 14.5 um a sink, east of the south history row
 
 Within a group the bits rise with the coordinate, in the order of ``pin_order.cfg``.
 Each sink's pins are ``data[0]`` to ``data[63]``, then ``valid``, ``last`` and ``ready``.
@@ -404,36 +407,30 @@ for them, and sign-off judges them by their LEF pins.
 Open items
 ----------
 
-The block is not signed off. These items of sign-off stay open on run second-pass, each
-with its figure:
+The block is not signed off. These items of sign-off stay open on run pass4, the
+latest routed database, each with its figure. The views above were written from run
+second-pass and have not yet been written again from run pass4, whose pins stand where
+the table above gives them.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on run second-pass
+     - Figure on run pass4
    * - setup
-     - -483 ps at SS in ``func`` on 3,179 endpoints, with paths from 160 inputs missing
-       by up to 58.5 ps and to 19 of 786 outputs by up to 188 ps
+     - -305.6 ps at SS in ``func`` on 1,664 endpoints, outputs -101.2 ps on 20 of 786
    * - hold
-     - -57 ps at FF in ``func`` and ``shift`` on 201 endpoints, and ``tx0_ready`` at
-       every corner
+     - -153.2 ps at FF in ``func`` and ``shift`` on 4,411 endpoints (-156.3 ps at SS)
    * - clocks
-     - port registers up to 48 ps from the mean at SS on 64 of 1,078 (44 allowed);
-       clock-pin slew up to 112 ps at TT on 89 of 14,052 pins (60 allowed)
+     - port registers up to 131 ps from the mean at SS on 788 of 1,079 (44 allowed);
+       clock-pin slew up to 69.8 ps at TT on 4 of 14,809 pins (60 allowed)
    * - slew and load
-     - 9,898 pins over the slew limit at SS (the worst 10.8 ns on the one tie-low net),
-       57 pins over capacitance
-   * - routing
-     - 1,289 markers of the router's checker, 936 at the packet buffer's read-pin
-       corner
-   * - DRC
-     - 9 of 12 rule items fail, with 2 to 20 markers each
-   * - LVS
-     - 61 shorts, one of them between ``VDD`` and ``VSS``
+     - 7,106 pins over the slew limit at SS, 3 pins over capacitance at FF
    * - standard-cell power ratios
-     - idle 81.5% and two sinks 92.3% of full load (15% and 35% allowed)
+     - see the README's targets table (run pass4)
+
+Routing, DRC and LVS pass on run pass4: no router marker, no DRC marker beyond the rules
+that stock blocks break, and no short or open.
 
 Until these close, the views are for floorplanning, grid planning and early timing of
-the chip. The LVS shorts and the routing markers lie inside the block and do not change
-the abstract, but the timing models will change with the repairs.
+the chip, and the timing models will change with the repairs.

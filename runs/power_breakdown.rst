@@ -442,11 +442,26 @@ Ratios before and after
      - 65.4%
      - 38.4%
 
+Run pass4
+---------
+
+``power/power_ratios.sh`` of commit 8daed99, whose bench holds ``rx_data`` and
+``rx_last`` between beats in the three workloads, ran on the final netlist of run pass4
+(``6_final.odb`` sha256 621f5bdb, RTL of commit 859112c, before both RTL fixes, second
+pass's tree) with its extracted parasitics::
+
+    power full_load_uw 1278.48
+    power two_sinks_uw 1007.69
+    power idle_uw 605.44
+    ratio idle_pct 47.36
+    ratio two_sinks_pct 78.82
+    slvt_share_pct 0.75
+    video_pipe full_load_uw 3794.89 (video_flop 624 cells 1455.64 uW, video_clock_buffer 34 cells 399.44 uW, video_repeater 1880 cells 1939.82 uW)
+
 Not run
 -------
 
 The RTL fixes were measured on clock-tree databases with placement parasitics, not on
-a routed layout. The clock-tree change is not made, and the bench does not yet hold
-``rx_data`` between packets. The ratios were measured at the
+a routed layout, and the clock-tree change for the always-on island is not made. The ratios were measured at the
 typical corner only, from zero-delay activity, and the macro figures rest on
 typical-only views.

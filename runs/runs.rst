@@ -78,3 +78,23 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - not routed
      - 19,701 (57% with macros)
      - ``clock_tree.rst``
+   * - pass4
+     - b725846 (clean clone), 859112c before the detailed route; finished with ``ECO=0``
+     - GDS and a full ``signoff`` run
+     - -305.6 (sign-off, SS, func)
+     - -96,100
+     - -153.2 (sign-off, FF)
+     - 29 (ten rounds, layers held back by 0.25)
+     - 0 router violations after eight rounds; 0 markers in sign-off's routing, DRC and LVS
+     - 20,064 (58% with macros) after the tree; 11,736 in sign-off's cell area
+     - ``pass4.rst``
+   * - pass5
+     - cef74f8 (clean clone)
+     - global route
+     - -5.6 after global route (placement parasitics)
+     - -13.3
+     - -16.4
+     - 17 (ten rounds, layers held back by 0.25)
+     - not routed at the time of its record
+     - 20,040 (58% with macros) after global route
+     - ``pass5.rst``

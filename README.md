@@ -8,7 +8,7 @@ with a lower rate ceiling, and hands each transmit link finished sample packets 
 corrected channel status and BCH parity. A 208-bit video bus crosses the block in
 exactly three register stages.
 
-![routed layout of the second pass, M2 to M7](runs/second_pass.png)
+![routed layout of run pass4, cells coloured by unit](runs/pass4_small.png)
 
 The specification is in `doc/`: `interface.rst` (ports, packets, registers, arithmetic,
 resets), `plan.rst` (units, memories, frame schedule and budget cases, clocking,
@@ -18,26 +18,37 @@ and grid. Run records are in `runs/`.
 
 ## Status
 
-The RTL is frozen at commit 03e59d1: every later RTL change needs a reason from a
-report, a review or a failing test, and CI runs the coverage check from that commit on.
+The RTL was frozen at commit 03e59d1. Every later RTL change has a reason from a
+report, a review or a failing test: registered history and coefficient reads and
+configuration copies beside their readers (the routed timing reports of the first and
+second passes), a restart after a disable inside one frame and the channel-status rate
+taken at block position 0 (design review DR-21 and DR-22), a downmix issued only to the
+units of enabled sinks and register-port fields loaded only on a request (the power
+breakdown). CI runs the coverage check from the freeze on.
 
-`make signoff` has run from a clean checkout to a verdict in both modes (run
-second-pass, `runs/second_pass.rst`): a fresh clone of commit 296a1ed with an empty build
-folder went from synthesis through an eight-round detailed route, and the ECO stage then
-stopped the run (GRT-0232, congestion in an incremental global route). With that fixed
-in commit 5cf7250, the clone was pulled and `make signoff ECO=0 SIGNOFF_ARGS=--record`
-finished the routed database without the repair stage (the stages before it kept their
-content stamps), streamed the GDS and ran `signoff` in full and the project's own checks.
-The verdict is **SIGNOFF FAIL**, 18 checks passed. Five checks (`rtl`, `parasitics`,
-`power`, `ir`, `record`) failed only because their rows in `signoff/pending`, written for
-the first pass, had nothing left under them; those rows are removed. Six checks stay open
-with their figures in `signoff/pending`: `routing`, `drc`, `lvs`, `slack`, `clocks` and
-`electrical`. The design is **not signed off**.
+The latest layout is run pass4 (`runs/pass4.rst`), a clean clone of commit b725846 with
+the history rows against the core's edges (`runs/floorplan_rows.rst`). Its global route
+left 29 overflowed edges of one track each, and its detailed route ended with **no
+violation** after eight rounds (43,395 to 0), the first of the project. The ECO stage
+repaired the routed design (setup -305.6 to -70.3 ps, 2,286 buffers on 1,878 slew nets)
+but its incremental global route of the 19,283 changed nets had not finished after 70
+minutes, and a second try with the cells whose threshold voltage alone changed held in
+place (14,746 nets, commit 8daed99) had not after 25, so both were stopped. The routed
+database was finished without the ECO stage (`make signoff ECO=0` in a copy of the
+build folder) and `signoff` ran in full. The verdict is **SIGNOFF FAIL**, 22 checks
+passed. `routing`, `drc` and `lvs` failed only on their rows in `signoff/pending`, which
+now have nothing under them and are removed: no router marker, no DRC marker beyond the
+rules that stock blocks break, and no short or open. Three checks stay open with their
+figures in `signoff/pending`: `slack`, `clocks` and `electrical`, all from the missing
+repair on routed wires and from the second pass's clock tree. The design is **not
+signed off**.
 
-The commits after 7bf0216 change the flow for the next pass and have not been through a
-layout: the packet buffer moves to the core's north-east corner, every tie load gets a
-tie cell of its own, and the routed parasitics reach the timer in the ECO stage and the
-final reports (the second pass's flow timed the routed design without its wires).
+The commits after 859112c have not been through a detailed route: the clock tree
+designed from the floorplan (`runs/clock_tree.rst`), the wider zone beside the packet
+buffer's read pins (DR-17), the RTL fixes of DR-21, DR-22 and the power breakdown, and
+the ECO stage's footprint rule. Run pass5 (`runs/pass5.rst`) took the tree and the zone
+on the same floorplan to global route: setup -5.6 ps and hold -16.4 ps on placement
+parasitics against pass4's -35.3 and -51.5, and 17 overflowed edges against 29.
 
 The hand-off views of run second-pass were written by `make views` from its final files
 and pass the views check, and each corner's timing model matches the block's own port
@@ -45,45 +56,47 @@ timing (`runs/views.rst`). They are views of a block that is not signed off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with OCV | 889 ps | setup -483 ps (3,179 endpoints), no repair after routing | `signoff`, run second-pass |
-| hold at FF | met | -57 ps (201 endpoints) | `signoff`, run second-pass |
-| scan shift at 200 MHz | met | hold -57 ps at FF in `shift` | `signoff`, run second-pass |
-| port registers within 5% of the period of the mean | 44 ps | 48 ps (64 of 1,078, `u_sched2` early) | `signoff` clocks, run second-pass |
-| clock-pin slew at TT | 60 ps | 112 ps (89 of 14,052 pins) | `signoff` clocks, run second-pass |
-| comparison with the RTL, equivalence, constraints, exceptions, SDC, crossings, gate-level simulation, macros, grid, placement | signoff checks | PASS (`rtl` on its items) | `signoff`, run second-pass |
-| routing and DRC | no marker; no error class beyond a stock block's | 1,289 router markers (936 at the packet buffer's read-pin corner); 9 of 12 DRC rule items with 2 to 20 markers each | `signoff`, run second-pass |
-| LVS | clean | 61 shorts (one VDD to VSS) | `signoff`, run second-pass |
-| slew and load | Liberty and SDC limits | 9,898 pins over slew at SS (tie-low net at 10.8 ns), 57 over capacitance | `signoff` electrical, run second-pass |
-| static IR drop | at most 3% at 1.25 times full load (2.4% locked) | VDD 1.67%, VSS 1.22% at 22.5 mW full-load power (17.6 mW of it macros) | `signoff` power and ir, run second-pass |
-| starting utilization | 53% | 53.0% at floorplan | floorplan check, run second-pass |
-| SLVT share | at most 35% of cells | 1.13% on the final netlist | `power/power_ratios.sh`, run second-pass |
-| standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load, video pipe left out | full load 1,345 uW; idle 53.1%, two sinks 80.4% (missed); the video pipe 3.88 mW in every workload | `power/power_ratios.sh` on the final netlist with extracted parasitics, run second-pass; `runs/power_breakdown.rst` |
-| frame latency | at most 1,300 cycles | 1,143 cycles, the largest over all twelve bench runs (case F in `test=budget_2`); this is the figure that `signoff`'s goal judged (`bench_max_frame_latency_cycles`, PASS); the full-load run alone reaches 456 (`bench_frame_latency_cycles`, the figure kept in `runs/signoff.csv`) | `make bench`, commit 94c0d84; `signoff` goals, run second-pass |
-| bench on RTL | every run passes | 12 of 12 runs pass; gate-level simulation 24 of 24 items | `make bench`, commit 03e59d1; `signoff`, run second-pass |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `make coverage`, commit 03e59d1 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make mutants`, commit 03e59d1 |
-| cell count | planned 48,000 (check allows 96,000) | 64,289 after synthesis; size check PASS | `signoff`, run second-pass |
-| scan chains | 16 chains flush | 16 of 16, 14,050 scan flops, 16,798 bits shifted with no mismatch | `checks/scan_shift.sh`, run second-pass |
-| no unknown control output after reset | four-state simulation | none unknown | `checks/four_state.sh`, run second-pass |
+| core clock at SS, 0.63 V, 100 C with OCV | 889 ps | setup -305.6 ps (1,664 of 30,641 endpoints), outputs -101.2 ps (20), no repair on routed wires | `signoff`, run pass4 |
+| hold at FF | met | -153.2 ps (4,411 endpoints); -156.3 ps at SS | `signoff`, run pass4 |
+| scan shift at 200 MHz | met | hold -153.2 ps at FF in `shift` | `signoff`, run pass4 |
+| port registers within 5% of the period of the mean | 44 ps | 131 ps at SS (788 of 1,079, `u_extractor` early) | `signoff` clocks, run pass4 |
+| clock-pin slew at TT | 60 ps | 69.8 ps (4 of 14,809 pins) | `signoff` clocks, run pass4 |
+| comparison with the RTL, equivalence, constraints, exceptions, SDC, crossings, gate-level simulation, macros, grid, placement, corners, parasitics | signoff checks | PASS | `signoff`, run pass4 |
+| routing | no marker | 0 violations, 0 shorts, 0 of 74,295 nets open | `signoff` routing, run pass4 |
+| DRC | no error class beyond a stock block's | 0 judged markers (49,720 in 17 rules that stock blocks break; 75 of 374 windows) | `signoff` drc, run pass4 |
+| LVS | clean | 0 shorts, 0 of 74,297 nets open | `signoff` lvs, run pass4 |
+| slew and load | Liberty and SDC limits | 7,106 pins over slew at SS, 3 over capacitance at FF | `signoff` electrical, run pass4 |
+| static IR drop | at most 3% at 1.25 times full load (2.4% locked) | VDD 1.82%, VSS 1.72% at 22.5 mW full-load power (17.6 mW of it macros) | `signoff` power and ir, run pass4 |
+| die area | 35,950 to 36,700 um2 (locked) | 36,317 um2 | `signoff` goals, run pass4 |
+| starting utilization | 53% | 53.0% for the synthesis at RTL freeze; 53.9% for run pass4's synthesis in the same outline | floorplan check, run pass4 |
+| SLVT share | at most 35% of cells | 0.75% on the final netlist | `power/power_ratios.sh`, run pass4 |
+| standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load, video pipe left out | full load 1,278 uW; idle 47.4%, two sinks 78.8% (missed); the video pipe 3.79 mW in every workload; measured with the bench of commit 8daed99, which holds the packet input between beats, on run pass4's netlist, which predates the two power fixes in the RTL | `power/power_ratios.sh` on run pass4's final netlist with extracted parasitics; `runs/power_breakdown.rst` |
+| frame latency | at most 1,300 cycles | 1,145 cycles, the largest over all bench runs (case F in `test=budget_2`), the figure that `signoff`'s goal judges (`bench_max_frame_latency_cycles`, PASS); the full-load run alone reaches 458 (`bench_frame_latency_cycles`, the figure kept in `runs/signoff.csv`) | `signoff` goals, run pass4; `make bench`, commit 8daed99 |
+| bench on RTL | every run passes | 16 of 16 items, every run passing; gate-level simulation PASS | `make bench`, commit 8daed99; `signoff` gatesim, run pass4 |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `make coverage`, commit 06aecf2 |
+| mutants | 85% of all, 70% of control | 26 of 30, 19 of 20 | `make mutants`, commit 06aecf2 |
+| clock gate timing | the plan's gate timing table | every rule holds in every bench run; each rule fails on its faulty RTL copy | `make gating`, `make gating-selftest`, commit 06aecf2 |
+| cell count | planned 48,000 (check allows 96,000) | 65,452 after synthesis; size check PASS | `signoff`, run pass4 |
+| scan chains | 16 chains flush | 16 of 16, 14,807 scan flops, 17,641 bits shifted with no mismatch | `checks/scan_shift.sh`, run pass4 |
+| no unknown control output after reset | four-state simulation | none unknown | `checks/four_state.sh` on the RTL of commit 859112c, in run pass4 |
 | macros enabled only on access, none in idle | assertion in the top | holds in every bench run | `make bench` |
 
-Open items, each in `signoff/pending` with its figure: the detailed route leaves 1,278
-violations, most at the packet buffer's read-pin corner above the band (its 256 read-data
-pins fill the lowest 12.3 um of its west edge), which give the routing markers, the DRC
-items and the LVS shorts; setup and slew fail on routed wires that no repair has seen,
-since the ECO stage did not run and its timing lacked the extracted wires; hold misses
-by 57 ps; the port registers of `u_sched2` and 89 clock pins miss the clock limits; both
-power ratios miss by far (the delay chains and buffers on the ungated clock root, the
-bench's random packet input in idle, and a downmix that issued to every lane, fixed
-since but not through a layout). Five
-mutants survive that no port-level check can catch (clock-enable only, read order, state that a reset of the
-specified length clears). The clock-enable survivor (the assembler's sink activity)
+Open items, each in `signoff/pending` with its figure: setup and hold miss on the routed
+wires, which no repair has reached, since the ECO stage's incremental global route did
+not finish; the placement estimate read -35.3 ps where the extracted wires give
+-305.6 ps, so the stages before routing repaired against wires far lighter than the
+router's. The hold and port-skew misses come mostly from the second pass's tree on the
+new floorplan (port registers spread by 131 ps), which run pass5's tree improves before
+routing. Both power ratios miss (`runs/power_breakdown.rst`): the largest remaining cause
+is the ungated clock root that the video branch shares with the always-on island. Four
+mutants survive that no port-level check can catch (state that a reset of the specified
+length clears, read order, an unused value). The assembler's sink-activity survivor
 fails `make gating`, which holds every gate enable to the plan's gate timing table in
 every bench run, but `signoff`'s mutant count cannot see that check, because the bench
-that `design.json` names may not reach inside the design. The one branch that the bench does not reach is the
-scan-mode bypass of the reset synchronizer, which the scan shift simulation drives.
-Timing of paths through the macros rests on their typical-only views, and those figures
-are estimates.
+that `design.json` names may not reach inside the design. The one branch that the bench
+does not reach is the scan-mode bypass of the reset synchronizer, which the scan shift
+simulation drives. Timing of paths through the macros rests on their typical-only views,
+and those figures are estimates.
 
 Synthesis keeps every register of the RTL with its name: register arrays become flops
 before yosys's memory passes, no state machine is recoded, and no optimization rests on
@@ -121,7 +134,7 @@ targets:
 | `make picture` | layout picture of `build/flow/6_final.odb` as it stands, in `6_final.png` (900 x 700) and `6_final_small.png` (450 wide) beside it, with macros, cells coloured by unit, the clock tree, repair and hold buffers, the video band and its stages, pins and the M6 wires. It runs no flow stage and fails when the database is missing. `PICTURE_DB=` names another database, for example a placed one, and the pictures take its file name |
 | `make picture-gds` | the GDS view of M2 to M7 through klayout, in `build/flow/6_final_gds.png` (builds the GDS first) |
 | `make views` | hand-off views in `build/flow/views` (`doc/integration.rst`): database, GDS, abstract LEF, late and early timing models at SS, TT and FF, netlists with and without taps and fill, SPEF, the SDC of each mode at each corner and the pin order, then the views check and its self-test; `FINAL_DIR=folder` takes the final files of a finished run as they stand |
-| `make signoff` | everything to the GDS, then `signoff run` in full (both modes, IR from the bumps), the power ratios on the final netlist with extracted parasitics, the scan shift and four-state simulations and the floorplan check; a summary in `build/signoff_summary.txt`, failing if any step failed. `ECO=0` finishes without the ECO stage; `SIGNOFF_ARGS=--record` has `signoff` write `runs/signoff.csv` (the committed file is that output of run second-pass) |
+| `make signoff` | everything to the GDS, then `signoff run` in full (both modes, IR from the bumps), the power ratios on the final netlist with extracted parasitics, the scan shift and four-state simulations and the floorplan check; a summary in `build/signoff_summary.txt`, failing if any step failed. `ECO=0` finishes without the ECO stage; `SIGNOFF_ARGS=--record` has `signoff` write `runs/signoff.csv` (the committed file is that output of run pass4) |
 | `make bench`, `mutants`, `coverage`, `early` | the `signoff` checks above, each with its own output folder under `build/signoff` |
 | `power/power_ratios.sh [DATABASE]` | the three power ratios and the SLVT share from gate-level activity |
 | `checks/scan_shift.sh [DATABASE]` | a shift through all sixteen scan chains of a database's netlist |
