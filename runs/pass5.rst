@@ -4,9 +4,11 @@ Designed clock tree on the edge-row floorplan
 Run pass5 was ``make cts check-floorplan`` and then ``make grt`` on a clean clone of
 commit cef74f8 (build folder ``/var/cache/devonport/pass5``): the edge-row floorplan with
 the packet buffer's wider pin zone (DR-17), the registered macro reads and configuration
-copies, and the clock tree of trial t14 (``clock_tree.rst``). It stopped after global
-route, since the detailed router of run pass4 held the memory at the time, so no detailed
-route, sign-off or power figure comes from it.
+copies, and the clock tree of trial t14 (``clock_tree.rst``). Its detailed route started
+later, beside run pass4's sign-off, with the kernel's out-of-memory killer told to take
+it first, and was taken at 80% of the first round (30.6 GB), with 24,760 violations
+counted then against pass4's 24,311 at the same point. No finished detailed route,
+sign-off or power figure comes from it.
 
 .. list-table:: Run pass4 (old tree) against run pass5 (designed tree), same floorplan
    :header-rows: 1

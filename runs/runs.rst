@@ -95,6 +95,6 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - -13.3
      - -16.4
      - 17 (ten rounds, layers held back by 0.25)
-     - not routed at the time of its record
+     - detailed route stopped in round 0 (out of memory beside another run)
      - 20,040 (58% with macros) after global route
      - ``pass5.rst``
