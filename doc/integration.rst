@@ -408,9 +408,9 @@ Open items
 ----------
 
 The block is not signed off. These items of sign-off stay open on run pass4, the
-latest routed database, each with its figure. The views above were written from run
-second-pass and have not yet been written again from run pass4, whose pins stand where
-the table above gives them.
+latest routed database, each with its figure. The views were written again from run
+pass4 and pass the same checks (Hand-off views run record, section Run pass4), and its
+pins stand where the table above gives them.
 
 .. list-table::
    :header-rows: 1

@@ -235,3 +235,20 @@ Not checked
 - The abstract carries no antenna data, and no antenna rule of the kit applies. It was
   not read into a chip-level router.
 - The GDS carries one label for each supply, which the check finds on a strap of its pin.
+
+Run pass4
+---------
+
+``make views FINAL_DIR=/var/cache/devonport/pass4b/flow`` wrote the views again from run
+pass4's final files (``6_final.odb`` sha256 621f5bdb) at commit 04cc57a, with the same
+checks::
+
+    views check: 37 checks, 0 failed
+    model compare devonport_aud_ss.lib: 1474 arcs, 0 failed
+    model compare devonport_aud_tt.lib: 1474 arcs, 0 failed
+    model compare devonport_aud_ff.lib: 1474 arcs, 0 failed
+    views-check-selftest: the check failed as it should
+    views-check-selftest: the comparison failed as it should
+
+The figures of the tables above stay those of run second-pass; the port timing of run
+pass4 is in its sign-off record (``pass4.rst``).

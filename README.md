@@ -50,9 +50,11 @@ the ECO stage's footprint rule. Run pass5 (`runs/pass5.rst`) took the tree and t
 on the same floorplan to global route: setup -5.6 ps and hold -16.4 ps on placement
 parasitics against pass4's -35.3 and -51.5, and 17 overflowed edges against 29.
 
-The hand-off views of run second-pass were written by `make views` from its final files
-and pass the views check, and each corner's timing model matches the block's own port
-timing (`runs/views.rst`). They are views of a block that is not signed off.
+The hand-off views were written by `make views` from the final files of run second-pass
+and again from those of run pass4; both times they pass the views check (37 of 37) and
+each corner's timing model matches the block's own port timing on all 1,474 arcs
+(`runs/views.rst`). They are views of a block that is not signed off, and no release has
+been made.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
