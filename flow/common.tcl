@@ -245,6 +245,17 @@ proc write_stage {db} {
   file rename -force $flow_dir/$db.partial $flow_dir/$db
 }
 
+# worst paths of each corner, worst slacks and total negative slack
+proc report_timing_summary {} {
+  foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -format end -group_path_count 5
+    report_checks -path_delay min -corner $corner -format end -group_path_count 5
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
 proc um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }

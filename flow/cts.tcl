@@ -232,6 +232,56 @@ for {set round 0} {$round < 2} {incr round} {
 }
 utl::report "cts: $repeaters repeaters on long clock nets"
 
+# ungated root
+# the buffers above the input and engine gates switch in every cycle, idle included, and the tree builder
+# makes them its largest buffer (each of the four BUFx16f drew about 10 uW in idle, a delay stage 1.5 uW,
+# runs/power_tree.rst); each takes the smallest clock buffer, not larger than its own, that keeps every pin of
+# its net within the clock slew limit at SS
+proc net_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+proc smallest_clock_buffer {inst} {
+  global clock_buffer_cells clock_slew_limit_ps
+  set original [[$inst getMaster] getName]
+  set net [[$inst findITerm Y] getNet]
+  foreach cell $clock_buffer_cells {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    if {$cell eq $original || [net_slew $net] <= $clock_slew_limit_ps} {
+      return $cell
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $original]
+  estimate_parasitics -placement
+  return $original
+}
+
+set root_buffers {}
+foreach gate {u_cg_input.u_icg u_cg_engine.u_icg} {
+  foreach upper [lindex [clock_path [$block findInst $gate]] 0] {
+    if {[lsearch -exact $clock_buffer_cells [[$upper getMaster] getName]] >= 0 && $upper ni $root_buffers} {
+      lappend root_buffers $upper
+    }
+  }
+}
+set resized {}
+foreach inst $root_buffers {
+  set before [[$inst getMaster] getName]
+  set after [smallest_clock_buffer $inst]
+  if {$after ne $before} {
+    lappend resized "[$inst getName] $before to $after"
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+utl::report "cts: [llength $root_buffers] buffers above the branch gates, [llength $resized] made smaller: [join $resized {, }]"
+
 # branch balance
 # the chains overshoot, which puts the port registers of the branches that they pad late against the mean;
 # the registers are grouped by the gate nearest them, and a chain stage goes wherever every group that it
@@ -319,6 +369,125 @@ foreach group {video island u_cg_input.u_icg u_cg_engine.u_icg} {
   set values [dict get $arrivals $group]
   utl::report [format "cts: %s group %+.1f ps from the mean" $group [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]]
 }
+
+# always-on island
+# the registers outside every gate and outside the video pipe (the island: reset synchronizer, enable
+# registers, request synchronizer and late flags) hang on leaves of the video pipe's tree, so that tree's
+# whole trunk, 20 buffers across the die, switched for them in every cycle, idle included (127 uW of 329
+# in idle on the tree database of commit fb85979, runs/power_tree.rst); they move to a leaf of their own,
+# fed from a net on their path that no gate and no large buffer drives (the port's buffer or a delay
+# stage), with delay stages of the chain cell until their mean arrival is at the registers' mean, where the
+# tree had put them; of those nets the one is taken whose distance and stages cost least, a stage counting
+# as much as island_stage_um of clock wire
+proc island_registers {} {
+  set island {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [string match ICG* [$master getName]]} {
+      continue
+    }
+    if {[string match u_video.* [$inst getName]]} {
+      continue
+    }
+    lassign [clock_path $inst] path port
+    if {$port ne "clk"} {
+      continue
+    }
+    if {[llength [lmap upper $path {expr {[string match ICG* [[$upper getMaster] getName]] ? 1 : [continue]}}]] == 0} {
+      lappend island $inst
+    }
+  }
+  return $island
+}
+
+proc mean_arrival {insts} {
+  set values [lmap inst $insts {pin_arrival [plain_name $inst]/CLK}]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set island [island_registers]
+lassign [clock_groups] arrivals users
+set every [concat {*}[dict values $arrivals]]
+set target [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]
+set sum_x 0
+set sum_y 0
+foreach inst $island {
+  lassign [$inst getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set island_x [expr {$sum_x / [llength $island]}]
+set island_y [expr {$sum_y / [llength $island]}]
+# instances on every island register's clock path
+set common [lindex [clock_path [lindex $island 0]] 0]
+foreach inst [lrange $island 1 end] {
+  set path [lindex [clock_path $inst] 0]
+  set common [lmap upper $common {expr {$upper in $path ? $upper : [continue]}}]
+}
+set source ""
+set best_cost ""
+foreach upper $common {
+  set name [$upper getName]
+  if {$name ne "clkbuf_port" && ![string match delaybuf_* $name]} {
+    continue
+  }
+  if {[pin_arrival $name/Y] > $target - $island_leaf_delay_ps} {
+    continue
+  }
+  lassign [$upper getLocation] x y
+  set stages_needed [expr {($target - $island_leaf_delay_ps - [pin_arrival $name/Y]) / $island_stage_ps}]
+  set cost [expr {[to_um [expr {abs($x - $island_x) + abs($y - $island_y)}]] + $island_stage_um * $stages_needed}]
+  if {$best_cost eq "" || $cost < $best_cost} {
+    set source $upper
+    set best_cost $cost
+  }
+}
+if {$source eq ""} {
+  error "cts: no net on the island's clock path is early enough for a leaf of its own"
+}
+set island_before [mean_arrival $island]
+set island_net [odb::dbNet_create $block clk_island]
+$island_net setSigType CLOCK
+foreach inst $island {
+  set iterm [$inst findITerm CLK]
+  $iterm disconnect
+  $iterm connect $island_net
+}
+set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $island_leaf_cell] clkbuf_island]
+[$leaf findITerm A] connect [[$source findITerm Y] getNet]
+[$leaf findITerm Y] connect $island_net
+$leaf setLocation $island_x $island_y
+$leaf setPlacementStatus PLACED
+detailed_placement
+estimate_parasitics -placement
+set island_leaf_master [smallest_clock_buffer $leaf]
+detailed_placement
+estimate_parasitics -placement
+# delay stages between the source and the leaf, beside the leaf, while the island is early by more than half
+# a stage
+set step $island_stage_ps
+set stages 0
+while {$target - [mean_arrival $island] > $step / 2} {
+  if {$stages >= $island_max_stages} {
+    error "cts: the island is still early after $stages delay stages"
+  }
+  set input [[$leaf findITerm A] getNet]
+  set stage_net [odb::dbNet_create $block island_delaynet_$stages]
+  $stage_net setSigType CLOCK
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $delay_chain_cell] island_delaybuf_$stages]
+  [$leaf findITerm A] disconnect
+  [$stage findITerm A] connect $input
+  [$stage findITerm Y] connect $stage_net
+  [$leaf findITerm A] connect $stage_net
+  $stage setLocation $island_x $island_y
+  $stage setPlacementStatus PLACED
+  detailed_placement
+  estimate_parasitics -placement
+  set step [expr {[pin_arrival island_delaybuf_$stages/Y] - [pin_arrival island_delaybuf_$stages/A]}]
+  incr stages
+}
+utl::report [format "cts: %d island registers on a leaf of their own from %s, %d delay stages, leaf %s, %.1f ps against the mean %.1f (%.1f before)" \
+  [llength $island] [$source getName] $stages $island_leaf_master [mean_arrival $island] $target $island_before]
 
 # macro clock pins on the register tree
 # each pin gets two buffers of its own, one midway and one beside the pin, fed from a net of its own gate's

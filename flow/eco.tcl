@@ -90,13 +90,7 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $flow_dir/5_3_eco_
 
 # reports
 extract_routed_parasitics $flow_dir/5_3_eco.spef
-foreach corner {slow fast} {
-  report_checks -path_delay max -corner $corner -format end -group_path_count 5
-  report_checks -path_delay min -corner $corner -format end -group_path_count 5
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_timing_summary
 report_design_area
 
 write_stage 5_3_eco.odb

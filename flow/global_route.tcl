@@ -7,9 +7,13 @@ set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells $hold_buffer_cells]
 
 # layer capacity
-# a quarter of every routing layer is held back, as the kit's own flow does; with a tenth the first pass
-# showed 253 overflowed edges here and then 65,894 violations after the first detailed-route round
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# a quarter of every routing layer is held back, as the kit's own flow does, but for the upper vertical
+# layers; with a tenth everywhere the first pass showed 253 overflowed edges here and then 65,894 violations
+# after the first detailed-route round; with a quarter everywhere, the main line at fb85979 ended with 158
+# overflowed edges, all but three of them vertical and in the band's east half (x 140 to 200 um, y 80 to
+# 100 um), where the assembler's lanes cross the band, while M5 and M7 carried 58% and 39% of their tracks
+# against 68% on M3; holding back 0.15 of M5 and M7 ended that global route with none (runs/global_route.rst)
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.25 M7 0.15}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -28,9 +32,35 @@ pin_access
 # and 30 rounds of the default 50 had not cleared them after 40 minutes
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $flow_dir/5_1_grt_congestion.rpt -verbose
 
-# timing is repaired after detailed routing, on extracted parasitics: global-route parasitics put setup at
-# -290 ps with 2,327 endpoints failing where the placement estimate after the tree gave -14 ps, and repair
-# on them had not converged after 750 rounds
+# repair on global-route parasitics
+# the placement estimate misses the detours that congestion forces: on the tree database of run pass5, global
+# route put 4,458 pins over the slew limit and setup at -170 ps (SDFHx1 outputs at 700 ps of slew on 44 fF
+# nets estimated at 13 fF), where the placement estimate gave -5.6 ps and no slew miss, and the routed
+# extraction of run pass4 agreed with the global route; slew, capacitance and fanout first, then setup and
+# hold, each followed by legalization and an incremental route of the nets that changed; legalization may move
+# a buffer up to 150 um, since repair puts some on the wire over a macro
+set legal_reach_um {150 150}
+proc reroute_changed {} {
+  global legal_reach_um
+  global_route -start_incremental -allow_congestion
+  detailed_placement -max_displacement $legal_reach_um
+  global_route -end_incremental -allow_congestion -congestion_iterations 10
+  estimate_parasitics -global_routing
+}
+estimate_parasitics -global_routing
+puts "global_route: timing before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+repair_design -verbose
+reroute_changed
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_iterations $grt_repair_iterations -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+reroute_changed
+check_placement -verbose
+puts "global_route: timing after repair"
+report_timing_summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # antennas
 # the kit's LEF carries no antenna rules and no diode cell, so repair can only move wires to upper layers

@@ -26,13 +26,7 @@ check_placement -verbose
 # reports
 estimate_parasitics -placement
 check_constraints 3_2_place_check_setup.rpt
-foreach corner {slow fast} {
-  report_checks -path_delay max -corner $corner -format end -group_path_count 5
-  report_checks -path_delay min -corner $corner -format end -group_path_count 5
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_timing_summary
 report_design_area
 
 write_stage 3_2_place.odb

@@ -78,12 +78,15 @@ dict for {root flops} $domains {
     set start [expr {($total * $index) / $count}]
     set end [expr {($total * ($index + 1)) / $count - 1}]
     set chain [lrange $ordered $start $end]
-    # no chain ends on a synchronizer stage, so the last plain flop of the run moves to its end
+    # no chain ends on a synchronizer stage, so the last plain flop of the run moves to its end; nor, where
+    # the chain has another, on a video register, whose output switches with the pixels in every workload and
+    # drove the scan-out port's buffers with them (22 uW in idle, runs/power_tree.rst)
     set plain [lsearch -all -exact [lmap inst $chain {dict exists $stages [$inst getName]}] 0]
     if {![llength $plain]} {
       error "scan: chain [expr {$first + $index}] holds only synchronizer stages"
     }
-    set tail [lindex $plain end]
+    set quiet [lmap position $plain {expr {[string match u_video.* [[lindex $chain $position] getName]] ? [continue] : $position}}]
+    set tail [lindex [expr {[llength $quiet] ? $quiet : $plain}] end]
     set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
     dict set chains [expr {$first + $index}] $chain
   }

@@ -99,6 +99,8 @@ set setup_margin_ps 10
 set hold_margin_ps 12
 set hold_buffer_cells {*/HB*xp67_ASAP7_75t_*}
 set repair_tns_percent 100
+# setup repair on global-route parasitics is bounded; each move there reroutes the nets that it changed
+set grt_repair_iterations 600
 
 # clock tree
 set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -111,4 +113,12 @@ set clock_repeater_cell BUFx12f_ASAP7_75t_L
 set clock_repeater_distance_um 40
 set delay_chain_cell BUFx2_ASAP7_75t_L
 set macro_clock_buffer BUFx8_ASAP7_75t_L
+# the always-on island's leaf: about 20 registers over 50 um; a delay stage costs about as much as 12 um of
+# clock wire at the typical corner (1.6 uW a stage in runs/power_breakdown.rst; 10 um of wire at 0.17 fF/um
+# switches about 1.0 uW at 0.7 V and 1.125 GHz, with the vias and the buffer's input more)
+set island_leaf_cell BUFx8_ASAP7_75t_L
+set island_leaf_delay_ps 40
+set island_stage_ps 20
+set island_stage_um 12
+set island_max_stages 40
 set macro_clock_lead_ps 20
