@@ -474,8 +474,12 @@ span 87 ps at SS, sets that cost.
 The chains above every gate (on the video and always-on branch and above the input
 gate) toggle in every cycle, idle included, so they are built of ``BUFx2`` (19 to
 24 ps a stage at SS) rather than of the tree builder's largest buffer. The always-on
-registers carry no port budget, but they share the video branch's chain, so they
-stand near the mean as well. The enables of the root and second-level gates stay met
+registers carry no port budget, but they stand near the mean as well, on a leaf of
+their own: the flow cuts them from the video tree, whose trunk would otherwise toggle
+for them in every cycle, and feeds their leaf from the port's buffer or a stage of the
+video branch's chain, with delay stages of its own up to the mean. The four buffers
+above the branch gates take the smallest clock buffer that keeps their nets within the
+slew limit, since the tree builder makes them its largest. The enables of the root and second-level gates stay met
 with the gates at the centres of their loads. In trial t14 the engine gate's enable
 has 81 ps of slack at SS, the sequencer gate's 301 ps and the input gate's 50 ps.
 
@@ -841,7 +845,10 @@ segment beside a macro is at least 14 um long or blocked.
 The arrangement follows from a count of the signals that must cross each edge and
 channel against the tracks there. Tracks are those of M2 to M7 across the opening, less
 the power straps (about 7% of M5, 13% of M6, 11% of M7) and the quarter that global
-route holds back.
+route holds back. Global route itself holds back only 0.15 of M5 and M7, the upper
+vertical layers: with a quarter there, the vertical crossings of the band's east half,
+where the assembler's lanes run between the north and south sinks, overflowed
+(Global route record).
 
 .. list-table::
    :header-rows: 1

@@ -98,3 +98,14 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - detailed route stopped in round 0 (out of memory beside another run)
      - 20,040 (58% with macros) after global route
      - ``pass5.rst``
+   * - pass6
+     - fb85979 (clean clone)
+     - global route (no detailed route: its changes followed in d3fc568)
+     - +6.6 after global route (placement parasitics); -188.7 on global-route parasitics
+       at 0.15 on M5 and M7
+     - 0
+     - +6.8
+     - 158 (ten rounds, layers held back by 0.25); 0 at 0.15 on M5 and M7
+     - not routed
+     - 20,198 (58% with macros) after global route
+     - ``global_route.rst``, ``power_tree.rst``
