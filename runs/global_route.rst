@@ -1,10 +1,11 @@
 Global route: wire estimates, repair and the upper vertical layers
 ==================================================================
 
-Three trials outside the flow, each on a tree database of a committed state, with
-``tools/grt_trial.tcl`` (global route at given layer adjustments, timing on its
-parasitics, and on request the repair that the global-route stage now makes) and
-``tools/spef_compare.py`` (net-by-net comparison of two SPEF files). They led to
+Three trials outside the flow, each on a tree database of a committed state. They ran
+from working scripts whose steps ``tools/grt_trial.tcl`` holds (global route at given
+layer adjustments, timing on its parasitics, and on request the repair that the
+global-route stage now makes); ``tools/spef_compare.py`` made the net-by-net
+comparisons of SPEF files below. They led to
 commit d3fc568: global route holds back 0.15 of M5 and M7 instead of a quarter, and
 slew, setup and hold are repaired on global-route parasitics before the detailed route.
 
