@@ -375,10 +375,10 @@ foreach group {video island u_cg_input.u_icg u_cg_engine.u_icg} {
 # registers, request synchronizer and late flags) hang on leaves of the video pipe's tree, so that tree's
 # whole trunk, 20 buffers across the die, switched for them in every cycle, idle included (127 uW of 329
 # in idle on the tree database of commit fb85979, runs/power_tree.rst); they move to a leaf of their own,
-# fed from a net on their path that no gate and no large buffer drives (the port's buffer or a delay
-# stage), with delay stages of the chain cell until their mean arrival is at the registers' mean, where the
-# tree had put them; of those nets the one is taken whose distance and stages cost least, a stage counting
-# as much as island_stage_um of clock wire
+# fed from the port's buffer, so that the video branch's chain serves the video pipe alone, with delay
+# stages of their own until their mean arrival is at the registers' mean, where the tree had put them; the
+# stages are HB4xp67, which gives about two and a half times a BUFx2's delay for about the same switched
+# energy (idle 156.7 to 139.9 uW against a leaf fed from the video chain's last stage, runs/power_tree.rst)
 proc island_registers {} {
   set island {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -418,33 +418,7 @@ foreach inst $island {
 }
 set island_x [expr {$sum_x / [llength $island]}]
 set island_y [expr {$sum_y / [llength $island]}]
-# instances on every island register's clock path
-set common [lindex [clock_path [lindex $island 0]] 0]
-foreach inst [lrange $island 1 end] {
-  set path [lindex [clock_path $inst] 0]
-  set common [lmap upper $common {expr {$upper in $path ? $upper : [continue]}}]
-}
-set source ""
-set best_cost ""
-foreach upper $common {
-  set name [$upper getName]
-  if {$name ne "clkbuf_port" && ![string match delaybuf_* $name]} {
-    continue
-  }
-  if {[pin_arrival $name/Y] > $target - $island_leaf_delay_ps} {
-    continue
-  }
-  lassign [$upper getLocation] x y
-  set stages_needed [expr {($target - $island_leaf_delay_ps - [pin_arrival $name/Y]) / $island_stage_ps}]
-  set cost [expr {[to_um [expr {abs($x - $island_x) + abs($y - $island_y)}]] + $island_stage_um * $stages_needed}]
-  if {$best_cost eq "" || $cost < $best_cost} {
-    set source $upper
-    set best_cost $cost
-  }
-}
-if {$source eq ""} {
-  error "cts: no net on the island's clock path is early enough for a leaf of its own"
-}
+set source [$block findInst clkbuf_port]
 set island_before [mean_arrival $island]
 set island_net [odb::dbNet_create $block clk_island]
 $island_net setSigType CLOCK
@@ -474,7 +448,7 @@ while {$target - [mean_arrival $island] > $step / 2} {
   set input [[$leaf findITerm A] getNet]
   set stage_net [odb::dbNet_create $block island_delaynet_$stages]
   $stage_net setSigType CLOCK
-  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $delay_chain_cell] island_delaybuf_$stages]
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $island_delay_cell] island_delaybuf_$stages]
   [$leaf findITerm A] disconnect
   [$stage findITerm A] connect $input
   [$stage findITerm Y] connect $stage_net

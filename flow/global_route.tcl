@@ -57,6 +57,10 @@ reroute_changed
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_iterations $grt_repair_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 reroute_changed
+# slew once more: in run pass7, 509 pins were over the slew limit after setup and hold repair and their
+# reroutes, on scan nets driven by x1 flops across 57 to 75 um, where the first round had left none
+repair_design -verbose
+reroute_changed
 check_placement -verbose
 puts "global_route: timing after repair"
 report_timing_summary

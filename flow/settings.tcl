@@ -113,12 +113,9 @@ set clock_repeater_cell BUFx12f_ASAP7_75t_L
 set clock_repeater_distance_um 40
 set delay_chain_cell BUFx2_ASAP7_75t_L
 set macro_clock_buffer BUFx8_ASAP7_75t_L
-# the always-on island's leaf: about 20 registers over 50 um; a delay stage costs about as much as 12 um of
-# clock wire at the typical corner (1.6 uW a stage in runs/power_breakdown.rst; 10 um of wire at 0.17 fF/um
-# switches about 1.0 uW at 0.7 V and 1.125 GHz, with the vias and the buffer's input more)
+# the always-on island's leaf, about 20 registers over 50 um, and its delay stages (about 55 ps at SS)
 set island_leaf_cell BUFx8_ASAP7_75t_L
-set island_leaf_delay_ps 40
-set island_stage_ps 20
-set island_stage_um 12
+set island_delay_cell HB4xp67_ASAP7_75t_L
+set island_stage_ps 55
 set island_max_stages 40
 set macro_clock_lead_ps 20

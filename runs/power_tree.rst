@@ -40,8 +40,17 @@ in uW. The base is run pass6's own tree database.
      - 156.7
      - 18.9%
      - 54.4%
+   * - island from the port
+     - also the island's leaf fed from the port's buffer, with seven ``HB4xp67`` delay
+       stages of its own, so that the video branch's chain serves the video pipe alone
+     - 810.5
+     - 433.6
+     - 139.9
+     - 17.3%
+     - 53.5%
 
-The third row is commit d3fc568, the state of run pass7.
+The third row is commit d3fc568, the state of run pass7; the fourth is in the flow after
+it and has not been through a layout.
 
 Island
 ------
@@ -129,6 +138,16 @@ time, where every branch behind a stage stands above the mean by half of it; wit
 stages of 40 to 60 ps it left the ungated branches far above the mean. A chain of
 slower cells needs a balance that adds stages too. A regular-threshold tree needs the
 branch gates' enables to gain the time that its extra insertion takes from them.
+
+Leakage
+-------
+
+``repair_timing -recover_power 100`` on the third row's database resized 3,530 cells and
+cut the combinational cells' leakage at SS from 128 to 105 uW, with the worst setup
+slack unchanged (-2.9 ps) and the total from -3.7 to -51.1 ps; at TT that is a few uW.
+It is not in the flow. A script of the project's own that gave low-threshold data cells
+the regular threshold one at a time, where their output kept its slack, ended with
+-737.5 ps of worst setup and was dropped without finding why.
 
 Not run
 -------
