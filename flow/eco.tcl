@@ -1,5 +1,6 @@
 source flow/common.tcl
-set_thread_count 12
+# ten threads: the detailed route below peaks near the routing stage's 35 GB on twelve, and the machine has 47
+set_thread_count 10
 load_stage 5_2_route.odb
 set ::clock_tree_built 1
 read_constraints
@@ -76,12 +77,22 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::report "eco: [dict size $touched] nets of new, resized or moved cells rerouted"
+utl::report "eco: [dict size $touched] nets of new, resized or moved cells given new guides"
 global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
 
-# detailed route of the changed nets, then antennas as in the routing stage
-# bounded like the routing stage: these rounds search only around the changed nets and the violations left
-set route_options [list -output_drc $flow_dir/5_3_eco_drc.rpt -droute_end_iter 10 -verbose 1]
+# detailed route from the guides, every signal wire anew, then antennas as in the routing stage
+# run pass7's stage routed only the changed nets among the old wires, and its first round had reached
+# 3,098,295 violations at 70% with the process at 47 GB, the machine's whole memory, when it was stopped;
+# the routing stage had taken the same design from 42,224 to 3 in seven rounds
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::report "eco: wires of $destroyed nets removed for the detailed route"
+set route_options [list -output_drc $flow_dir/5_3_eco_drc.rpt -droute_end_iter 7 -verbose 1]
 detailed_route {*}$route_options
 for {set round 0} {$round < 3 && [check_antennas -report_file $flow_dir/5_3_eco_antennas.rpt] > 0} {incr round} {
   repair_antennas -iterations 5 -jumper_only
