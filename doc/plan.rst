@@ -476,8 +476,11 @@ gate) toggle in every cycle, idle included, so they are built of ``BUFx2`` (19 t
 24 ps a stage at SS) rather than of the tree builder's largest buffer. The always-on
 registers carry no port budget, but they stand near the mean as well, on a leaf of
 their own: the flow cuts them from the video tree, whose trunk would otherwise toggle
-for them in every cycle, and feeds their leaf from the port's buffer or a stage of the
-video branch's chain, with delay stages of its own up to the mean. The four buffers
+for them in every cycle, and feeds their leaf from the port's buffer, with delay stages
+of its own up to the mean, so that the video branch's chain serves the video pipe
+alone. Those stages are ``HB4xp67``, about two and a half times a ``BUFx2``'s delay for
+about the same switched energy, since the island carries no port budget that would need
+finer steps. The four buffers
 above the branch gates take the smallest clock buffer that keeps their nets within the
 slew limit, since the tree builder makes them its largest. The enables of the root and second-level gates stay met
 with the gates at the centres of their loads. In trial t14 the engine gate's enable

@@ -109,6 +109,37 @@ part of the video branch's chain that the island shares), leakage (48.0 uW, 21.9
 it in the 2,296 low-threshold clock buffers) and the island's and register port's
 flops (25.4 uW).
 
+Two sinks
+---------
+
+Clock edges of the gated branches in the activity files of the third row (two a cycle;
+the full-load and two-sink windows are 667,351 and 667,271 ns long):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Full load
+     - Two sinks
+   * - ``clk_engine``
+     - 63,704
+     - 56,600
+   * - ``clk_seq``
+     - 63,040
+     - 55,936
+   * - ``clk_unit[0]``
+     - 53,504
+     - 31,168
+   * - ``clk_unit[4]``
+     - 15,872
+     - 0
+
+The units follow the work, but the sequencer's gate, and the engine gate above it, are
+open in 89% of the cycles with two sinks that they are at full load, and their trees
+(the sequencer's 939 clock buffers drew 67.5 uW with two sinks) with them. The two-sink
+ratio cannot reach 35% while the sequencer's work hardly shrinks with the number of
+enabled sinks.
+
 Trials that failed
 ------------------
 

@@ -109,3 +109,14 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - not routed
      - 20,198 (58% with macros) after global route
      - ``global_route.rst``, ``power_tree.rst``
+   * - pass7
+     - d3fc568 (clean clone); ECO stage of 2a0a301 on its second try
+     - ECO stage (second try running)
+     - -61.7 on extracted wires before the ECO stage; +10.1 after its repair, before its
+       route
+     - -2,656 before the ECO stage
+     - -10.2 before the ECO stage; +12.0 after its repair
+     - 0 (ten rounds, 0.15 on M5 and M7, a quarter on the rest)
+     - 3 router violations after eight rounds; the first ECO route stopped at 3.1 million
+     - 20,416 (59% with macros) after global route
+     - ``pass7.rst``

@@ -26,29 +26,29 @@ taken at block position 0 (design review DR-21 and DR-22), a downmix issued only
 units of enabled sinks and register-port fields loaded only on a request (the power
 breakdown). CI runs the coverage check from the freeze on.
 
-The latest layout is run pass4 (`runs/pass4.rst`), a clean clone of commit b725846 with
-the history rows against the core's edges (`runs/floorplan_rows.rst`). Its global route
-left 29 overflowed edges of one track each, and its detailed route ended with **no
-violation** after eight rounds (43,395 to 0), the first of the project. The ECO stage
-repaired the routed design (setup -305.6 to -70.3 ps, 2,286 buffers on 1,878 slew nets)
-but its incremental global route of the 19,283 changed nets had not finished after 70
-minutes, and a second try with the cells whose threshold voltage alone changed held in
-place (14,746 nets, commit 8daed99) had not after 25, so both were stopped. The routed
-database was finished without the ECO stage (`make signoff ECO=0` in a copy of the
-build folder) and `signoff` ran in full. The verdict is **SIGNOFF FAIL**, 22 checks
-passed. `routing`, `drc` and `lvs` failed only on their rows in `signoff/pending`, which
-now have nothing under them and are removed: no router marker, no DRC marker beyond the
-rules that stock blocks break, and no short or open. Three checks stay open with their
-figures in `signoff/pending`: `slack`, `clocks` and `electrical`, all from the missing
-repair on routed wires and from the second pass's clock tree. The design is **not
-signed off**.
+Run pass7 (`runs/pass7.rst`), a clean clone of commit d3fc568, is the latest layout. It
+adds to run pass5's designed tree the always-on island on a clock leaf of its own and
+smaller buffers above the branch gates (`runs/power_tree.rst`), and to the global-route
+stage 0.15 of M5 and M7 held back instead of a quarter and repair of slew, setup and hold
+on global-route parasitics (`runs/global_route.rst`). Its global route ended with **no
+overflow**, and its detailed route with 3 violations after eight rounds (42,224 to 3). On
+the extracted wires before the ECO stage, setup was at -61.7 ps and hold at -10.2 ps,
+against run pass4's -305.6 and -159.6 ps. The ECO stage's repair met both (setup +10.1
+ps, hold +12.0 ps, 1,150 buffers on 929 slew nets, 116 hold buffers), and its
+incremental global route of the 2,394 changed nets took seconds, but its detailed route
+of those nets among the old wires was stopped at 3.1 million violations in its first
+round with the machine's memory used up. The run goes on with the ECO stage of commit
+2a0a301, which routes every signal wire again from the guides; until it ends, the
+figures in the table are those of run pass4.
 
-The commits after 859112c have not been through a detailed route: the clock tree
-designed from the floorplan (`runs/clock_tree.rst`), the wider zone beside the packet
-buffer's read pins (DR-17), the RTL fixes of DR-21, DR-22 and the power breakdown, and
-the ECO stage's footprint rule. Run pass5 (`runs/pass5.rst`) took the tree and the zone
-on the same floorplan to global route: setup -5.6 ps and hold -16.4 ps on placement
-parasitics against pass4's -35.3 and -51.5, and 17 overflowed edges against 29.
+Run pass4 (`runs/pass4.rst`), a clean clone of commit b725846 finished without the ECO
+stage, is the latest run that `signoff` judged: **SIGNOFF FAIL**, 22 checks passed,
+routing, DRC and LVS clean, and `slack`, `clocks` and `electrical` open with their
+figures in `signoff/pending`. The design is **not signed off**.
+
+Flow changes after d3fc568 that no layout has run yet: the island's leaf fed from the
+port's buffer with HB4xp67 delay stages (idle 156.7 to 139.9 uW at the tree stage), and a
+second slew repair after the global-route repairs (commit ed8a409).
 
 The hand-off views were written by `make views` from the final files of run second-pass
 and again from those of run pass4; both times they pass the views check (37 of 37) and
@@ -83,14 +83,16 @@ been made.
 | no unknown control output after reset | four-state simulation | none unknown | `checks/four_state.sh` on the RTL of commit 859112c, in run pass4 |
 | macros enabled only on access, none in idle | assertion in the top | holds in every bench run | `make bench` |
 
-Open items, each in `signoff/pending` with its figure: setup and hold miss on the routed
-wires, which no repair has reached, since the ECO stage's incremental global route did
-not finish; the placement estimate read -35.3 ps where the extracted wires give
--305.6 ps, so the stages before routing repaired against wires far lighter than the
-router's. The hold and port-skew misses come mostly from the second pass's tree on the
-new floorplan (port registers spread by 131 ps), which run pass5's tree improves before
-routing. Both power ratios miss (`runs/power_breakdown.rst`): the largest remaining cause
-is the ungated clock root that the video branch shares with the always-on island. Four
+Open items, each in `signoff/pending` with its figure: setup, hold, port skew and slew
+on run pass4's routed wires, which no repair reached; run pass7 repairs before and after
+the detailed route (above) and has not yet been judged. Both power ratios miss. On the
+tree database of run pass7's placement (placement parasitics), idle is 18.9% and two
+sinks 54.4% of full load (827.3 uW), against 32.9% and 62.3% on fb85979's
+(`runs/power_tree.rst`); with the island's leaf fed from the port, idle is 17.3%. Idle
+is now mostly the delay stages and buffers of the ungated root, leakage and the island's
+flops; two sinks is set by the sequencer's branch, whose gate was open in 27,968 cycles
+of the two-sink window against 31,520 at full load: the sequencer's work hardly shrinks
+with the number of enabled sinks. Four
 mutants survive that no port-level check can catch (state that a reset of the specified
 length clears, read order, an unused value). The assembler's sink-activity survivor
 fails `make gating`, which holds every gate enable to the plan's gate timing table in
