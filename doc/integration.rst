@@ -10,8 +10,8 @@ ports carry is specified in the Devonport-AUD interface specification. This docu
 gives what the chip needs to place, connect, time and power the block.
 
 The figures below come from run second-pass, whose final files the views were written
-from, except the pins and the open items, which are those of run pass4, the latest
-routed database. The block is not signed off, and the items that are still open are
+from, except the pins, which are those of run pass4, and the open items, which are those
+of run pass7, the latest routed database. The block is not signed off, and the items that are still open are
 listed at the end.
 
 Hand-off views
@@ -407,30 +407,34 @@ for them, and sign-off judges them by their LEF pins.
 Open items
 ----------
 
-The block is not signed off. These items of sign-off stay open on run pass4, the
-latest routed database, each with its figure. The views were written again from run
-pass4 and pass the same checks (Hand-off views run record, section Run pass4), and its
-pins stand where the table above gives them.
+The block is not signed off. These items of sign-off stay open on run pass7, the
+latest routed database, each with its figure. The views were last written from run
+pass4 (Hand-off views run record, section Run pass4); run pass7 keeps its floorplan and
+pin order, so its pins stand where the table above gives them, but its views have not
+been written.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on run pass4
+     - Figure on run pass7
    * - setup
-     - -305.6 ps at SS in ``func`` on 1,664 endpoints, outputs -101.2 ps on 20 of 786
+     - -61.7 ps at SS in ``func`` on 181 of 30,745 endpoints, at branch-gate enables;
+       outputs -3.0 ps on 2 of 786
    * - hold
-     - -153.2 ps at FF in ``func`` and ``shift`` on 4,411 endpoints (-156.3 ps at SS)
+     - -3.5 ps at FF and -10.2 ps at SS in ``func`` and ``shift``, one endpoint each
    * - clocks
-     - port registers up to 131 ps from the mean at SS on 788 of 1,079 (44 allowed);
-       clock-pin slew up to 69.8 ps at TT on 4 of 14,809 pins (60 allowed)
+     - port registers up to 92.4 ps from the mean at SS on 489 of 1,076 (44 allowed),
+       48.1 ps at TT; clock-pin slew up to 82.1 ps at TT on 13 of 14,857 pins (60 allowed)
    * - slew and load
-     - 7,106 pins over the slew limit at SS, 3 pins over capacitance at FF
+     - 3,402 pins over the slew limit at SS, none over capacitance
+   * - routing and LVS
+     - 3 router violations on M3 next to the rails, one of them a short to VDD
    * - standard-cell power ratios
-     - see the README's targets table (run pass4)
+     - idle 23.9% and two sinks 58.0% of 963.4 uW (15% and 35% allowed)
 
-Routing, DRC and LVS pass on run pass4: no router marker, no DRC marker beyond the rules
-that stock blocks break, and no short or open.
+DRC passes on run pass7, with no marker beyond the rules that stock blocks break, and
+static IR drop is 1.82% on the worst rail.
 
 Until these close, the views are for floorplanning, grid planning and early timing of
 the chip, and the timing models will change with the repairs.

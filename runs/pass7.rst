@@ -94,3 +94,121 @@ ECO stage, second try
 The clone's ``flow/eco.tcl`` was replaced by that of commit 2a0a301, which removes every
 signal wire after the repair and routes the whole design from the guides, as the
 routing stage does, on ten threads; only the ECO stage and those after it ran again.
+The repair repeated the first try's figures line for line. The detailed route went
+61,030, 12,700, 11,065, 818, 31, 7, 7, then 0 violations in eight rounds (77 minutes,
+peak 37.8 GB), with 1,323,945 um of wire and 1,167,422 vias against the routing stage's
+1,189,777 um and 1,061,263. On its extraction the stage ended with::
+
+    worst slack max -1259.54
+    worst slack min -22.44
+    tns max -163117.81
+
+and a timing of the final database in mode ``func`` (``scan_en`` held at 0) gave the same
+worst setup, on scan inputs (``u_sequencer.g_bank[3].g_channel[3].decimation_value[17]/SI``
+at 2,218.7 ps), and 2,723 pins over the slew limit at SS, up to 3,353 ps
+(``u_assembler.g_lane[4].subpacket[64]/SI``) and 2,935 ps at the input of the repair
+buffer ``wire21419``. The repair had been computed on the old wires, and the new route,
+11% longer, undid it on nets it routed far differently. This database is not the one
+judged below; the ECO stage stays open (``signoff/pending``).
+
+Finished without the ECO stage
+------------------------------
+
+The routed database of the detailed-route stage (3 router violations, setup -61.7 ps and
+hold -10.2 ps on its extraction) was finished without the ECO stage, ``make signoff
+ECO=0 SIGNOFF_ARGS=--record`` in a copy of the build folder
+(``/var/cache/devonport/pass7e``, its stage stamps given the copy's path), from a clone
+of d3fc568 with the same ``flow/eco.tcl``.
+
+Sign-off
+--------
+
+``signoff`` ran in full in both modes on the database finished without the ECO stage
+(``6_final.odb`` sha256 ac1017b4), with ``--record`` for ``runs/signoff.csv``::
+
+    SIGNOFF FAIL devonport_aud (not signed off): 23 passed; failed: routing, lvs; open:
+    slack, clocks, electrical
+
+``routing`` and ``lvs`` failed on the three violations that the detailed route left (one
+short of ``net11764`` to VDD on M3 at 94.409, 90.990 um, two spacings to VSS on M3),
+for which ``signoff/pending`` had no row. The project's own checks ran beside it on the
+same database, each by its own make target or script: scan shift PASS (14,855 scan flops
+on 16 chains, 17,689 bits, no mismatch), four-state PASS, gating PASS, floorplan check
+PASS (147 checks), power ratios FAIL (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Pass4
+     - Pass7
+   * - routing
+     - 0 violations
+     - 3 violations (1 short, 2 spacings, all M3, to the rails)
+   * - drc
+     - 0 judged markers
+     - 0 judged markers (51,472 in 17 rules that stock blocks break)
+   * - lvs
+     - 0 shorts, 0 opens
+     - 1 short (VDD to ``net11764``)
+   * - setup at SS (func)
+     - -305.6 ps (1,664 endpoints)
+     - -61.7 ps (181 of 30,745), ``u_rst_sync.sync_q[1]`` to ``u_cg_sink2.u_icg/ENA``
+   * - outputs at SS
+     - -101.2 ps (20)
+     - -3.0 ps (2), ``u_sched4.tx_valid`` to ``tx4_valid``
+   * - hold
+     - -153.2 ps at FF (4,411), -156.3 ps at SS
+     - -3.5 ps at FF (1), -10.2 ps at SS (1), func and shift
+   * - port registers from the mean
+     - 131 ps at SS (788 of 1,079)
+     - 92.4 ps at SS (489 of 1,076), 48.1 ps at TT (157), within at FF;
+       ``u_video.stage3_q[30]`` late
+   * - clock-pin slew at TT
+     - 69.8 ps (4 pins)
+     - 82.1 ps (13 pins)
+   * - slew pins at SS
+     - 7,106 (worst 0.88 ns), 3 over capacitance at FF
+     - 3,402 (worst 0.63 ns, scan inputs), none over capacitance
+   * - IR drop, worst rail
+     - 1.82%
+     - 1.82% (12.7 mV) at 22.5 mW
+   * - wirelength
+     - 1,210,652 um
+     - 1,189,780 um
+   * - cell area in sign-off
+     - 11,736 um2
+     - 12,089 um2
+   * - mutants
+     - 26 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+
+Setup fell from -305.6 to -61.7 ps and hold from -153 to -10 ps, with 181 and 2
+endpoints left; the worst setup paths end at branch-gate enables, which the tree's
+insertion delay squeezes, since a gate's clock pin stands above the registers that
+form its enable. The port-register
+spread moved from the input branch to the video branch: the video pipe's third stage
+sits at the east edge, at the end of a tree whose routed wires came out later than
+their estimate. The slew misses are on scan nets driven by x1 flops across 57 to 75
+um, which the global-route stage's repairs left behind (commit ed8a409 adds a second
+slew repair there).
+
+Power on the final netlist
+--------------------------
+
+``power/power_ratios.sh --spef`` on the final database and its extraction (the video
+pipe left out)::
+
+    power full_load_uw 963.35
+    power two_sinks_uw 558.29
+    power idle_uw 230.08
+    ratio idle_pct 23.88
+    ratio two_sinks_pct 57.95
+    slvt_share_pct 1.77
+
+against run pass4's 1,278.5 uW, 47.4% and 78.8%. Against the tree-stage figures of the
+same placement (827.3, 450.3 and 156.7 uW), the routed wires and the later repairs add
+16% at full load, 24% with two sinks and 47% in idle; the breakdown by unit of this
+netlist was not kept (its folder was emptied by a second start of the same step).
+
+.. image:: pass7.png

@@ -110,13 +110,12 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - 20,198 (58% with macros) after global route
      - ``global_route.rst``, ``power_tree.rst``
    * - pass7
-     - d3fc568 (clean clone); ECO stage of 2a0a301 on its second try
-     - ECO stage (second try running)
-     - -61.7 on extracted wires before the ECO stage; +10.1 after its repair, before its
-       route
-     - -2,656 before the ECO stage
-     - -10.2 before the ECO stage; +12.0 after its repair
+     - d3fc568 (clean clone); ECO stage of 2a0a301 tried; finished with ``ECO=0``
+     - GDS and a full ``signoff`` run
+     - -61.7 (sign-off, SS, func)
+     - -2,642
+     - -3.5 (sign-off, FF); -10.2 at SS
      - 0 (ten rounds, 0.15 on M5 and M7, a quarter on the rest)
-     - 3 router violations after eight rounds; the first ECO route stopped at 3.1 million
-     - 20,416 (59% with macros) after global route
+     - 3 router violations after eight rounds (1 short, 2 spacings to the rails)
+     - 20,416 (59% with macros) after global route; 12,089 in sign-off's cell area
      - ``pass7.rst``

@@ -8,7 +8,7 @@ with a lower rate ceiling, and hands each transmit link finished sample packets 
 corrected channel status and BCH parity. A 208-bit video bus crosses the block in
 exactly three register stages.
 
-![routed layout of run pass4, cells coloured by unit](runs/pass4_small.png)
+![routed layout of run pass7, cells coloured by unit](runs/pass7_small.png)
 
 The specification is in `doc/`: `interface.rst` (ports, packets, registers, arithmetic,
 resets), `plan.rst` (units, memories, frame schedule and budget cases, clocking,
@@ -35,60 +35,68 @@ overflow**, and its detailed route with 3 violations after eight rounds (42,224 
 the extracted wires before the ECO stage, setup was at -61.7 ps and hold at -10.2 ps,
 against run pass4's -305.6 and -159.6 ps. The ECO stage's repair met both (setup +10.1
 ps, hold +12.0 ps, 1,150 buffers on 929 slew nets, 116 hold buffers), and its
-incremental global route of the 2,394 changed nets took seconds, but its detailed route
-of those nets among the old wires was stopped at 3.1 million violations in its first
-round with the machine's memory used up. The run goes on with the ECO stage of commit
-2a0a301, which routes every signal wire again from the guides; until it ends, the
-figures in the table are those of run pass4.
-
-Run pass4 (`runs/pass4.rst`), a clean clone of commit b725846 finished without the ECO
-stage, is the latest run that `signoff` judged: **SIGNOFF FAIL**, 22 checks passed,
-routing, DRC and LVS clean, and `slack`, `clocks` and `electrical` open with their
-figures in `signoff/pending`. The design is **not signed off**.
+incremental global route of the 2,394 changed nets finished, but neither way of routing
+the repair held: routing the changed nets among the old wires reached 3.1 million
+violations in its first round with the machine's memory used up, and routing every wire
+again from the guides (commit 2a0a301) ended clean but 11% longer, with setup at
+-1,259.5 ps on scan inputs and 2,723 pins over the slew limit. The routed database was
+therefore finished without the ECO stage (`make signoff ECO=0` in a copy of the build
+folder) and `signoff` ran in full: **SIGNOFF FAIL**, 23 checks passed; `routing` and
+`lvs` failed on the three violations that the detailed route left (one short to VDD, two
+spacings to VSS, all on M3); `slack`, `clocks` and `electrical` stay open with their
+figures in `signoff/pending`. Setup is at -61.7 ps (181 endpoints, against run pass4's
+-305.6 ps and 1,664), hold at -3.5 ps at FF and -10.2 ps at SS (one endpoint each,
+against -153 ps and 4,411), port registers at 92.4 ps from the mean at SS (131 in
+pass4) and 3,402 slew pins (7,106). The project's own checks on the same database: scan
+shift, four-state, gating and floorplan check PASS, power ratios FAIL. The design is
+**not signed off**.
 
 Flow changes after d3fc568 that no layout has run yet: the island's leaf fed from the
-port's buffer with HB4xp67 delay stages (idle 156.7 to 139.9 uW at the tree stage), and a
-second slew repair after the global-route repairs (commit ed8a409).
+port's buffer with HB4xp67 delay stages (idle 156.7 to 139.9 uW at the tree stage) and a
+second slew repair after the global-route repairs (commit ed8a409), and the ECO stage's
+full reroute of commit 2a0a301, which run pass7 tried and which did not hold.
 
 The hand-off views were written by `make views` from the final files of run second-pass
-and again from those of run pass4; both times they pass the views check (37 of 37) and
+and again from those of run pass4, not yet from run pass7's; both times they pass the views check (37 of 37) and
 each corner's timing model matches the block's own port timing on all 1,474 arcs
 (`runs/views.rst`). They are views of a block that is not signed off, and no release has
 been made.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with OCV | 889 ps | setup -305.6 ps (1,664 of 30,641 endpoints), outputs -101.2 ps (20), no repair on routed wires | `signoff`, run pass4 |
-| hold at FF | met | -153.2 ps (4,411 endpoints); -156.3 ps at SS | `signoff`, run pass4 |
-| scan shift at 200 MHz | met | hold -153.2 ps at FF in `shift` | `signoff`, run pass4 |
-| port registers within 5% of the period of the mean | 44 ps | 131 ps at SS (788 of 1,079, `u_extractor` early) | `signoff` clocks, run pass4 |
-| clock-pin slew at TT | 60 ps | 69.8 ps (4 of 14,809 pins) | `signoff` clocks, run pass4 |
-| comparison with the RTL, equivalence, constraints, exceptions, SDC, crossings, gate-level simulation, macros, grid, placement, corners, parasitics | signoff checks | PASS | `signoff`, run pass4 |
-| routing | no marker | 0 violations, 0 shorts, 0 of 74,295 nets open | `signoff` routing, run pass4 |
-| DRC | no error class beyond a stock block's | 0 judged markers (49,720 in 17 rules that stock blocks break; 75 of 374 windows) | `signoff` drc, run pass4 |
-| LVS | clean | 0 shorts, 0 of 74,297 nets open | `signoff` lvs, run pass4 |
-| slew and load | Liberty and SDC limits | 7,106 pins over slew at SS, 3 over capacitance at FF | `signoff` electrical, run pass4 |
-| static IR drop | at most 3% at 1.25 times full load (2.4% locked) | VDD 1.82%, VSS 1.72% at 22.5 mW full-load power (17.6 mW of it macros) | `signoff` power and ir, run pass4 |
-| die area | 35,950 to 36,700 um2 (locked) | 36,317 um2 | `signoff` goals, run pass4 |
-| starting utilization | 53% | 53.0% for the synthesis at RTL freeze; 53.9% for run pass4's synthesis in the same outline | floorplan check, run pass4 |
-| SLVT share | at most 35% of cells | 0.75% on the final netlist | `power/power_ratios.sh`, run pass4 |
-| standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load, video pipe left out | full load 1,278 uW; idle 47.4%, two sinks 78.8% (missed); the video pipe 3.79 mW in every workload; measured with the bench of commit 8daed99, which holds the packet input between beats, on run pass4's netlist, which predates the two power fixes in the RTL | `power/power_ratios.sh` on run pass4's final netlist with extracted parasitics; `runs/power_breakdown.rst` |
-| frame latency | at most 1,300 cycles | 1,145 cycles, the largest over all bench runs (case F in `test=budget_2`), the figure that `signoff`'s goal judges (`bench_max_frame_latency_cycles`, PASS); the full-load run alone reaches 458 (`bench_frame_latency_cycles`, the figure kept in `runs/signoff.csv`) | `signoff` goals, run pass4; `make bench`, commit 8daed99 |
-| bench on RTL | every run passes | 16 of 16 items, every run passing; gate-level simulation PASS | `make bench`, commit 8daed99; `signoff` gatesim, run pass4 |
+| core clock at SS, 0.63 V, 100 C with OCV | 889 ps | setup -61.7 ps (181 of 30,745 endpoints, worst at the enable of `u_cg_sink2`), outputs -3.0 ps (2); no repair on routed wires (the ECO stage did not hold, see above) | `signoff`, run pass7 |
+| hold at FF | met | -3.5 ps (1 endpoint); -10.2 ps at SS (1) | `signoff`, run pass7 |
+| scan shift at 200 MHz | met | hold -3.5 ps at FF and -10.2 ps at SS in `shift` (the same endpoints) | `signoff`, run pass7 |
+| port registers within 5% of the period of the mean | 44 ps | 92.4 ps at SS (489 of 1,076, `u_video.stage3_q` late), 48.1 ps at TT (157), within at FF | `signoff` clocks, run pass7 |
+| clock-pin slew at TT | 60 ps | 82.1 ps (13 of 14,857 pins) | `signoff` clocks, run pass7 |
+| comparison with the RTL, equivalence, constraints, exceptions, SDC, crossings, gate-level simulation, macros, grid, placement, corners, parasitics | signoff checks | PASS | `signoff`, run pass7 |
+| routing | no marker | 3 violations left by the detailed route (one short to VDD, two spacings to VSS, M3) | `signoff` routing, run pass7 |
+| DRC | no error class beyond a stock block's | 0 judged markers (51,472 in 17 rules that stock blocks break; 75 of 374 windows) | `signoff` drc, run pass7 |
+| LVS | clean | 1 short (VDD to `net11764`, the router's short) | `signoff` lvs, run pass7 |
+| slew and load | Liberty and SDC limits | 3,402 pins over slew at SS (worst 0.63 ns, scan inputs), none over capacitance | `signoff` electrical, run pass7 |
+| static IR drop | at most 3% at 1.25 times full load (2.4% locked) | 1.82% (12.7 mV) on the worst rail at 22.5 mW full-load power (17.6 mW of it macros) | `signoff` power and ir, run pass7 |
+| die area | 35,950 to 36,700 um2 (locked) | 36,317 um2 | `signoff` goals, run pass7 |
+| starting utilization | 53% | 53.0% for the synthesis at RTL freeze; 54.3% for run pass7's synthesis in the same outline | floorplan check, run pass7 |
+| SLVT share | at most 35% of cells | 1.77% on the final netlist | `power/power_ratios.sh`, run pass7 |
+| standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load, video pipe left out | full load 963.4 uW; idle 23.9%, two sinks 58.0% (missed); run pass4 had 1,278.5 uW, 47.4% and 78.8% | `power/power_ratios.sh` on run pass7's final netlist with extracted parasitics; `runs/pass7.rst`, `runs/power_tree.rst` |
+| frame latency | at most 1,300 cycles | 1,145 cycles, the largest over all bench runs (case F in `test=budget_2`), the figure that `signoff`'s goal judges (`bench_max_frame_latency_cycles`, PASS); the full-load run alone reaches 458 (`bench_frame_latency_cycles`, the figure kept in `runs/signoff.csv`) | `signoff` goals, run pass7; `make bench`, commit 8daed99 |
+| bench on RTL | every run passes | 16 of 16 items, every run passing; gate-level simulation PASS | `make bench`, commit 8daed99; `signoff` bench and gatesim, run pass7 |
 | coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `make coverage`, commit 06aecf2 |
-| mutants | 85% of all, 70% of control | 26 of 30, 19 of 20 | `make mutants`, commit 06aecf2 |
+| mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 | `signoff` mutants, run pass7 |
 | clock gate timing | the plan's gate timing table | every rule holds in every bench run; each rule fails on its faulty RTL copy | `make gating`, `make gating-selftest`, commit 06aecf2 |
-| cell count | planned 48,000 (check allows 96,000) | 65,452 after synthesis; size check PASS | `signoff`, run pass4 |
-| scan chains | 16 chains flush | 16 of 16, 14,807 scan flops, 17,641 bits shifted with no mismatch | `checks/scan_shift.sh`, run pass4 |
-| no unknown control output after reset | four-state simulation | none unknown | `checks/four_state.sh` on the RTL of commit 859112c, in run pass4 |
+| cell count | planned 48,000 (check allows 96,000) | 66,840 after synthesis; size check PASS | `signoff`, run pass7 |
+| scan chains | 16 chains flush | 16 of 16, 14,855 scan flops, 17,689 bits shifted with no mismatch | `checks/scan_shift.sh`, run pass7 |
+| no unknown control output after reset | four-state simulation | none unknown | `checks/four_state.sh` on the RTL of commit d3fc568, beside run pass7 |
 | macros enabled only on access, none in idle | assertion in the top | holds in every bench run | `make bench` |
 
-Open items, each in `signoff/pending` with its figure: setup, hold, port skew and slew
-on run pass4's routed wires, which no repair reached; run pass7 repairs before and after
-the detailed route (above) and has not yet been judged. Both power ratios miss. On the
-tree database of run pass7's placement (placement parasitics), idle is 18.9% and two
-sinks 54.4% of full load (827.3 uW), against 32.9% and 62.3% on fb85979's
-(`runs/power_tree.rst`); with the island's leaf fed from the port, idle is 17.3%. Idle
+Open items, each in `signoff/pending` with its figure: the three router violations of
+run pass7 (its short fails `lvs` too); setup at the branch-gate enables, hold on two
+scan paths, the video branch's port registers and the scan nets' slew, left because the
+ECO stage's repair on the routed wires could not be routed without undoing it. Both
+power ratios miss: on run pass7's final netlist idle is 23.9% and two sinks 58.0% of
+963.4 uW; on its tree database (placement parasitics), 18.9% and 54.4% of 827.3 uW,
+against 32.9% and 62.3% on fb85979's (`runs/power_tree.rst`), and with the island's
+leaf fed from the port, idle is 17.3% there. Idle
 is now mostly the delay stages and buffers of the ungated root, leakage and the island's
 flops; two sinks is set by the sequencer's branch, whose gate was open in 27,968 cycles
 of the two-sink window against 31,520 at full load: the sequencer's work hardly shrinks
