@@ -208,7 +208,18 @@ pipe left out)::
 
 against run pass4's 1,278.5 uW, 47.4% and 78.8%. Against the tree-stage figures of the
 same placement (827.3, 450.3 and 156.7 uW), the routed wires and the later repairs add
-16% at full load, 24% with two sinks and 47% in idle; the breakdown by unit of this
-netlist was not kept (its folder was emptied by a second start of the same step).
+16% at full load, 24% with two sinks and 47% in idle. A second run of the same step
+(the first one's folder was emptied by a later start of it) gave the same figures and
+the breakdown; in idle::
+
+    clock_shared                     124.9           0.8           0.0           0.0           2.6         128.4
+    clk delay                         24.0          61.5
+    clk tree                          11.0          58.4
+
+The ungated root's 24 delay stages and 11 buffers drew 61.5 and 58.4 uW on the routed
+wires, against 39.3 and 30.6 uW on placement parasitics: the root's wires, which the
+estimate puts on M5, are the largest part of idle (230.1 uW), then leakage (69.0 uW).
+The video pipe drew 4.17 mW in every
+workload (800.7 uW of it in its 56 clock buffers).
 
 .. image:: pass7.png
