@@ -5,10 +5,9 @@ set ::clock_tree_built 1
 read_constraints
 
 # detailed route
-# eight rounds: the first pass left 65,894 violations after round 0 and 3,738 after round 3, some 22 minutes
-# a round on 12 threads; with the lower placement density and no routing on M1 the later rounds work on
-# fewer markers
-set route_options [list -output_drc $flow_dir/5_2_route_drc.rpt -droute_end_iter 7 -verbose 1]
+# twelve rounds at most, since the router stops once none is left: run pass7 went from 42,224 violations after
+# the first round to 3 after the eighth, its last
+set route_options [list -output_drc $flow_dir/5_2_route_drc.rpt -droute_end_iter 11 -verbose 1]
 detailed_route {*}$route_options
 
 # antennas

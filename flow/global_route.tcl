@@ -52,14 +52,17 @@ puts "global_route: timing before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-repair_design -verbose
+# with margins for the routed wires: on run pass7, whose repair here had none, the routed wires put 3,243 pins
+# over the slew limit at SS, 2,068 of them within 16% of it (mostly x1 flop outputs and the scan inputs that
+# they drive)
+repair_design -slew_margin $grt_slew_margin_percent -cap_margin $grt_cap_margin_percent -verbose
 reroute_changed
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_iterations $grt_repair_iterations -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
+repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns $repair_tns_percent -max_iterations $grt_repair_iterations -verbose
+repair_timing -hold -hold_margin $grt_hold_margin_ps -verbose
 reroute_changed
 # slew once more: in run pass7, 509 pins were over the slew limit after setup and hold repair and their
 # reroutes, on scan nets driven by x1 flops across 57 to 75 um, where the first round had left none
-repair_design -verbose
+repair_design -slew_margin $grt_slew_margin_percent -cap_margin $grt_cap_margin_percent -verbose
 reroute_changed
 check_placement -verbose
 puts "global_route: timing after repair"

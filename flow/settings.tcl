@@ -97,6 +97,12 @@ set place_density 0.50
 set video_stage_column_um 2.0
 set setup_margin_ps 10
 set hold_margin_ps 12
+# the repairs before the detailed route leave room for what the routed wires add: run pass7, repaired to
+# +10 ps and +12 ps on global-route parasitics, read -61.7 ps setup and -10.2 ps hold once routed
+set grt_setup_margin_ps 25
+set grt_hold_margin_ps 20
+set grt_slew_margin_percent 20
+set grt_cap_margin_percent 20
 set hold_buffer_cells {*/HB*xp67_ASAP7_75t_*}
 set repair_tns_percent 100
 # setup repair on global-route parasitics is bounded; each move there reroutes the nets that it changed
