@@ -128,7 +128,7 @@ report-place: $(FLOW_DIR)/3_2_place.odb flow/report_modes.tcl
 # clock tree, routing and finishing
 .PHONY: cts grt route eco finish gds picture picture-gds
 
-$(FLOW_DIR)/4_cts.stamp: FORCE $(FLOW_COMMON) flow/cts.tcl $(FLOW_DIR)/3_2_place.odb
+$(FLOW_DIR)/4_cts.stamp: FORCE $(FLOW_COMMON) flow/cts.tcl flow/port_balance.tcl $(FLOW_DIR)/3_2_place.odb
 	$(call content_stamp)
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp

@@ -409,15 +409,7 @@ set island [island_registers]
 lassign [clock_groups] arrivals users
 set every [concat {*}[dict values $arrivals]]
 set target [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]
-set sum_x 0
-set sum_y 0
-foreach inst $island {
-  lassign [$inst getLocation] x y
-  incr sum_x $x
-  incr sum_y $y
-}
-set island_x [expr {$sum_x / [llength $island]}]
-set island_y [expr {$sum_y / [llength $island]}]
+lassign [instance_centre $island] island_x island_y
 set source [$block findInst clkbuf_port]
 set island_before [mean_arrival $island]
 set island_net [odb::dbNet_create $block clk_island]
@@ -462,6 +454,8 @@ while {$target - [mean_arrival $island] > $step / 2} {
 }
 utl::report [format "cts: %d island registers on a leaf of their own from %s, %d delay stages, leaf %s, %.1f ps against the mean %.1f (%.1f before)" \
   [llength $island] [$source getName] $stages $island_leaf_master [mean_arrival $island] $target $island_before]
+
+source flow/port_balance.tcl
 
 # macro clock pins on the register tree
 # each pin gets two buffers of its own, one midway and one beside the pin, fed from a net of its own gate's

@@ -125,3 +125,7 @@ set island_delay_cell HB4xp67_ASAP7_75t_L
 set island_stage_ps 55
 set island_max_stages 40
 set macro_clock_lead_ps 20
+# port registers more than this from their mean get delay stages, or lose them (flow/port_balance.tcl)
+set port_balance_tolerance_ps 15
+set port_stage_cell BUFx4_ASAP7_75t_L
+set port_stage_ps 30
