@@ -341,3 +341,50 @@ Open and unchecked
   ``BUFx2`` instead of ``BUFx12f``, but their idle power has no figure yet.
 - The measured port-register set is larger than sign-off's. Sign-off's own
   ``clocks`` check on the routed tree decides the pending row.
+
+Port registers against their own mean
+--------------------------------------
+
+Sign-off's ``clocks`` check on run pass7 failed at SS with the video pipe's third stage
+92.4 ps after the port registers' mean (44.45 ps allowed). The flow's own timing of the
+slow corner (every clock pin of clock ``clk``, mean of all registers taken as zero) on
+the tree and the final databases of run pass7 and on the tree of commit ed8a409
+(``/var/cache`` scratch scripts, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - pass7 tree (ps)
+     - pass7 routed (ps)
+     - ed8a409 tree (ps)
+   * - input registers (``u_extractor``, 112)
+     - -40.6
+     - -56.3
+     - -38.7
+   * - video stage 1 (208)
+     - +66.5
+     - +79.5
+     - +27.1
+   * - video stage 3 (208)
+     - +78.0
+     - +94.3
+     - +38.6
+
+The branch balance had reported the video group +16.7 ps from the mean on pass7's tree;
+the always-on island, hung afterwards on the video chain's last stage with 23 fF, made
+that branch late, and commit ed8a409 feeds the island from the port's buffer instead.
+The balance still aims every gate's group at the mean of all registers, not at the port
+registers' mean, and the routed wires widened the spread by about 31 ps.
+
+``flow/port_balance.tcl`` (commit 6f7548d) runs after the island's leaf: it finds the
+registers that a data input reaches, or that reach an output, through logic alone
+(2,262, against sign-off's 1,076 port registers), removes delay stages that serve only
+late port registers, and puts the port registers of each leaf that stands more than
+15 ps early behind ``BUFx4`` delay stages of their own. The flow's lines on run pass8's
+tree::
+
+    cts: before port balance: 2262 port registers, mean 569.0 ps, from -55.2 to +28.6
+    cts: delaybuf_11_clk removed above late port registers
+    cts: 1 delay stages removed above late port registers, 29 added below early ones
+    cts: after port balance: 2262 port registers, mean 574.3 ps, from -22.6 to +23.3
