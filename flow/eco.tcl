@@ -1,6 +1,13 @@
 source flow/common.tcl
-# ten threads: the detailed route below peaks near the routing stage's 35 GB on twelve, and the machine has 47
-set_thread_count 10
+# eight threads: the incremental detailed route below loads every worker as a full route does (31 GB on ten
+# threads for 244 nets of run pass7), and the machine has 47
+set_thread_count 8
+# repair on the routed wires, where only the nets that it changes are estimated
+set eco_setup_margin_ps 5
+set eco_hold_margin_ps 8
+set eco_slew_margin_percent 10
+set eco_repair_iterations 300
+set eco_legal_reach_um {150 150}
 load_stage 5_2_route.odb
 set ::clock_tree_built 1
 read_constraints
@@ -15,21 +22,30 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# cells and their places before repair, so that the nets of new, resized or moved cells can be rerouted
+# cells and their places before the repairs that change wires, so that the nets of new, resized or moved
+# cells can be rerouted
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # congestion is allowed in the incremental routes, as in the global-route stage: without it, legalization
-# after hold repair stopped the stage (GRT-0232) on the crowding that the detailed route had left
+# after hold repair stopped the stage (GRT-0232) on the crowding that the detailed route had left; the
+# incremental route starts before any change, since a cell swapped without it stopped the session in the
+# global router's callback (signal 11 in addDirtyNet)
 global_route -start_incremental -allow_congestion
-# slew and capacitance first: on routed wires the first pass had 7,986 pins over the slew limit, most of them
-# on long scan and history read nets that placement had estimated short
-repair_design -verbose
-# bounded, since every changed net is routed again below
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_iterations 600 -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
+
+# threshold-voltage swaps first, since they keep the footprint and the pins; then slew and capacitance, the
+# rest of setup, then hold
+repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps -repair_tns $repair_tns_percent \
+  -max_iterations $eco_repair_iterations -verbose
+puts "eco: timing after threshold-voltage swaps"
+report_worst_slack -max
+report_tns
+repair_design -slew_margin $eco_slew_margin_percent -cap_margin $eco_slew_margin_percent -verbose
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns $repair_tns_percent \
+  -max_iterations $eco_repair_iterations -verbose
+repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
 
 # a change of threshold voltage keeps the cell's footprint and pins, so its wires stay as routed; on run pass4,
 # 2,616 of the 2,742 resized cells were such swaps, and rerouting their nets took the incremental global route
@@ -47,7 +63,7 @@ foreach inst [$block getInsts] {
     incr locked
   }
 }
-detailed_placement
+detailed_placement -max_displacement $eco_legal_reach_um
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
     $inst setPlacementStatus PLACED
@@ -79,29 +95,57 @@ dict for {name net} $touched {
 }
 utl::report "eco: [dict size $touched] nets of new, resized or moved cells given new guides"
 global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
-
-# detailed route from the guides, every signal wire anew, then antennas as in the routing stage
-# run pass7's stage routed only the changed nets among the old wires, and its first round had reached
-# 3,098,295 violations at 70% with the process at 47 GB, the machine's whole memory, when it was stopped;
-# the routing stage had taken the same design from 42,224 to 3 in seven rounds
-set destroyed 0
+set unrouted 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
   }
 }
-utl::report "eco: wires of $destroyed nets removed for the detailed route"
-set route_options [list -output_drc $flow_dir/5_3_eco_drc.rpt -droute_end_iter 7 -verbose 1]
-detailed_route {*}$route_options
+utl::report "eco: $unrouted nets without wires for the detailed route"
+
+# detailed route of the nets without wires; the router keeps every routed net in its first three rounds
+# (run pass7's route database with 244 nets' wires removed: 131 violations after 30% of the first round)
+# it can stop on a pin of a net that was not touched (DRT-1231, a pin without access point): that net's
+# wires go too, and the route runs again
+set route_options [list -output_drc $flow_dir/5_3_eco_drc.rpt -droute_end_iter 11 -verbose 1]
+proc route_again_without {options attempts} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < $attempts} {incr attempt} {
+    # the error carries only its number; the pin is named in the router's output
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$options} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+      error $message
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ ""} $pin]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no net for the pin without access point $pin"
+    }
+    set net [$iterm getNet]
+    utl::report "eco: $pin has no access point; the wires of [$net getName] go and the route runs again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  error "eco: the detailed route stopped $attempts times"
+}
+route_again_without $route_options 4
 for {set round 0} {$round < 3 && [check_antennas -report_file $flow_dir/5_3_eco_antennas.rpt] > 0} {incr round} {
   repair_antennas -iterations 5 -jumper_only
-  detailed_route {*}$route_options
+  route_again_without $route_options 4
 }
 
 # reports
 extract_routed_parasitics $flow_dir/5_3_eco.spef
 report_timing_summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 write_stage 5_3_eco.odb
