@@ -467,7 +467,18 @@ the gated ones between SS and FF (video +22 ps at SS and -10 ps at FF in trial t
 because their chains scale differently with the corner. Branch offsets are therefore
 held within 25 ps of the mean, which leaves 19 ps on either side for the spread inside
 a branch with port registers (video, input and sinks). The other branches are bound
-only by hold. Every picosecond between neighbouring scan flops on different branches
+only by hold.
+
+The branch means alone do not hold the port registers together, because the means are
+taken over every register of a gate's group, and a leaf of input registers can stand
+40 ps early inside a group that is on the mean. After the island's leaf, the flow
+therefore measures the registers that a data input reaches, or that reach an output,
+through logic alone (2,262 registers, a superset of the timing budget's port
+registers), removes chain stages that serve only late ones, and puts the port
+registers of each leaf that stands more than 15 ps before their mean behind
+``BUFx4`` delay stages of their own (about 30 ps a stage at SS). On the tree of run
+pass8 this took the port registers from -55.2 to +28.6 ps about their mean to -22.6
+to +23.3 ps, with one chain stage removed and 29 added. Every picosecond between neighbouring scan flops on different branches
 costs hold buffers on the shift paths, and the sequencer branch, whose 5,050 registers
 span 87 ps at SS, sets that cost.
 

@@ -1,7 +1,7 @@
 source flow/common.tcl
-# eight threads: the incremental detailed route below loads every worker as a full route does (31 GB on ten
-# threads for 244 nets of run pass7), and the machine has 47
-set_thread_count 8
+# ten threads: the incremental detailed route below takes about the memory of a full route (31 GB on run
+# pass7's database with 244 nets unrouted, on eight or ten threads alike), and the machine has 47
+set_thread_count 10
 # repair on the routed wires, where only the nets that it changes are estimated
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps 8
