@@ -42,6 +42,43 @@ repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps -repai
 puts "eco: timing after threshold-voltage swaps"
 report_worst_slack -max
 report_tns
+# clock nets over the tree's slew limit on the routed wires take the next stronger driver; repair leaves
+# clock nets alone, and on run pass7 13 clock pins were over the limit at TT once routed (82.1 ps)
+set stronger_drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [set driver [net_driver $net]] eq ""} {
+    continue
+  }
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  if {$worst <= $clock_slew_limit_ps} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base flavour
+  set bases [lmap cell $clock_buffer_cells {regsub {_ASAP7_75t_(R|L|SL)$} $cell ""}]
+  set index [lsearch -exact $bases $base]
+  set gate [regsub {_ASAP7_75t_(R|L|SL)$} $branch_gate_cell ""]
+  if {[string match ICGx* $base] && $base ne $gate} {
+    set stronger ${gate}_ASAP7_75t_$flavour
+  } elseif {$index >= 0 && $index < [llength $bases] - 1} {
+    set stronger [lindex $bases [expr {$index + 1}]]_ASAP7_75t_$flavour
+  } else {
+    utl::report [format "eco: clock net %s at %.1f ps has no stronger driver than %s" [$net getName] $worst $master]
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $stronger]
+  lappend stronger_drivers [$inst getName]
+  utl::report [format "eco: clock net %s at %.1f ps, %s from %s to %s" [$net getName] $worst [$inst getName] $master $stronger]
+}
+utl::report "eco: [llength $stronger_drivers] clock drivers made stronger"
+
 repair_design -slew_margin $eco_slew_margin_percent -cap_margin $eco_slew_margin_percent -verbose
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns $repair_tns_percent \
   -max_iterations $eco_repair_iterations -verbose
