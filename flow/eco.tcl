@@ -30,18 +30,9 @@ foreach inst [$block getInsts] {
 }
 
 # congestion is allowed in the incremental routes, as in the global-route stage: without it, legalization
-# after hold repair stopped the stage (GRT-0232) on the crowding that the detailed route had left; the
-# incremental route starts before any change, since a cell swapped without it stopped the session in the
-# global router's callback (signal 11 in addDirtyNet)
+# after hold repair stopped the stage (GRT-0232) on the crowding that the detailed route had left
 global_route -start_incremental -allow_congestion
 
-# threshold-voltage swaps first, since they keep the footprint and the pins; then slew and capacitance, the
-# rest of setup, then hold
-repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps -repair_tns $repair_tns_percent \
-  -max_iterations $eco_repair_iterations -verbose
-puts "eco: timing after threshold-voltage swaps"
-report_worst_slack -max
-report_tns
 # clock nets over the tree's slew limit on the routed wires take the next stronger driver; repair leaves
 # clock nets alone, and on run pass7 13 clock pins were over the limit at TT once routed (82.1 ps)
 set stronger_drivers {}
@@ -80,6 +71,10 @@ foreach net [$block getNets] {
 utl::report "eco: [llength $stronger_drivers] clock drivers made stronger"
 
 repair_design -slew_margin $eco_slew_margin_percent -cap_margin $eco_slew_margin_percent -verbose
+# setup after slew: on run pass8's routed database threshold-voltage swaps alone took setup from -47.2 to
+# +5.2 ps (69 cells), but slew repair after them failed to build a tree from the global routes (RSZ-0074),
+# and a swap outside the incremental route stopped the session in the global router's callback (signal 11
+# in addDirtyNet)
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns $repair_tns_percent \
   -max_iterations $eco_repair_iterations -verbose
 repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
