@@ -5,7 +5,6 @@ set_thread_count 10
 # repair on the routed wires, where only the nets that it changes are estimated
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps 8
-set eco_slew_margin_percent 10
 set eco_repair_iterations 300
 set eco_legal_reach_um {150 150}
 load_stage 5_2_route.odb
@@ -33,49 +32,15 @@ foreach inst [$block getInsts] {
 # after hold repair stopped the stage (GRT-0232) on the crowding that the detailed route had left
 global_route -start_incremental -allow_congestion
 
-# clock nets over the tree's slew limit on the routed wires take the next stronger driver; repair leaves
-# clock nets alone, and on run pass7 13 clock pins were over the limit at TT once routed (82.1 ps)
-set stronger_drivers {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [set driver [net_driver $net]] eq ""} {
-    continue
-  }
-  set worst 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin [get_pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
-      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    }
-  }
-  if {$worst <= $clock_slew_limit_ps} {
-    continue
-  }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base flavour
-  set bases [lmap cell $clock_buffer_cells {regsub {_ASAP7_75t_(R|L|SL)$} $cell ""}]
-  set index [lsearch -exact $bases $base]
-  set gate [regsub {_ASAP7_75t_(R|L|SL)$} $branch_gate_cell ""]
-  if {[string match ICGx* $base] && $base ne $gate} {
-    set stronger ${gate}_ASAP7_75t_$flavour
-  } elseif {$index >= 0 && $index < [llength $bases] - 1} {
-    set stronger [lindex $bases [expr {$index + 1}]]_ASAP7_75t_$flavour
-  } else {
-    utl::report [format "eco: clock net %s at %.1f ps has no stronger driver than %s" [$net getName] $worst $master]
-    continue
-  }
-  $inst swapMaster [[ord::get_db] findMaster $stronger]
-  lappend stronger_drivers [$inst getName]
-  utl::report [format "eco: clock net %s at %.1f ps, %s from %s to %s" [$net getName] $worst [$inst getName] $master $stronger]
-}
-utl::report "eco: [llength $stronger_drivers] clock drivers made stronger"
+# setup and hold only: run pass8's first ECO stage also made 16 clock drivers stronger and repaired 383 slew
+# nets with 467 buffers, and its detailed route then counted 2,048,979 violations at 30% of its first round
+# with the machine's memory nearly used up, as run pass7's first try had after 1,150 slew buffers; run
+# pass7's database with 109 hold buffers alone routed with 134 violations at that point
 
-repair_design -slew_margin $eco_slew_margin_percent -cap_margin $eco_slew_margin_percent -verbose
-# setup after slew: on run pass8's routed database threshold-voltage swaps alone took setup from -47.2 to
-# +5.2 ps (69 cells), but slew repair after them failed to build a tree from the global routes (RSZ-0074),
-# and a swap outside the incremental route stopped the session in the global router's callback (signal 11
-# in addDirtyNet)
-repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns $repair_tns_percent \
+# threshold-voltage swaps keep every cell's footprint and pins: on run pass8's routed database they alone took
+# setup from -47.2 to +5.2 ps (69 cells); a swap outside the incremental route stops the session in the
+# global router's callback (signal 11 in addDirtyNet)
+repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps -repair_tns $repair_tns_percent \
   -max_iterations $eco_repair_iterations -verbose
 repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
 
