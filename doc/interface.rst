@@ -461,11 +461,10 @@ Other bits read 0.
 Coefficients
 ~~~~~~~~~~~~
 
-K(s, o, i) for sink s, output channel o and input channel i is in coefficient word
-a = 128 * (s / 4) + 16 * o + i, lane s mod 4. Register ``COEF[w]`` holds lanes 0 and 1
-of word w / 2 for even w, and lanes 2 and 3 for odd w, the lower lane in bits 15:0. The
-coefficient memory is not reset, so firmware writes every coefficient that an enabled
-sink uses before enabling it.
+K(s, o, i) for sink s, output channel o and input channel i is in register ``COEF[w]``
+with w = 2 * (128 * (s / 4) + 16 * o + i) + (s mod 4) / 2, in bits 15:0 for even s and
+31:16 for odd s. The coefficient memory is not reset, so firmware writes every
+coefficient that an enabled sink uses before enabling it.
 
 Latency
 -------

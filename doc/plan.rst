@@ -96,8 +96,8 @@ Memories
    * - ``u_coef``
      - ``fakeram_256x64``
      - 16.72 x 42.0
-     - address {group, output channel[2:0], input channel[3:0]}; lane l in bits
-       16l + 15 : 16l
+     - address {sink[2:0], output channel[2], input channel[3:0]}; lane l in bits
+       16l + 15 : 16l, for output channel 4 * output channel[2] + l
    * - ``u_hist0`` to ``u_hist7``
      - ``fakeram_256x64``
      - 16.72 x 42.0
@@ -122,9 +122,14 @@ while the packet arrives, and a descriptor for each frame, and advances the poin
 when the packet has passed every check. Words for channel pairs that a packet does not
 carry are written as zero, up to the highest pair present.
 
-A coefficient write from the register port is a read-modify-write of one 64-bit word,
-because ``fakeram_256x64`` has no write mask. Register accesses to the coefficient memory
-wait while the sequencer holds it for a downmix, which is at most 256 cycles.
+A word holds four output channels of one sink, so that a downmix reads only the words
+of enabled sinks. A ``COEF`` register holds the coefficients of two neighbouring sinks
+for one output and input channel, and these lie in two words. A register access
+therefore reads both words, and a write puts each back with one lane replaced, because
+``fakeram_256x64`` has no write mask, and takes twice the cycles of a one-word access.
+Register accesses to the coefficient memory wait while the sequencer holds it for a
+downmix, which is at most 256 cycles, and the sequencer never reads the memory between
+the two words of an access.
 
 Frame schedule
 --------------
@@ -135,12 +140,12 @@ overlaps the decimation of frame n.
 Load and downmix
    The sequencer takes the FIFO's head frame, reads its channel pairs into the 16-channel
    sample bank (one word a cycle), reads each sink's configuration, and queues the
-   frame's channel status bit, which goes to the assembler with the frame's first item. For each sink group g with an enabled sink (sinks 4g to
-   4g + 3), output channel o and input channel i < C, one coefficient word feeds unit l
-   of units 0 to 3 with lane l, for sink 4g + l, and sample x_i. Only the units whose
-   sinks are enabled take the word, so the others' gates stay closed. That is 16C
-   cycles for both groups, 256 at most. Results go to the downmix bank (eight sinks of
-   eight channels).
+   frame's channel status bit, which goes to the assembler with the frame's first item.
+   For each enabled sink s, in order of sink number, each half h of its output channels
+   and each input channel i < C, one coefficient word feeds unit l of units 0 to 3 with
+   lane l, for output channel 4h + l, and sample x_i. A disabled sink takes no cycle,
+   so the downmix lasts 2C cycles for each enabled sink, 16C and 256 at most with all
+   eight. Results go to the downmix bank (eight sinks of eight channels).
 
 Decimation
    The stage starts when the previous frame's decimation is finished and this frame's
@@ -174,8 +179,9 @@ is 61 cycles at 594 MHz and 485 cycles at 74.25 MHz. At 192 kHz a video line car
 192 kHz divided by the line rate of frames, so the worst bursts come from the lowest
 line rates at the highest character rates, with deep colour raising the character rate.
 The latency of the last frame of a burst is the work of the whole burst less the time
-that the burst takes to arrive. The cases below cover each kind of burst. Every sink has
-eight channels unless the case says otherwise, and the estimates are for
+that the burst takes to arrive. The cases below cover each kind of burst. Every sink is
+enabled and has eight channels unless the case says otherwise, since a disabled sink
+shortens the downmix and takes no decimation job. The estimates are for
 ``NUM_MAC_UNITS`` = 6 with the overlap above.
 
 .. list-table::
@@ -1083,18 +1089,19 @@ In every workload ``rx_data`` and ``rx_last`` hold their value while ``rx_valid`
 and ``scan_in`` is held, so that the figures count the block's own activity and not
 that of inputs which it ignores. The video bus carries random data in every cycle.
 
-The two sinks are taken from different groups because that pair costs the most. Two
-sinks of one group need one downmix pass a frame (8C cycles), and a sink in each group
-needs both (16C cycles), which doubles the coefficient reads and the time that the
-sequencer and engine branches are open for the downmix. Everything else that two sinks
-add is the same for any pair: the decimation (four jobs of 48 cycles a sink, one at a
-time on each history), and each sink's assembler lane, scheduler and history. On the
-final netlist of run second-pass, sinks 0 and 5 drew 1,082 uW and sinks 0 and 4 1,084
-uW, against 968 uW for sinks 0 and 1 and 965 uW for sinks 4 and 5. Neither the edge
-(north or south) nor the lanes within the groups moves the figure by more than 3 uW.
-Since the downmix issues only to the lanes of enabled sinks, sinks 0 and 5 open two unit
-branches (unit 0 in one pass, unit 1 in the other) where sinks 0 and 4 open one, so the
-workload keeps sinks 0 and 5.
+The downmix lasts 2C cycles for each enabled sink, so every pair of sinks costs the
+sequencer and the array the same: 4C cycles of downmix a frame on units 0 to 3, the
+decimation (four jobs of 48 cycles a sink, one at a time on each history), and each
+sink's assembler lane, scheduler and history. The workload keeps sinks 0 and 5, one in
+each group, because under the earlier downmix by sink group (8C cycles for each group
+with an enabled sink) that pair cost the most: on the final netlist of run second-pass
+sinks 0 and 5 drew 1,082 uW against 968 uW for sinks 0 and 1.
+
+With two sinks the sequencer's clock now runs for the load, 4C cycles of downmix, the
+history writes and items, and on output frames the decimation, whose 192 cycles are set
+by one history port a sink. The downmix by group kept it running for 16C cycles of
+downmix a frame, in which three of every four coefficient lanes served disabled sinks,
+and its gate was open in 89% of the cycles with two sinks that it is at full load.
 
 The video pipe is the video team's. It consists of the three register stages of
 ``u_video``, the clock buffers and inverters whose whole fanout is video flops, and
