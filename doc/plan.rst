@@ -124,12 +124,13 @@ carry are written as zero, up to the highest pair present.
 
 A word holds four output channels of one sink, so that a downmix reads only the words
 of enabled sinks. A ``COEF`` register holds the coefficients of two neighbouring sinks
-for one output and input channel, and these lie in two words. A register access
-therefore reads both words, and a write puts each back with one lane replaced, because
-``fakeram_256x64`` has no write mask, and takes twice the cycles of a one-word access.
-Register accesses to the coefficient memory wait while the sequencer holds it for a
-downmix, which is at most 256 cycles, and the sequencer never reads the memory between
-the two words of an access.
+for one output and input channel, and these lie in two words. A register read therefore
+reads both words in turn (three cycles). A write reads both and writes each back with
+one lane replaced (four cycles), because ``fakeram_256x64`` has no write mask. The upper
+word's read data is taken in the cycle of the lower word's write, before that write
+replaces it at the macro's output. Register accesses to the coefficient memory wait
+while the sequencer holds it for a downmix, which is at most 256 cycles, and the
+sequencer never reads the memory between the two words of an access.
 
 Frame schedule
 --------------

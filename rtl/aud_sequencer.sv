@@ -91,7 +91,7 @@ module aud_sequencer #(
   logic [7:0][2:0]       load_channels;
   logic [7:0][1:0]       load_ratio;
   logic [7:0]            load_restart;
-  logic [1:0]            load_groups;
+  logic                  load_any_sink;
 
   // stamps of frames in flight
   logic [STAMP_DEPTH-1:0][15:0] stamp_queue;
@@ -118,15 +118,15 @@ module aud_sequencer #(
   logic                  downmix_claim;
   logic                  downmix_start;
   logic                  downmix_running;
-  logic                  downmix_group;
-  logic [2:0]            downmix_output;
+  logic [7:0]            downmix_todo;
+  logic [2:0]            downmix_sink;
+  logic                  downmix_half;
   logic [3:0]            downmix_input;
   logic                  downmix_row_end;
   logic                  downmix_last_issue;
   logic                  coef_want;
   logic                  coef_owned;
   logic [2:0]            downmix_pairs;
-  logic                  downmix_upper_group;
   logic                  downmix_packet_end;
   logic [5:0]            downmix_frame;
   logic [7:0]            downmix_enable;
@@ -135,10 +135,10 @@ module aud_sequencer #(
   logic [7:0]            downmix_restart;
   logic                  downmix_result;
   logic                  downmix_result_last;
-  logic                  downmix_result_group;
-  logic [2:0]            downmix_result_output;
+  logic [7:0]            downmix_result_todo;
+  logic [2:0]            downmix_result_sink;
+  logic                  downmix_result_half;
   logic [7:0][191:0]     downmix_row;
-  logic [3:0]            downmix_lanes;
 
   // decimation stage
   logic                  record_start;
@@ -378,14 +378,14 @@ module aud_sequencer #(
     end
   end
 
-  assign load_groups = {|load_enable[7:4], |load_enable[3:0]};
+  assign load_any_sink = load_enable != 8'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       sample_full <= 1'b0;
     end else if (fifo_pop) begin
       sample_full <= 1'b1;
-    end else if (downmix_last_issue || (downmix_start && load_groups == 2'd0)) begin
+    end else if (downmix_last_issue || (downmix_start && !load_any_sink)) begin
       sample_full <= 1'b0;
     end
   end
@@ -443,17 +443,17 @@ module aud_sequencer #(
 
   // units 0 to 3 take no new job while a downmix waits for them
   assign downmix_waiting = bank_open
-                         && (((sample_full || load_active) && load_groups != 2'd0)
+                         && (((sample_full || load_active) && load_any_sink)
                              || (fifo_frame_ready && !load_active && !sample_full && stamp_room && config_enable != 8'd0));
   assign downmix_claim = downmix_waiting || downmix_running;
   assign downmix_start = sample_full && !downmix_running && bank_open
-                       && (load_groups == 2'd0 || (coef_owned && units_clear));
+                       && (!load_any_sink || (coef_owned && units_clear));
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       downmix_slot <= SLOT_EMPTY;
     end else if (downmix_start) begin
-      downmix_slot <= load_groups != 2'd0 ? SLOT_ACTIVE : SLOT_READY;
+      downmix_slot <= load_any_sink ? SLOT_ACTIVE : SLOT_READY;
     end else if (downmix_result_last) begin
       downmix_slot <= SLOT_READY;
     end else if (record_start) begin
@@ -467,7 +467,6 @@ module aud_sequencer #(
     downmix_restart <= downmix_restart & config_enable;
     if (downmix_start) begin
       downmix_pairs <= load_pairs;
-      downmix_upper_group <= load_groups[1];
       downmix_packet_end <= load_packet_end;
       downmix_frame <= load_frame;
       downmix_enable <= load_enable;
@@ -478,7 +477,7 @@ module aud_sequencer #(
   end
 
   // coefficient memory hold, raised as the bank is about to open
-  assign coef_want = sample_full && !downmix_running && load_groups != 2'd0
+  assign coef_want = sample_full && !downmix_running && load_any_sink
                    && (bank_open || (record_start && (start_pending & start_from_downmix) == 8'd0));
 
   always_ff @(posedge clk) begin
@@ -491,10 +490,23 @@ module aud_sequencer #(
     end
   end
 
-  // downmix issue, one coefficient word a cycle
+  // downmix issue, one coefficient word a cycle, two rows for each enabled sink
+  always_comb begin
+    downmix_sink = 3'd0;
+    downmix_result_sink = 3'd0;
+    for (int sink = 7; sink >= 0; sink--) begin
+      if (downmix_todo[sink]) begin
+        downmix_sink = 3'(sink);
+      end
+      if (downmix_result_todo[sink]) begin
+        downmix_result_sink = 3'(sink);
+      end
+    end
+  end
+
   assign downmix_row_end = downmix_input == {downmix_pairs, 1'b1};
-  assign downmix_last_issue = downmix_running && downmix_row_end && downmix_output == 3'd7
-                            && (downmix_group || !downmix_upper_group);
+  assign downmix_last_issue = downmix_running && downmix_row_end && downmix_half
+                            && (downmix_todo & (downmix_todo - 8'd1)) == 8'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -503,7 +515,7 @@ module aud_sequencer #(
     end else begin
       coef_rd_en <= downmix_running;
       if (downmix_start) begin
-        downmix_running <= load_groups != 2'd0;
+        downmix_running <= load_any_sink;
       end else if (downmix_last_issue) begin
         downmix_running <= 1'b0;
       end
@@ -512,41 +524,41 @@ module aud_sequencer #(
 
   always_ff @(posedge clk) begin
     if (downmix_start) begin
-      downmix_group <= !load_groups[0];
-      downmix_output <= 3'd0;
+      downmix_todo <= load_enable;
+      downmix_half <= 1'b0;
       downmix_input <= 4'd0;
     end else if (downmix_running) begin
       if (downmix_row_end) begin
         downmix_input <= 4'd0;
-        downmix_output <= downmix_output + 3'd1;
-        if (downmix_output == 3'd7) begin
-          downmix_group <= 1'b1;
+        downmix_half <= !downmix_half;
+        if (downmix_half) begin
+          downmix_todo[downmix_sink] <= 1'b0;
         end
       end else begin
         downmix_input <= downmix_input + 4'd1;
       end
     end
     if (downmix_running) begin
-      coef_rd_addr <= {downmix_group, downmix_output, downmix_input};
+      coef_rd_addr <= {downmix_sink, downmix_half, downmix_input};
     end
     if (coef_rd_en) begin
       mac_sample <= sample_bank[coef_rd_addr[3:0]];
     end
   end
 
-  // downmix results, the units of the group's enabled sinks in step
+  // downmix results, units 0 to 3 in step, one row of four output channels at a time
   assign downmix_result = (result_valid[3:0] & ~result_decimate[3:0]) != 4'd0;
-  assign downmix_result_last = downmix_result && downmix_result_output == 3'd7
-                             && (downmix_result_group || !downmix_upper_group);
+  assign downmix_result_last = downmix_result && downmix_result_half
+                             && (downmix_result_todo & (downmix_result_todo - 8'd1)) == 8'd0;
 
   always_ff @(posedge clk) begin
     if (downmix_start) begin
-      downmix_result_group <= !load_groups[0];
-      downmix_result_output <= 3'd0;
+      downmix_result_todo <= load_enable;
+      downmix_result_half <= 1'b0;
     end else if (downmix_result) begin
-      downmix_result_output <= downmix_result_output + 3'd1;
-      if (downmix_result_output == 3'd7) begin
-        downmix_result_group <= 1'b1;
+      downmix_result_half <= !downmix_result_half;
+      if (downmix_result_half) begin
+        downmix_result_todo[downmix_result_sink] <= 1'b0;
       end
     end
   end
@@ -870,15 +882,15 @@ module aud_sequencer #(
     end
   end
 
-  // downmix and decimation banks, sink s of the downmix fed by unit s mod 4
+  // downmix and decimation banks, channel c of the downmix fed by unit c mod 4
   for (genvar sink = 0; sink < 8; sink++) begin : g_bank
     for (genvar channel = 0; channel < 8; channel++) begin : g_channel
       logic [23:0] downmix_value;
       logic [23:0] decimation_value;
 
       always_ff @(posedge clk) begin
-        if (downmix_result && downmix_result_group == 1'(sink / 4) && downmix_result_output == 3'(channel)) begin
-          downmix_value <= result_data[24*(sink%4) +: 24];
+        if (downmix_result && downmix_result_sink == 3'(sink) && downmix_result_half == 1'(channel / 4)) begin
+          downmix_value <= result_data[24*(channel%4) +: 24];
         end
         if (result_hit[sink] && result_index[sink] == 3'(channel)) begin
           decimation_value <= result_sample[sink];
@@ -980,13 +992,10 @@ module aud_sequencer #(
   end
 
   // unit control, issue stage then the cycle of the memory data
-  // a downmix issues only to the lanes of the group's enabled sinks, so the other units' gates stay closed
-  assign downmix_lanes = downmix_group ? downmix_enable[7:4] : downmix_enable[3:0];
-
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
       if (unit < 4 && downmix_running) begin
-        issue_next_valid[unit] = downmix_lanes[unit];
+        issue_next_valid[unit] = 1'b1;
         issue_next_decimate[unit] = 1'b0;
         issue_next_second[unit] = 1'b0;
         issue_next_first[unit] = downmix_input == 4'd0;
