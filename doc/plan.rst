@@ -1098,11 +1098,11 @@ each group, because under the earlier downmix by sink group (8C cycles for each 
 with an enabled sink) that pair cost the most: on the final netlist of run second-pass
 sinks 0 and 5 drew 1,082 uW against 968 uW for sinks 0 and 1.
 
-With two sinks the sequencer's clock now runs for the load, 4C cycles of downmix, the
-history writes and items, and on output frames the decimation, whose 192 cycles are set
-by one history port a sink. The downmix by group kept it running for 16C cycles of
-downmix a frame, in which three of every four coefficient lanes served disabled sinks,
-and its gate was open in 89% of the cycles with two sinks that it is at full load.
+With two sinks the sequencer's clock runs for the load, 4C cycles of downmix, the
+history writes and items, and on output frames for the decimation, whose 192 cycles
+come from the single port of each history. In the RTL bench its gate is open in half as
+many cycles as at full load (Sequencer work for disabled sinks), against 89% with the
+downmix by group, in which three of every four coefficient lanes served disabled sinks.
 
 The video pipe is the video team's. It consists of the three register stages of
 ``u_video``, the clock buffers and inverters whose whole fanout is video flops, and
