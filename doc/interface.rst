@@ -344,14 +344,15 @@ that acknowledge, so a write is in effect everywhere before the master sees it
 acknowledged.
 
 The sequencer reads each sink's configuration when it loads a frame, and uses it for the
-whole of that frame. A change therefore takes effect at a frame boundary. A sink restarts
-at a frame in which it is enabled if it was disabled at any time since the previous frame
-was loaded, or if its channel count or ratio differs from the previous frame's. A restart
-clears its fill and its channel status position and drops a layout 0 output packet that is
-not yet complete, as a fresh enable does. A disable and an enable between two frame loads,
-even while a frame is being processed, therefore always restart the sink at the next
-frame. A ``CS_RATE`` write takes effect from the sink's next channel status block, so the
-four rate bits of one block always come from one value.
+whole of that frame. A change therefore takes effect at a frame boundary, and a frame
+loaded while no sink is enabled gives no packet. A sink restarts at a frame in which it is
+enabled if it was disabled at any time since the previous frame was loaded, or if its
+channel count or ratio differs from the previous frame's. A restart clears its fill and
+its channel status position and drops a layout 0 output packet that is not yet complete,
+as a fresh enable does. A disable and an enable between two frame loads, even while a
+frame is being processed, therefore always restart the sink at the next frame. A
+``CS_RATE`` write takes effect from the sink's next channel status block, so the four rate
+bits of one block always come from one value.
 
 Disabling a sink (``ENABLE`` written 0) empties its ring, abandons the packet being sent
 and drops ``txN_valid`` at the second ``clk`` edge after the write is performed, before
@@ -376,8 +377,10 @@ Register port
 The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds
 them until it sees ``reg_ack``. ``reg_ack`` is 1 for one ``reg_clk`` cycle, in which
 ``reg_rdata`` holds the read data (it is 0 for a write). On the next cycle the master may
-lower ``reg_req`` or present the next access. An access completes in about 60 ns, or up
-to about 300 ns for a coefficient access that meets a downmix.
+lower ``reg_req`` or present the next access. An access is acknowledged within 60 ns of
+``reg_req`` rising. A ``COEF`` access may wait while the engine reads the coefficient
+memory for a frame, and with its own reads and writes it then takes at most 316 ``clk``
+cycles longer, so it is acknowledged within 350 ns.
 
 Every access is performed exactly once and in order. An access to an address that is not
 in the map completes with read data 0, and its write is ignored.
@@ -464,16 +467,24 @@ Coefficients
 K(s, o, i) for sink s, output channel o and input channel i is in register ``COEF[w]``
 with w = 2 * (128 * (s / 4) + 16 * o + i) + (s mod 4) / 2, in bits 15:0 for even s and
 31:16 for odd s. The coefficient memory is not reset, so firmware writes every
-coefficient that an enabled sink uses before enabling it.
+coefficient that an enabled sink uses before enabling it. A sink of M output channels
+uses K(s, o, i) for o < M only, and the others need not be written, since nothing that
+they hold reaches a packet.
+
+Each frame's downmix uses a ``COEF`` register either wholly as it stood before a write to
+it or wholly as the write left it, for both of its sinks. A write acknowledged before a
+frame's acceptance applies to that frame. A write still in progress at the acceptance
+applies to that frame for both sinks or for neither, so the order is free there.
 
 Latency
 -------
 
 A frame's latency runs from its acceptance to the write into the packet buffer of the
 last packet that holds samples of it, or to its history write for a decimating sink
-between output frames. It includes any wait behind earlier frames. A packet that is
-dropped for a full ring counts as written. ``MAX_LATENCY`` records the largest latency
-since it was last cleared.
+between output frames, and for a frame that no sink takes to the end of its processing.
+It includes any wait behind earlier frames. A packet that is dropped for a full ring
+counts as written. ``MAX_LATENCY`` records the largest latency since it was last
+cleared.
 
 Frame latency is at most 1,300 cycles for any input that keeps to the arrival model:
 packets come no closer than 61 cycles (32 link characters at 594 MHz, the highest
@@ -510,8 +521,10 @@ A reset of one domain alone affects the register port as follows.
 
 - An access requested while ``rst_n`` is low waits without acknowledge until the reset
   ends and is then performed once. An access whose acknowledge had not been seen by the
-  ``reg_clk`` side when ``rst_n`` fell is performed again after the reset, which is
-  harmless because the reset cleared its effect.
+  ``reg_clk`` side when ``rst_n`` fell is performed again after the reset. That is
+  harmless because the reset cleared the effect of any write other than to ``COEF``.
+  A ``COEF`` write cut by the reset may have left the coefficient of one of its sinks
+  new and the other old, and the repeated write completes it.
 - An access in progress when ``reg_rst_n`` falls is never acknowledged. It is performed
   once if the ``clk`` side had already taken it, and not at all otherwise. The first
   access after ``reg_rst_n`` rises is performed and acknowledged normally, never confused

@@ -128,9 +128,24 @@ for one output and input channel, and these lie in two words. A register read th
 reads both words in turn (three cycles). A write reads both and writes each back with
 one lane replaced (four cycles), because ``fakeram_256x64`` has no write mask. The upper
 word's read data is taken in the cycle of the lower word's write, before that write
-replaces it at the macro's output. Register accesses to the coefficient memory wait
-while the sequencer holds it for a downmix, which is at most 256 cycles, and the
-sequencer never reads the memory between the two words of an access.
+replaces it at the macro's output.
+
+Register accesses and the downmix each take the macro whole. An access starts only in a
+cycle in which ``coef_hold`` is low, and its busy flag (``coef_reg_busy``) stays high
+from its first read to its last write and through the cycle of its acknowledge. The
+sequencer raises ``coef_hold`` before a frame's downmix, takes the memory only once the
+busy flag is low, and lowers the hold after the downmix's last issue. It therefore never
+reads between the two words of an access, and a frame's downmix reads both words of a
+``COEF`` register before a write or both after it. The hold is raised as soon as the
+frame can take the downmix bank, and the downmix then waits for units 0 to 3 to finish
+their decimation jobs, at most 53 cycles (a job of 48 reads, stalled for up to four by
+history writes). An access thus waits at most 311 cycles for its first read, and is
+acknowledged at most 316 cycles later than an access to another register.
+
+Each macro write is a whole word, merged from the word read before it. A core reset that
+falls between the two writes of an access leaves one word with its new lane and the
+other with its old one. The register port makes the access again after the reset, and
+that completes it.
 
 Frame schedule
 --------------
@@ -147,6 +162,13 @@ Load and downmix
    lane l, for output channel 4h + l, and sample x_i. A disabled sink takes no cycle,
    so the downmix lasts 2C cycles for each enabled sink, 16C and 256 at most with all
    eight. Results go to the downmix bank (eight sinks of eight channels).
+
+   The walk and the count of its results take their sinks from the configuration read
+   at the load, so a write during the walk changes them only from the next frame. Both
+   halves are walked for every enabled sink whatever its M, and the results of output
+   channels at or above M are masked from the items, so their coefficients need not be
+   written. A frame loaded with no sink enabled skips the downmix and never holds the
+   coefficient memory, and its decimation stage sends only its frame-end item.
 
 Decimation
    The stage starts when the previous frame's decimation is finished and this frame's
@@ -1066,9 +1088,11 @@ roughly a tenth of the cycles, so full load is small, about 0.5 to 1 mW at the t
 corner, and idle, which is leakage, the always-on island and the clock root, must stay
 under about 60 uW. Leakage at the typical corner is about 0.15 nW per RVT cell, 1.5 nW
 per LVT cell and 12 nW per SLVT cell, so RVT comes first, LVT is used where timing needs
-it, and SLVT is kept near 5% of cells against the cap of 35%. The two-sink case keeps
-all shared logic, so the extractor, FIFO control, sequencer, register file and clock
-root must stay under about 13% of full load.
+it, and SLVT is kept near 5% of cells against the cap of 35%. Two sinks keep everything
+that runs whatever the sink count, idle included, and about a quarter of the rest. For
+two sinks to stay within 35%, that shared part must therefore stay under about 13% of
+full load (S + (100 - S) / 4 = 35 gives S = 13.3). Idle alone is above it (23.9% on run
+pass7), so the two-sink ratio cannot be met until idle falls.
 
 .. list-table:: Power workloads
    :header-rows: 1
@@ -1093,16 +1117,28 @@ that of inputs which it ignores. The video bus carries random data in every cycl
 The downmix lasts 2C cycles for each enabled sink, so every pair of sinks costs the
 sequencer and the array the same: 4C cycles of downmix a frame on units 0 to 3, the
 decimation (four jobs of 48 cycles a sink, one at a time on each history), and each
-sink's assembler lane, scheduler and history. The workload keeps sinks 0 and 5, one in
-each group, because under the earlier downmix by sink group (8C cycles for each group
-with an enabled sink) that pair cost the most: on the final netlist of run second-pass
-sinks 0 and 5 drew 1,082 uW against 968 uW for sinks 0 and 1.
+sink's assembler lane, scheduler and history. Any pair is therefore as good as another,
+and the workload keeps sinks 0 and 5, as in the earlier runs, so that its figures
+compare with theirs.
 
-With two sinks the sequencer's clock runs for the load, 4C cycles of downmix, the
-history writes and items, and on output frames for the decimation, whose 192 cycles
-come from the single port of each history. In the RTL bench its gate is open in half as
-many cycles as at full load (Sequencer work for disabled sinks), against 89% with the
-downmix by group, in which three of every four coefficient lanes served disabled sinks.
+With two sinks the sequencer's clock still runs for work that does not shrink with the
+sink count. Every output frame takes 192 cycles of decimation, because the four jobs of
+a sink run one after another on its single-port history, and every frame keeps its load,
+its history writes and items, and the tail in which its packets are built and the
+pipeline drains. In the RTL bench the sequencer gate is open in 15,680 cycles of the
+two-sink window against 31,520 at full load, and the engine gate in 16,012 against
+31,852 (Sequencer work for disabled sinks). Before the downmix walked only enabled
+sinks, it read one word for four sinks at a time, and three of its four lanes served
+disabled sinks.
+
+On the final netlist of run pass7 full load was 963.4 uW, idle 23.9% and two sinks
+58.0%, with the sequencer gate open in 27,968 cycles of the two-sink window. If all
+34.1 points above idle fell in proportion to the sequencer's and engine's open cycles,
+which the walk over enabled sinks cuts by 44%, and the units' 6% more cost nothing, two
+sinks would come to 43.0%. The walk over enabled sinks therefore leaves the two-sink
+ratio at about 43% or more, and misses 35% on its own. The rest must come from idle and from the
+shared work above. The figure is a projection from open cycles in the RTL bench, and no
+layout has measured it yet.
 
 The video pipe is the video team's. It consists of the three register stages of
 ``u_video``, the clock buffers and inverters whose whole fanout is video flops, and

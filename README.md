@@ -22,11 +22,12 @@ The RTL was frozen at commit 03e59d1. Every later RTL change has a reason from a
 report, a review or a failing test: registered history and coefficient reads and
 configuration copies beside their readers (the routed timing reports of the first and
 second passes), a restart after a disable inside one frame and the channel-status rate
-taken at block position 0 (design review DR-21 and DR-22), a downmix issued only to the
-units of enabled sinks and register-port fields loaded only on a request (the power
-breakdown), and a downmix that takes cycles only for enabled sinks (the sequencer
-gate's open cycles in run pass7, `runs/sequencer_sinks.rst`). CI runs the coverage
-check from the freeze on.
+taken at block position 0 (design review DR-21 and DR-22), register-port fields loaded
+only on a request (the power breakdown), and a downmix that reads coefficients and takes
+cycles only for enabled sinks (the sequencer gate's open cycles in run pass7,
+`runs/sequencer_sinks.rst`, reviewed as DR-25 to DR-31). It replaced an earlier change
+from the power breakdown, which had only left the units of disabled sinks idle while each
+coefficient word still served four sinks. CI runs the coverage check from the freeze on.
 
 Run pass7 (`runs/pass7.rst`), a clean clone of commit d3fc568, is the latest layout. It
 adds to run pass5's designed tree the always-on island on a clock leaf of its own and
@@ -101,10 +102,12 @@ against 32.9% and 62.3% on fb85979's (`runs/power_tree.rst`), and with the islan
 leaf fed from the port, idle is 17.3% there. Idle
 is now mostly the delay stages and buffers of the ungated root, leakage and the island's
 flops; two sinks is set by the sequencer's branch, whose gate was open in 27,968 cycles
-of the two-sink window against 31,520 at full load, because the downmix ran by sink
-group. Since commit 82bf218 the downmix runs only for enabled sinks, and in the RTL
-bench the gate is open in 15,680 cycles of the two-sink window (49.7% of full load);
-no layout has run it yet. Four
+of the two-sink window against 31,520 at full load, because the downmix read the
+coefficients of four sinks whenever one of them was enabled. Since commit 82bf218 the
+downmix runs only for enabled sinks, and in the RTL bench the gate is open in 15,680
+cycles of the two-sink window (49.7% of full load); no layout has run it yet. Even so
+the plan projects two sinks at 43% or more, because idle alone is 23.9% and the
+decimation and packet work of each frame stays (plan, Power and IR budget). Four
 mutants survive that no port-level check can catch (state that a reset of the specified
 length clears, read order, an unused value). The assembler's sink-activity survivor
 fails `make gating`, which holds every gate enable to the plan's gate timing table in
