@@ -268,8 +268,10 @@ package aud_model_pkg;
     bit    c_value [4];
     bit    block_start [4];
     logic [23:0] sample [4][2];
+    aud_expected alternate;
 
     function new();
+      alternate = null;
       for (int k = 0; k < 4; k++) begin
         frame[k] = 0;
         position[k] = 0;
@@ -307,6 +309,11 @@ package aud_model_pkg;
     bit               capture_bit_log [$];
     int               packets_of_frame [$];
     bit               history_only_log [$];
+
+    // a coefficient write in flight: frames built now also get the packet that the new value gives
+    bit               alternate_on = 0;
+    int               alternate_register = 0;
+    logic [31:0]      alternate_data = '0;
 
     function new();
       for (int w = 0; w < 256; w++)
@@ -350,6 +357,10 @@ package aud_model_pkg;
 
     function void set_coefficient(input int s, input int o, input int i, input logic [15:0] value);
       coef[128 * (s / 4) + 16 * o + i][s % 4] = value;
+    endfunction
+
+    function bit register_holds(input int w, input int s);
+      return s / 2 == 2 * ((w >> 1) / 128) + (w & 1);
     endfunction
 
     function void write_config(input int s, input logic [15:0] value);
@@ -406,7 +417,7 @@ package aud_model_pkg;
           packets_of_frame[packet.frame[k]]++;
     endfunction
 
-    function void build_layout1(input int s, input int channels, input aud_output_frame out);
+    function aud_expected layout1(input int s, input int channels, input aud_output_frame out);
       aud_expected packet;
       logic [3:0] present;
       logic [7:0] hb2;
@@ -445,7 +456,11 @@ package aud_model_pkg;
           packet.beat[k + 1] = '0;
         end
       end
-      emit(s, packet);
+      return packet;
+    endfunction
+
+    function void build_layout1(input int s, input int channels, input aud_output_frame out);
+      emit(s, layout1(s, channels, out));
     endfunction
 
     function void build_layout0(input int s, input int channels);
@@ -517,6 +532,7 @@ package aud_model_pkg;
         int ratio;
         bit restart;
         logic [7:0][23:0] mixed;
+        logic [7:0][23:0] alternate_mixed;
         config_now = sink_config[s];
         config_before = used_config[s];
         if (config_now[0]) begin
@@ -535,6 +551,15 @@ package aud_model_pkg;
           mixed = '0;
           for (int o = 0; o < channels; o++)
             mixed[o] = downmix(s, o, frame);
+          alternate_mixed = mixed;
+          if (alternate_on && register_holds(alternate_register, s)) begin
+            logic [31:0] kept;
+            kept = read_coef_register(alternate_register);
+            write_coef_register(alternate_register, alternate_data);
+            for (int o = 0; o < channels; o++)
+              alternate_mixed[o] = downmix(s, o, frame);
+            write_coef_register(alternate_register, kept);
+          end
           if (ratio > 1) begin
             history[s].push_front(mixed);
             if (history[s].size() > HISTORY_LENGTH)
@@ -554,10 +579,22 @@ package aud_model_pkg;
             out.value = '0;
             for (int o = 0; o < channels; o++)
               out.value[o] = (ratio == 1) ? mixed[o] : decimate(s, o);
-            if (channels >= 3)
+            if (channels >= 3 && ratio == 1 && alternate_mixed != mixed) begin
+              aud_expected packet;
+              aud_output_frame other;
+              packet = layout1(s, channels, out);
+              other = new();
+              other.frame = out.frame;
+              other.position = out.position;
+              other.c_value = out.c_value;
+              other.value = alternate_mixed;
+              packet.alternate = layout1(s, channels, other);
+              emit(s, packet);
+            end else if (channels >= 3) begin
               build_layout1(s, channels, out);
-            else
+            end else begin
               pending[s].push_back(out);
+            end
           end
           if (frame.packet_end && pending[s].size() > 0)
             build_layout0(s, channels);

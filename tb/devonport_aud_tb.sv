@@ -41,6 +41,8 @@ localparam int LATENCY_BOUND = 1300;
 localparam int HISTORY_ALLOWANCE = 8;
 localparam int LATENCY_SLACK = 40;
 localparam int CONFIG_MASK = 32'h0000_F371;
+localparam real ACCESS_BOUND_NS = 60.0;
+localparam real COEFFICIENT_BOUND_NS = 350.0;
 
 
 class rx_packet;
@@ -239,10 +241,27 @@ class aud_bench;
   int     frame_channels [$];
   bit     frame_with_sinks [$];
 
+  // a coefficient write under test, which frames taken before its acknowledge may see or not
+  reg_access   coefficient_access = null;
+  int          coefficient_register = 0;
+  logic [31:0] coefficient_data = '0;
+  int          coefficient_outcome [int];
+
+  function void coefficient_settle();
+    if (coefficient_access != null)
+      model.write_coef_register(coefficient_register, coefficient_data);
+    coefficient_access = null;
+  endfunction
+
   function void feed_model(input rx_packet packet);
     int count;
     count = parser.receive(packet.beat);
     packet.frames = count;
+    if (coefficient_access != null && coefficient_access.acked)
+      coefficient_settle();
+    model.alternate_on = coefficient_access != null;
+    model.alternate_register = coefficient_register;
+    model.alternate_data = coefficient_data;
     for (int i = 0; i < count; i++) begin
       bit any_sink;
       any_sink = 0;
@@ -256,6 +275,7 @@ class aud_bench;
       frame_with_sinks.push_back(any_sink);
       model.process_frame(parser.accepted[i]);
     end
+    model.alternate_on = 0;
   endfunction
 
   // tx monitors
@@ -313,6 +333,17 @@ class aud_bench;
     if (expected.last_frame > highest_out_frame)
       highest_out_frame = expected.last_frame;
     problem = model.check(expected, got, all_blocks);
+
+    // 0 the value before the write in flight, 1 the value after it
+    if (expected.alternate != null) begin
+      int key;
+      key = 8 * expected.last_frame + s;
+      coefficient_outcome[key] = 0;
+      if (problem != "" && model.check(expected.alternate, got, all_blocks) == "") begin
+        problem = "";
+        coefficient_outcome[key] = 1;
+      end
+    end
     if (problem != "") begin
       fail($sformatf("sink %0d packet %0d (frame %0d): %s", s, packets_received[s], expected.last_frame, problem));
       if (verbose)
@@ -574,12 +605,15 @@ class aud_bench;
             reg_rst_fall_time < reg_current.request_time && reg_current.request_time - reg_rst_rise_time > 700.0) begin
           real took;
           took = reg_current.ack_time - reg_current.request_time;
-          if (took > ((reg_current.addr >= ADDR_COEF && reg_current.addr < ADDR_COEF + 512) ? 600.0 : 150.0))
+          if (took > ((reg_current.addr >= ADDR_COEF && reg_current.addr < ADDR_COEF + 512) ? COEFFICIENT_BOUND_NS :
+                      ACCESS_BOUND_NS))
             fail($sformatf("access to %h took %0.1f ns", reg_current.addr, took));
-          if (reg_current.addr >= ADDR_COEF && reg_current.addr < ADDR_COEF + 512 && took > slowest_coef)
-            slowest_coef = took;
-          else if (took > slowest_access)
+          if (reg_current.addr >= ADDR_COEF && reg_current.addr < ADDR_COEF + 512) begin
+            if (took > slowest_coef)
+              slowest_coef = took;
+          end else if (took > slowest_access) begin
             slowest_access = took;
+          end
         end
         if (reg_current.write && vif.reg_rdata !== 32'h0)
           fail($sformatf("reg_rdata %h with the acknowledge of a write", vif.reg_rdata));
@@ -1540,6 +1574,7 @@ class aud_bench;
       random_burst(0);
       wait_idle();
     end
+    coefficient_write_resets();
     phase_begin();
     random_config();
     for (int b = 0; b < 4; b++) begin
@@ -1548,6 +1583,41 @@ class aud_bench;
     end
     phase_end("after resets");
     check_counters("resets");
+  endtask
+
+  // a core reset falling in every cycle of a coefficient write, which is made again after the reset
+  task coefficient_write_resets();
+    for (int step = 0; step < 56; step++) begin
+      reg_access access;
+      int o;
+      int i;
+      int w;
+      o = step % 8;
+      i = (3 * step) % 16;
+      w = 2 * (128 * (step % 2) + 16 * o + i) + 1;
+      access = new(1, ADDR_COEF + w, $urandom());
+      @(posedge vif.reg_clk);
+      reg_queue.push_back(access);
+      #(5.0 + 12.0 + step * period_ns * 0.52);
+      away_from_edges();
+      vif.rst_n = 1'b0;
+      #(period_ns * 64);
+      vif.rst_n = 1'b1;
+      while (!access.done)
+        @(negedge vif.reg_clk);
+      if (!access.acked)
+        fail($sformatf("coefficient write cut by a core reset at step %0d never acknowledged", step));
+      wait_cycles(8);
+      model.write_coef_register(w, access.wdata);
+
+      // the two words of the access hold the register and three others of the same sinks and input
+      for (int other = 4 * (o / 4); other < 4 * (o / 4) + 4; other++) begin
+        int v;
+        v = 2 * (128 * (step % 2) + 16 * other + i) + 1;
+        reg_expect(ADDR_COEF + v, model.read_coef_register(v),
+                   $sformatf("COEF[%0d] after a core reset cut the write of COEF[%0d]", v, w));
+      end
+    end
   endtask
 
   // register handshake against resets at every phase of a transfer
@@ -2012,6 +2082,7 @@ class aud_bench;
     int drained;
     int dropped;
     watchdog_ns = 5.0e5;
+    mixed_channel_counts();
     write_coefficients(8'hFF, 16);
     random_ready(50);
     phase_begin();
@@ -2260,7 +2331,105 @@ class aud_bench;
     for (int p = 0; p < 48; p++)
       send(layout0_packet(4), 200);
     wait_idle();
+
+    enables_in_a_walk();
     check_counters("configuration");
+  endtask
+
+  // every coefficient register that a sink of its pair uses, for all sixteen inputs
+  task write_used_coefficients(input int channels [8]);
+    for (int pair = 0; pair < 4; pair++) begin
+      int outputs;
+      outputs = (channels[2 * pair] > channels[2 * pair + 1]) ? channels[2 * pair] : channels[2 * pair + 1];
+      for (int o = 0; o < outputs; o++)
+        for (int i = 0; i < 16; i++) begin
+          int w;
+          for (int s = 2 * pair; s < 2 * pair + 2; s++)
+            model.set_coefficient(s, o, i, coefficient_value(s, o, i, (s + o) % 5));
+          w = 2 * (128 * (pair / 2) + 16 * o + i) + pair % 2;
+          reg_write(ADDR_COEF + w, model.read_coef_register(w));
+        end
+    end
+  endtask
+
+  // output channels at or above M are mixed from coefficients never written since power-up, then from full-scale
+  // values in their place, and must not show
+  task mixed_channel_counts();
+    int channels [8];
+    int ratios [8];
+    channels = '{3, 2, 5, 4, 1, 7, 3, 5};
+    ratios = '{0, 1, 2, 0, 1, 0, 2, 1};
+    write_used_coefficients(channels);
+    for (int s = 0; s < 8; s++)
+      set_sink(s, 1, channels[s], ratios[s], s + 1);
+    random_ready(60);
+    phase_begin();
+    bursts(4);
+    for (int pair = 0; pair < 4; pair++) begin
+      int outputs;
+      outputs = (channels[2 * pair] > channels[2 * pair + 1]) ? channels[2 * pair] : channels[2 * pair + 1];
+      for (int o = outputs; o < 8; o++)
+        for (int i = 0; i < 16; i++)
+          reg_write(ADDR_COEF + 2 * (128 * (pair / 2) + 16 * o + i) + pair % 2, $urandom_range(1) ? 32'h7FFF_7FFF :
+                    32'h8000_8000);
+    end
+    bursts(4);
+    phase_end("mixed channel counts, unwritten coefficients");
+    for (int s = 0; s < 8; s++)
+      set_sink(s, 0, 1, 0, 0);
+  endtask
+
+  // the walk takes its sinks from the frame's load, so a change during it applies from the next frame
+  task enables_in_a_walk();
+    int order [4];
+    ready_all(0);
+    phase_begin();
+    for (int s = 0; s < 8; s++)
+      set_sink(s, s < 4 || s == 7, 8, 0, s);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      int toggled;
+      toggled = (attempt % 2) ? 5 : 7;
+      burst_start();
+      send_frame(16);
+      wait_sent();
+
+      // the write lands while sinks 0 to 3 are walked, after the load and before the toggled sink's turn
+      wait_cycles(10 + 12 * attempt);
+      if (toggled == 7)
+        set_sink(7, 0, 1, 0, 0);
+      else
+        set_sink(5, 1, 8, 0, 5);
+      wait_idle();
+      burst_start();
+      send_frame(16);
+      wait_idle();
+      if (toggled == 7)
+        set_sink(7, 1, 8, 0, 7);
+      else
+        set_sink(5, 0, 1, 0, 0);
+    end
+    phase_end("enables changed in a walk");
+
+    // frames that no sink takes, then one sink
+    for (int s = 0; s < 8; s++)
+      set_sink(s, 0, 1, 0, 0);
+    phase_begin();
+    bursts(3);
+    set_sink(6, 1, 5, 1, 6);
+    bursts(3);
+    phase_end("no sink, then sink 6");
+
+    // the first and last sink of each group alone
+    order = '{0, 3, 4, 7};
+    foreach (order[k]) begin
+      for (int s = 0; s < 8; s++)
+        if (s != order[k])
+          set_sink(s, 0, 1, 0, 0);
+      set_sink(order[k], 1, 8 - 2 * k, k % 3, order[k]);
+      phase_begin();
+      bursts(3);
+      phase_end($sformatf("sink %0d alone", order[k]));
+    end
   endtask
 
   // register map and channel status
@@ -2391,6 +2560,120 @@ class aud_bench;
     reg_expect(ADDR_MAX_LATENCY, 32'h0, "MAX_LATENCY cleared");
     reg_expect(ADDR_SINK_DROPS + 1, 32'h0, "SINK_DROPS cleared");
     reg_expect(ADDR_STATUS, 32'h1, "STATUS at the end");
+
+    coefficient_write_sweep();
+    coefficient_read_bound();
+    reg_expect(ADDR_STATUS, 32'h1, "STATUS after the coefficient sweeps");
+  endtask
+
+  // a write to COEF[w] of sinks 4 and 5 at every cycle around a frame's downmix: the frame takes both
+  // coefficients from before the write or both from after it
+  task coefficient_write_sweep();
+    int w;
+    logic [31:0] values [2];
+    int seen [3];
+    w = 2 * (128 + 16 * 2 + 5);
+    values = '{32'h0000_0000, 32'hE000_2000};
+    for (int s = 0; s < 8; s++)
+      set_sink(s, s == 4 || s == 5, 8, 0, s);
+    write_coefficients(8'h30, 8, 0);
+    reg_write(ADDR_COEF + w, values[0]);
+    model.write_coef_register(w, values[0]);
+    ready_all(0);
+    seen = '{0, 0, 0};
+    for (int step = 0; step < 182; step++) begin
+      reg_access access;
+      rx_packet packet;
+      longint request_cycle;
+      int frame;
+      int offset;
+      access = new(1, ADDR_COEF + w, values[(step + 1) % 2]);
+
+      // the request goes out at the tenth falling reg_clk edge from here, and the frame's first beat offset
+      // cycles from it, each offset three times at other phases of the two clocks, then frames after the acknowledge
+      offset = (step < 174) ? step / 3 - 38 : step - 104;
+      @(posedge vif.reg_clk);
+      request_cycle = cycle + $rtoi(95.0 / period_ns);
+      packet = layout1_packet(4);
+      packet.not_before = request_cycle + offset;
+      rx_planned = packet.not_before;
+      frame = model.frame_number;
+      coefficient_access = access;
+      coefficient_register = w;
+      coefficient_data = access.wdata;
+      rx_queue.push_back(packet);
+      repeat (9)
+        @(posedge vif.reg_clk);
+      reg_queue.push_back(access);
+      while (!access.done)
+        @(negedge vif.reg_clk);
+      wait_idle();
+      coefficient_settle();
+
+      if (coefficient_outcome.exists(8 * frame + 4) && coefficient_outcome.exists(8 * frame + 5)) begin
+        string when [2];
+        when = '{"before", "after"};
+        if (coefficient_outcome[8 * frame + 4] != coefficient_outcome[8 * frame + 5])
+          fail($sformatf("frame %0d took COEF[%0d] of sink 4 from %s the write and of sink 5 from %s it", frame, w,
+                         when[coefficient_outcome[8 * frame + 4]], when[coefficient_outcome[8 * frame + 5]]));
+        seen[coefficient_outcome[8 * frame + 4]]++;
+      end else begin
+        seen[2]++;
+      end
+    end
+    note($sformatf("coefficient write sweep: %0d frames before the write, %0d after it, %0d taken after its acknowledge",
+                   seen[0], seen[1], seen[2]));
+    if (seen[0] == 0 || seen[1] + seen[2] == 0)
+      fail("coefficient write sweep did not cross the write");
+  endtask
+
+  // coefficient reads around the longest wait: a downmix of all eight sinks and sixteen inputs that waits for
+  // units 0 to 3 to finish the decimation jobs of the frame before it
+  task coefficient_read_bound();
+    real longest;
+    for (int s = 0; s < 8; s++)
+      set_sink(s, 1, 8, 1, s);
+    write_coefficients(8'hFF, 16);
+    longest = 0.0;
+    for (int step = 0; step < 40; step++) begin
+      reg_access access;
+      rx_packet packets [4];
+      longint request_cycle;
+      longint first;
+      int w;
+      odd_frame_next();
+      w = (37 * step) % 512;
+      access = new(0, ADDR_COEF + w, 32'h0);
+
+      // the request goes out at the fortieth falling reg_clk edge from here
+      @(posedge vif.reg_clk);
+      request_cycle = cycle + $rtoi(395.0 / period_ns);
+      packet_3d(16, packets[0], packets[1]);
+      packet_3d(16, packets[2], packets[3]);
+      // the second frame arrives as units 0 to 3 start jobs of the first, so its downmix waits for them
+      first = request_cycle - 365 + step;
+      packets[0].not_before = first;
+      packets[1].not_before = first + 61;
+      packets[2].not_before = first + 286;
+      packets[3].not_before = first + 347;
+      for (int p = 0; p < 4; p++)
+        rx_queue.push_back(packets[p]);
+      rx_planned = packets[3].not_before;
+      repeat (39)
+        @(posedge vif.reg_clk);
+      reg_queue.push_back(access);
+      while (!access.done)
+        @(negedge vif.reg_clk);
+      if (access.rdata !== model.read_coef_register(w))
+        fail($sformatf("COEF[%0d] read %h in a downmix, expected %h", w, access.rdata, model.read_coef_register(w)));
+      if (access.ack_time - access.request_time > longest)
+        longest = access.ack_time - access.request_time;
+      wait_idle();
+    end
+    note($sformatf("coefficient reads against a downmix of 256 cycles: slowest %0.1f ns, bound %0.1f ns", longest,
+                   COEFFICIENT_BOUND_NS));
+    if (longest < 256 * period_ns)
+      fail("no coefficient read waited for a whole downmix");
   endtask
 
   // random traffic and settings
