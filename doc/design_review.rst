@@ -4,11 +4,13 @@ Devonport-AUD design review
 The plan was reviewed against the requirements by working concrete cases through it.
 Each row gives the failing case, its severity, the fix, and the bench run or flow run
 that covers it, or "open" where that run is still to be named. The fixes of DR-1 to
-DR-16 and DR-18 to DR-24 are in the specification, and that of DR-17 is proposed. DR-1 to DR-9 come from the first review of the
-plan, DR-10 to DR-14 from the second, DR-15 and DR-16 from the timing reports of the
-layout runs, and DR-17 onwards from the review of the architecture change that followed
-them (macro rows against the core's edges, registered history and coefficient reads,
-configuration copies and the gate timing table).
+DR-16 and DR-18 to DR-31 are in the specification, and that of DR-17 is proposed. DR-1
+to DR-9 come from the first review of the plan, DR-10 to DR-14 from the second, DR-15 and
+DR-16 from the timing reports of the layout runs, DR-17 to DR-24 from the review of the
+architecture change that followed them (macro rows against the core's edges, registered
+history and coefficient reads, configuration copies and the gate timing table), and
+DR-25 to DR-31 from the review of the downmix over enabled sinks, whose coefficient word
+holds four output channels of one sink.
 
 .. list-table::
    :header-rows: 1
@@ -266,6 +268,92 @@ configuration copies and the gate timing table).
      - low
      - Amend the fixes of DR-7 and DR-8 to the plan.
      - CI floorplan check (macro orientation)
+   * - DR-25
+     - Two sinks after the downmix over enabled sinks. On the final netlist of run pass7
+       full load was 963.4 uW, idle 23.9% and two sinks 58.0%. If all 34.1 points above
+       idle fell with the sequencer's and engine's open cycles (44% fewer in the RTL
+       bench, the units' 6% more left aside), two sinks would still be 43.0%. The plan
+       gave no projection, and its budget of 13% for shared logic is below idle alone.
+     - medium
+     - The plan projects two sinks at 43% or more and says that the walk over enabled
+       sinks misses 35% on its own. It gives the shared budget with idle included, S + (100 - S) / 4 = 35, and
+       names the work that stays with two sinks: 192 cycles of decimation on each
+       output frame, from the single port of each history, and every frame's load,
+       history writes, items and packet tail.
+     - power ratios on the final netlist of the next layout, not yet run
+       (``signoff/pending``, ``power_ratios``)
+   * - DR-26
+     - A ``COEF`` write for sinks 4 and 5 arrives during a frame's downmix. The
+       register's two coefficients lie in two words, which the walk reads 2C cycles
+       apart, and the interface said neither whether a frame may take one sink's new
+       coefficient with the other's old one nor from which frame a write applies.
+     - medium
+     - The interface states that each frame's downmix uses a ``COEF`` register wholly
+       from before or wholly from after a write, for both of its sinks, and that a write
+       acknowledged before a frame's acceptance applies to that frame. The plan states
+       that the busy flag stays high from the access's first read to its last write and
+       that the sequencer's hold covers the whole downmix.
+     - run ``status``: 182 writes to a register of sinks 4 and 5, whose requests reach
+       the memory from 12 cycles before a downmix starts to 12 after its last read, and
+       eight after the acknowledge, with the model taking only old and old or new and
+       new
+   * - DR-27
+     - A sink with M of 4 or less. The walk reads both rows of four output channels
+       whatever M is, and the interface asks firmware to write every coefficient that an
+       enabled sink uses without saying whether those for o >= M count. An unwritten
+       word holds whatever the macro powered up with.
+     - low
+     - The plan states that both halves are walked for every M and that the results for
+       o >= M are masked from the items. The interface says that K(s, o, i) for o >= M
+       need not be written.
+     - run ``config``: channel counts 3, 2, 5, 4, 1, 7, 3 and 5 at mixed ratios with no
+       coefficient for o >= M written since power-up, then with full-scale values
+       there; ``checks/four_state.sh``
+   * - DR-28
+     - An ``ENABLE`` write during a walk. A walk that read the live enables would add
+       rows for a sink enabled during it, which the result count never expects, or end
+       early for one disabled. The plan did not say what a frame loaded with no sink
+       enabled sends.
+     - low
+     - The plan states that the walk and its result count take their sinks from the
+       configuration read at the load, and that a frame with no enabled sink skips the
+       downmix and sends only its frame-end item. The RTL does so: both load the
+       frame's enables when the downmix starts.
+     - run ``config``: sink 7 disabled and sink 5 enabled while sinks 0 to 3 are walked
+       (eight frames), frames with every sink disabled and then sink 6 alone, and sinks
+       0, 3, 4 and 7 each alone
+   * - DR-29
+     - ``rst_n`` falls between the two macro writes of a ``COEF`` write. One word holds
+       the new coefficient and the other the old one, while the interface said that a
+       repeated access was harmless because the reset had cleared its effect, which a
+       reset does not do for the coefficient memory.
+     - low
+     - Each macro write is a whole merged word, so a cut access leaves each word either
+       old or new, and the register port makes the access again after the reset, which
+       completes it. The plan and the interface's Resets section say so.
+     - run ``resets``: 56 core resets falling half a cycle apart across a ``COEF``
+       write, two of them between its two writes, each followed by reading back the
+       register and the three others that share its words
+   * - DR-30
+     - The interface gave about 300 ns for a ``COEF`` access and the plan at most 256
+       cycles of wait. The sequencer raises its hold before units 0 to 3 have finished
+       their decimation jobs, so an access can wait up to 53 cycles more, and neither
+       figure could be checked.
+     - low
+     - An access waits at most 311 cycles for its first read and is acknowledged at most
+       316 ``clk`` cycles later than another access, so within 350 ns, and any other
+       access within 60 ns. The bench holds every access to these bounds.
+     - every bench run; run ``status``: 40 reads around a 256-cycle downmix that waits
+       38 cycles for the jobs of the frame before it (slowest 310 ns)
+   * - DR-31
+     - Wording. The plan's power budget still used sink groups, which it no longer
+       defines, to explain why the workload keeps sinks 0 and 5, and the README counted
+       a downmix issued only to the units of enabled sinks among the RTL changes,
+       although the downmix over enabled sinks replaced it.
+     - low
+     - Any pair of sinks now costs the same, and sinks 0 and 5 are kept so that the runs
+       compare. The README describes the downmix as it now stands.
+     - none beyond the documents
 
 Reviewed with no fault found: the history read-pin, escape channel, MAC channel, video
 band and band crosswise counts (they agree with the kit's pitches, the straps and the
