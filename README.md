@@ -82,14 +82,14 @@ been made.
 | starting utilization | 53% | 53.0% for the synthesis at RTL freeze; 54.3% for run pass7's synthesis in the same outline | floorplan check, run pass7 |
 | SLVT share | at most 35% of cells | 1.77% on the final netlist | `power/power_ratios.sh`, run pass7 |
 | standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load, video pipe left out | full load 963.4 uW; idle 23.9%, two sinks 58.0% (missed); run pass4 had 1,278.5 uW, 47.4% and 78.8% | `power/power_ratios.sh` on run pass7's final netlist with extracted parasitics; `runs/pass7.rst`, `runs/power_tree.rst` |
-| frame latency | at most 1,300 cycles | 1,145 cycles, the largest over all bench runs (case F in `test=budget_2`), the figure that `signoff`'s goal judges (`bench_max_frame_latency_cycles`, PASS); the full-load run alone reaches 458 (`bench_frame_latency_cycles`, the figure kept in `runs/signoff.csv`) | `signoff` goals, run pass7; `make bench`, commit 8daed99 |
-| bench on RTL | every run passes | 16 of 16 items, every run passing; gate-level simulation PASS | `make bench`, commit 8daed99; `signoff` bench and gatesim, run pass7 |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `make coverage`, commit 06aecf2 |
-| mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 | `signoff` mutants, run pass7 |
-| clock gate timing | the plan's gate timing table | every rule holds in every bench run; each rule fails on its faulty RTL copy | `make gating`, `make gating-selftest`, commit 06aecf2 |
+| frame latency | at most 1,300 cycles | 1,145 cycles, the largest over all bench runs (case F in `test=budget_2`), the figure that `signoff`'s goal judges (`bench_max_frame_latency_cycles`, PASS); the full-load run alone reaches 458 (`bench_frame_latency_cycles`, the figure kept in `runs/signoff.csv`) | `signoff` goals, run pass7; `make bench`, commit 190e246 |
+| bench on RTL | every run passes | 16 of 16 items, every run passing; gate-level simulation PASS | `make bench`, commit 190e246; `signoff` bench and gatesim, run pass7 |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `make coverage`, commit 190e246 |
+| mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 | `signoff` mutants, run pass7; `make mutants`, commit 190e246 |
+| clock gate timing | the plan's gate timing table | every rule holds in every bench run; each rule fails on its faulty RTL copy | `make gating`, commit 190e246; `make gating-selftest`, commit 06aecf2 |
 | cell count | planned 48,000 (check allows 96,000) | 66,840 after synthesis; size check PASS | `signoff`, run pass7 |
 | scan chains | 16 chains flush | 16 of 16, 14,855 scan flops, 17,689 bits shifted with no mismatch | `checks/scan_shift.sh`, run pass7 |
-| no unknown control output after reset | four-state simulation | none unknown | `checks/four_state.sh` on the RTL of commit d3fc568, beside run pass7 |
+| no unknown control output after reset | four-state simulation | none unknown | `checks/four_state.sh` on the RTL of commit d3fc568, beside run pass7, and of commit 190e246 |
 | macros enabled only on access, none in idle | assertion in the top | holds in every bench run | `make bench` |
 
 Open items, each in `signoff/pending` with its figure: the three router violations of
