@@ -22,9 +22,12 @@ The RTL was frozen at commit 03e59d1. Every later RTL change has a reason from a
 report, a review or a failing test: registered history and coefficient reads and
 configuration copies beside their readers (the routed timing reports of the first and
 second passes), a restart after a disable inside one frame and the channel-status rate
-taken at block position 0 (design review DR-21 and DR-22), a downmix issued only to the
-units of enabled sinks and register-port fields loaded only on a request (the power
-breakdown). CI runs the coverage check from the freeze on.
+taken at block position 0 (design review DR-21 and DR-22), register-port fields loaded
+only on a request (the power breakdown), and a downmix that reads coefficients and takes
+cycles only for enabled sinks (the sequencer gate's open cycles in run pass7,
+`runs/sequencer_sinks.rst`, reviewed as DR-25 to DR-31). It replaced an earlier change
+from the power breakdown, which had only left the units of disabled sinks idle while each
+coefficient word still served four sinks. CI runs the coverage check from the freeze on.
 
 Run pass7 (`runs/pass7.rst`), a clean clone of commit d3fc568, is the latest layout. It
 adds to run pass5's designed tree the always-on island on a clock leaf of its own and
@@ -79,14 +82,14 @@ been made.
 | starting utilization | 53% | 53.0% for the synthesis at RTL freeze; 54.3% for run pass7's synthesis in the same outline | floorplan check, run pass7 |
 | SLVT share | at most 35% of cells | 1.77% on the final netlist | `power/power_ratios.sh`, run pass7 |
 | standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load, video pipe left out | full load 963.4 uW; idle 23.9%, two sinks 58.0% (missed); run pass4 had 1,278.5 uW, 47.4% and 78.8% | `power/power_ratios.sh` on run pass7's final netlist with extracted parasitics; `runs/pass7.rst`, `runs/power_tree.rst` |
-| frame latency | at most 1,300 cycles | 1,145 cycles, the largest over all bench runs (case F in `test=budget_2`), the figure that `signoff`'s goal judges (`bench_max_frame_latency_cycles`, PASS); the full-load run alone reaches 458 (`bench_frame_latency_cycles`, the figure kept in `runs/signoff.csv`) | `signoff` goals, run pass7; `make bench`, commit 8daed99 |
-| bench on RTL | every run passes | 16 of 16 items, every run passing; gate-level simulation PASS | `make bench`, commit 8daed99; `signoff` bench and gatesim, run pass7 |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `make coverage`, commit 06aecf2 |
-| mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 | `signoff` mutants, run pass7 |
-| clock gate timing | the plan's gate timing table | every rule holds in every bench run; each rule fails on its faulty RTL copy | `make gating`, `make gating-selftest`, commit 06aecf2 |
+| frame latency | at most 1,300 cycles | 1,145 cycles, the largest over all bench runs (case F in `test=budget_2`), the figure that `signoff`'s goal judges (`bench_max_frame_latency_cycles`, PASS); the full-load run alone reaches 458 (`bench_frame_latency_cycles`, the figure kept in `runs/signoff.csv`) | `signoff` goals, run pass7; `make bench`, commit 190e246 |
+| bench on RTL | every run passes | 16 of 16 items, every run passing; gate-level simulation PASS | `make bench`, commit 190e246; `signoff` bench and gatesim, run pass7 |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `make coverage`, commit 190e246 |
+| mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 | `signoff` mutants, run pass7; `make mutants`, commit 190e246 |
+| clock gate timing | the plan's gate timing table | every rule holds in every bench run; each rule fails on its faulty RTL copy | `make gating`, commit 190e246; `make gating-selftest`, commit 06aecf2 |
 | cell count | planned 48,000 (check allows 96,000) | 66,840 after synthesis; size check PASS | `signoff`, run pass7 |
 | scan chains | 16 chains flush | 16 of 16, 14,855 scan flops, 17,689 bits shifted with no mismatch | `checks/scan_shift.sh`, run pass7 |
-| no unknown control output after reset | four-state simulation | none unknown | `checks/four_state.sh` on the RTL of commit d3fc568, beside run pass7 |
+| no unknown control output after reset | four-state simulation | none unknown | `checks/four_state.sh` on the RTL of commit d3fc568, beside run pass7, and of commit 190e246 |
 | macros enabled only on access, none in idle | assertion in the top | holds in every bench run | `make bench` |
 
 Open items, each in `signoff/pending` with its figure: the three router violations of
@@ -99,8 +102,12 @@ against 32.9% and 62.3% on fb85979's (`runs/power_tree.rst`), and with the islan
 leaf fed from the port, idle is 17.3% there. Idle
 is now mostly the delay stages and buffers of the ungated root, leakage and the island's
 flops; two sinks is set by the sequencer's branch, whose gate was open in 27,968 cycles
-of the two-sink window against 31,520 at full load: the sequencer's work hardly shrinks
-with the number of enabled sinks. Four
+of the two-sink window against 31,520 at full load, because the downmix read the
+coefficients of four sinks whenever one of them was enabled. Since commit 82bf218 the
+downmix runs only for enabled sinks, and in the RTL bench the gate is open in 15,680
+cycles of the two-sink window (49.7% of full load); no layout has run it yet. Even so
+the plan projects two sinks at 43% or more, because idle alone is 23.9% and the
+decimation and packet work of each frame stays (plan, Power and IR budget). Four
 mutants survive that no port-level check can catch (state that a reset of the specified
 length clears, read order, an unused value). The assembler's sink-activity survivor
 fails `make gating`, which holds every gate enable to the plan's gate timing table in
