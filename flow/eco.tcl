@@ -1,12 +1,9 @@
 source flow/common.tcl
-# ten threads: the incremental detailed route below takes about the memory of a full route (31 GB on run
-# pass7's database with 244 nets unrouted, on eight or ten threads alike), and the machine has 47
 set_thread_count 10
-# repair on the routed wires, where only the nets that it changes are estimated
 set eco_setup_margin_ps 5
-set eco_hold_margin_ps 8
-set eco_repair_iterations 300
-set eco_legal_reach_um {150 150}
+set eco_swap_paths 100
+# a cell on a hold path goes slower only with this much setup slack at its output
+set eco_hold_setup_room_ps 40
 load_stage 5_2_route.odb
 set ::clock_tree_built 1
 read_constraints
@@ -21,126 +18,114 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# cells and their places before the repairs that change wires, so that the nets of new, resized or moved
-# cells can be rerouted
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# congestion is allowed in the incremental routes, as in the global-route stage: without it, legalization
-# after hold repair stopped the stage (GRT-0232) on the crowding that the detailed route had left
-global_route -start_incremental -allow_congestion
-
-# setup and hold only: run pass8's first ECO stage also made 16 clock drivers stronger and repaired 383 slew
-# nets with 467 buffers, and its detailed route then counted 2,048,979 violations at 30% of its first round
-# with the machine's memory nearly used up, as run pass7's first try had after 1,150 slew buffers; run
-# pass7's database with 109 hold buffers alone routed with 134 violations at that point
-
-# threshold-voltage swaps keep every cell's footprint and pins: on run pass8's routed database they alone took
-# setup from -47.2 to +5.2 ps (69 cells); a swap outside the incremental route stops the session in the
-# global router's callback (signal 11 in addDirtyNet)
-repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps -repair_tns $repair_tns_percent \
-  -max_iterations $eco_repair_iterations -verbose
-repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
-
-# a change of threshold voltage keeps the cell's footprint and pins, so its wires stay as routed; on run pass4,
-# 2,616 of the 2,742 resized cells were such swaps, and rerouting their nets took the incremental global route
-# past 40 minutes
-proc same_footprint {old new} {
-  return [expr {[regsub {_ASAP7_75t_(R|L|SL)$} $old ""] eq [regsub {_ASAP7_75t_(R|L|SL)$} $new ""]}]
-}
-
-# only new and resized cells move in legalization, so the wires of every other cell stay as routed
-set locked 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [same_footprint [lindex [dict get $before $name] 0] [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    incr locked
+# threshold-voltage swaps, by the flow's own loop
+# a swap keeps the cell's footprint and pins, so every wire stays as routed and the stage routes nothing;
+# the resizer swaps only inside the incremental global route (outside it the session stops in the global
+# router's callback, signal 11 in addDirtyNet), which then reroutes the nets of every swapped cell, and on run
+# pass8's routed database such a detailed route (69 swaps and 9 hold buffers, 228 nets) counted 2,080,024
+# violations at 30% of its first round, as run pass7's first try had after 1,150 slew buffers and 1,124
+# resized cells; run pass7's database with hold buffers alone routed with 134 violations at that point
+proc flavour_step {master direction} {
+  set order {SL L R}
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base flavour]} {
+    return ""
   }
-}
-detailed_placement -max_displacement $eco_legal_reach_um
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus PLACED
+  set index [expr {[lsearch -exact $order $flavour] + ($direction eq "faster" ? -1 : 1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
   }
+  return ${base}_ASAP7_75t_[lindex $order $index]
 }
-utl::report "eco: $locked unchanged cells held in legalization"
-check_placement -verbose
 
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$location eq [$inst getLocation] && [same_footprint $master [[$inst getMaster] getName]]} {
-      continue
+proc worst_slack {kind} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $kind -group_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? 0.0 : $worst}]
+}
+
+proc swappable {inst} {
+  global dont_use_cells
+  set master [[$inst getMaster] getName]
+  if {[$inst findITerm CLK] ne "NULL"} {
+    return 0
+  }
+  # the kit's RVT views of these differ in their arcs between SS and FF (STA-1111), and paths through a swapped
+  # one stopped the timer
+  foreach pattern [concat $dont_use_cells {XOR* XNOR* HA* FA*}] {
+    if {[string match $pattern $master]} {
+      return 0
     }
   }
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 0
     }
   }
+  return 1
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::report "eco: [dict size $touched] nets of new, resized or moved cells given new guides"
-global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
-}
-utl::report "eco: $unrouted nets without wires for the detailed route"
 
-# detailed route of the nets without wires; the router keeps every routed net in its first three rounds
-# (run pass7's route database with 244 nets' wires removed: 131 violations after 30% of the first round)
-# it can stop on a pin of a net that was not touched (DRT-1231, a pin without access point): that net's
-# wires go too, and the route runs again
-set route_options [list -output_drc $flow_dir/5_3_eco_drc.rpt -droute_end_iter 11 -verbose 1]
-proc route_again_without {options attempts} {
-  set block [ord::get_db_block]
-  for {set attempt 0} {$attempt < $attempts} {incr attempt} {
-    # the error carries only its number; the pin is named in the router's output
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$options} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
+# the cells of the worst setup paths one flavour faster, or of the worst hold paths one flavour slower
+# where their own setup slack allows, a round at a time
+proc swap_flavours {kind rounds path_count} {
+  global eco_setup_margin_ps eco_hold_margin_ps eco_hold_setup_room_ps
+  set swaps 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    if {$kind eq "setup"} {
+      set paths [find_timing_paths -path_delay max -slack_max $eco_setup_margin_ps \
+        -group_path_count $path_count -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -path_delay min -slack_max 0 \
+        -group_path_count $path_count -endpoint_path_count 1]
     }
-    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-      error $message
+    if {[llength $paths] == 0} {
+      break
     }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ ""} $pin]]
+    # the paths go stale once a cell is swapped, so the cells are chosen first
+    set done [dict create]
+    foreach path_end $paths {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[dict exists $done [$inst getName]] || ![swappable $inst]} {
+          continue
+        }
+        if {$kind eq "hold" && [get_property $pin slack_max] < $eco_hold_setup_room_ps} {
+          continue
+        }
+        set target [flavour_step [[$inst getMaster] getName] [expr {$kind eq "setup" ? "faster" : "slower"}]]
+        if {$target eq "" || [set master [[ord::get_db] findMaster $target]] eq "NULL"} {
+          continue
+        }
+        dict set done [$inst getName] [list $inst $master]
+      }
     }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: no net for the pin without access point $pin"
+    dict for {name item} $done {
+      lassign $item inst master
+      $inst swapMaster $master
     }
-    set net [$iterm getNet]
-    utl::report "eco: $pin has no access point; the wires of [$net getName] go and the route runs again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    incr swaps [dict size $done]
+    utl::report [format "eco: %s round %d, %d paths, %d cells swapped; setup %.2f ps, hold %.2f ps" $kind $round \
+      [llength $paths] [dict size $done] [worst_slack max] [worst_slack min]]
+    if {[dict size $done] == 0} {
+      break
     }
   }
-  error "eco: the detailed route stopped $attempts times"
+  return $swaps
 }
-route_again_without $route_options 4
-for {set round 0} {$round < 3 && [check_antennas -report_file $flow_dir/5_3_eco_antennas.rpt] > 0} {incr round} {
-  repair_antennas -iterations 5 -jumper_only
-  route_again_without $route_options 4
-}
+
+set setup_swaps [swap_flavours setup 12 $eco_swap_paths]
+set hold_swaps [expr {[worst_slack min] < 0 ? [swap_flavours hold 6 $eco_swap_paths] : 0}]
+utl::report "eco: $setup_swaps cells one flavour faster for setup, $hold_swaps one flavour slower for hold"
 
 # reports
-extract_routed_parasitics $flow_dir/5_3_eco.spef
 report_timing_summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
