@@ -18,7 +18,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# threshold-voltage swaps, by the flow's own loop
+# threshold-voltage swaps, by the flow's own loop, for setup, slew and hold
 # a swap keeps the cell's footprint and pins, so every wire stays as routed and the stage routes nothing;
 # the resizer swaps only inside the incremental global route (outside it the session stops in the global
 # router's callback, signal 11 in addDirtyNet), which then reroutes the nets of every swapped cell, and on run
@@ -121,9 +121,69 @@ proc swap_flavours {kind rounds path_count} {
   return $swaps
 }
 
+# pins over the slew limit: their nets' drivers one flavour faster, flops included, a round at a time
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc swap_slew_drivers {rounds} {
+  set swaps 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set pins [slew_violators]
+    set drivers [dict create]
+    foreach name $pins {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        if {[string first / [get_full_name $driver]] < 0} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set master [[$inst getMaster] getName]
+        set clocked 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" && [$iterm isOutputSignal]} {
+            set clocked 1
+          }
+        }
+        if {$clocked || [string match ICG* $master] || [regexp {^(XOR|XNOR|HA|FA)} $master]} {
+          continue
+        }
+        set target [flavour_step $master faster]
+        if {$target ne "" && [set faster [[ord::get_db] findMaster $target]] ne "NULL"} {
+          dict set drivers [$inst getName] [list $inst $faster]
+        }
+      }
+    }
+    utl::report "eco: slew round $round, [llength $pins] pins over, [dict size $drivers] drivers one flavour faster"
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    dict for {name item} $drivers {
+      lassign $item inst faster
+      $inst swapMaster $faster
+    }
+    incr swaps [dict size $drivers]
+  }
+  return $swaps
+}
+
 set setup_swaps [swap_flavours setup 12 $eco_swap_paths]
+set slew_swaps [swap_slew_drivers 4]
+utl::report "eco: [llength [slew_violators]] pins over the slew limit after the swaps"
 set hold_swaps [expr {[worst_slack min] < 0 ? [swap_flavours hold 6 $eco_swap_paths] : 0}]
-utl::report "eco: $setup_swaps cells one flavour faster for setup, $hold_swaps one flavour slower for hold"
+utl::report "eco: $setup_swaps cells one flavour faster for setup, $slew_swaps for slew, $hold_swaps one flavour slower for hold"
 
 # reports
 report_timing_summary
