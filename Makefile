@@ -153,7 +153,7 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.stamp
 route: $(FLOW_DIR)/5_2_route.odb
 
 # timing repair on the routed database, with only the changed nets routed again
-$(FLOW_DIR)/5_3_eco.stamp: FORCE $(FLOW_COMMON) flow/eco.tcl $(FLOW_DIR)/5_2_route.odb
+$(FLOW_DIR)/5_3_eco.stamp: FORCE $(FLOW_COMMON) flow/eco.tcl flow/extract_route.tcl $(FLOW_DIR)/5_2_route.odb
 	$(call content_stamp)
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp

@@ -12,7 +12,13 @@ set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells $hold_buffer_cells]
 
 # routed parasitics
-extract_routed_parasitics $flow_dir/5_2_route.spef
+# extraction drops the router's patches and rewrites the wires (run pass8's ECO database, extracted in the
+# stage's own session, came out with 203,728 DEF path segments against 2,180,610 and failed DRC on 19,332 V1
+# enclosures), so it runs in a session of its own and this one only reads its SPEF
+exec [info nameofexecutable] -no_init -exit flow/extract_route.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/5_2_route.spef
+}
 puts "eco: timing before repair"
 report_worst_slack -max
 report_worst_slack -min
