@@ -11,7 +11,7 @@ gives what the chip needs to place, connect, time and power the block.
 
 The figures below come from run second-pass, whose final files the views were written
 from, except the pins, which are those of run pass4, and the open items, which are those
-of run pass7, the latest routed database. The block is not signed off, and the items that are still open are
+of run pass8, the latest routed database. The block is not signed off, and the items that are still open are
 listed at the end.
 
 Hand-off views
@@ -407,9 +407,9 @@ for them, and sign-off judges them by their LEF pins.
 Open items
 ----------
 
-The block is not signed off. These items of sign-off stay open on run pass7, the
+The block is not signed off. These items of sign-off stay open on run pass8, the
 latest routed database, each with its figure. The views were last written from run
-pass4 (Hand-off views run record, section Run pass4); run pass7 keeps its floorplan and
+pass4 (Hand-off views run record, section Run pass4); run pass8 keeps its floorplan and
 pin order, so its pins stand where the table above gives them, but its views have not
 been written.
 
@@ -417,24 +417,22 @@ been written.
    :header-rows: 1
 
    * - Item
-     - Figure on run pass7
-   * - setup
-     - -61.7 ps at SS in ``func`` on 181 of 30,745 endpoints, at branch-gate enables;
-       outputs -3.0 ps on 2 of 786
-   * - hold
-     - -3.5 ps at FF and -10.2 ps at SS in ``func`` and ``shift``, one endpoint each
+     - Figure on run pass8
    * - clocks
-     - port registers up to 92.4 ps from the mean at SS on 489 of 1,076 (44 allowed),
-       48.1 ps at TT; clock-pin slew up to 82.1 ps at TT on 13 of 14,857 pins (60 allowed)
+     - port registers up to 52.3 ps from the mean at SS on 274 of 1,076 (44 allowed),
+       within at TT and FF; clock-pin slew up to 69.3 ps at TT on 5 of 14,857 pins (60
+       allowed)
    * - slew and load
-     - 3,402 pins over the slew limit at SS, none over capacitance
-   * - routing and LVS
-     - 3 router violations on M3 next to the rails, one of them a short to VDD
+     - 23 pins over the slew limit at SS, 12 at TT and 17 at FF, none over capacitance
+   * - DRC and LVS
+     - 19,332 V1 enclosure and 2,770 corner-spacing markers and 13 wires missing from the
+       GDS, written by the ECO stage after its extraction had rewritten the wires; the same
+       routing without the stage passes DRC
    * - standard-cell power ratios
-     - idle 23.9% and two sinks 58.0% of 963.4 uW (15% and 35% allowed)
+     - idle 24.7% and two sinks 58.6% of 969.6 uW (15% and 35% allowed)
 
-DRC passes on run pass7, with no marker beyond the rules that stock blocks break, and
-static IR drop is 1.82% on the worst rail.
+Setup and hold are met at every corner in both modes, the detailed route ends with no
+violation, and static IR drop is 1.82% on the worst rail.
 
 Until these close, the views are for floorplanning, grid planning and early timing of
 the chip, and the timing models will change with the repairs.

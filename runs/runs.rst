@@ -119,3 +119,15 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - 3 router violations after eight rounds (1 short, 2 spacings to the rails)
      - 20,416 (59% with macros) after global route; 12,089 in sign-off's cell area
      - ``pass7.rst``
+   * - pass8
+     - 6f7548d (clean clone) to the detailed route; ECO stage and after from 633e679 and
+       from 6370630 (the record)
+     - GDS and two full ``signoff`` runs
+     - +5.2 (sign-off, SS, func)
+     - 0
+     - +4.1 (sign-off)
+     - 13 after ten rounds, 1 after the repairs' incremental routes
+     - 0 router violations after eight rounds; the ECO stage's written wires failed
+       ``routing``, ``drc`` and ``lvs``
+     - 12,505 in sign-off's cell area
+     - ``pass8.rst``
