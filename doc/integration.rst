@@ -424,15 +424,11 @@ been written.
        allowed)
    * - slew and load
      - 23 pins over the slew limit at SS, 12 at TT and 17 at FF, none over capacitance
-   * - DRC and LVS
-     - 19,332 V1 enclosure and 2,770 corner-spacing markers and 13 wires missing from the
-       GDS, written by the ECO stage after its extraction had rewritten the wires; the same
-       routing without the stage passes DRC
    * - standard-cell power ratios
      - idle 24.7% and two sinks 58.6% of 969.6 uW (15% and 35% allowed)
 
-Setup and hold are met at every corner in both modes, the detailed route ends with no
-violation, and static IR drop is 1.82% on the worst rail.
+Setup and hold are met at every corner in both modes, routing, DRC and LVS pass, and
+static IR drop is 1.82% on the worst rail.
 
 Until these close, the views are for floorplanning, grid planning and early timing of
 the chip, and the timing models will change with the repairs.

@@ -3,8 +3,9 @@ Eighth pass: port registers balanced, margins before routing, swaps after it
 
 Run pass8 was ``make route`` on a clean clone of commit 6f7548d (build folder
 ``/var/cache/devonport/pass8``). The ECO stage, finish, GDS and the steps of ``make
-signoff`` then ran from commit 633e679 in that folder and from commit 6370630 in a copy
-of it (``/var/cache/devonport/pass8b``, the record); both commits keep 6f7548d's scripts
+signoff`` then ran from commit 633e679 in that folder, from commit 6370630 in a copy of
+it (``/var/cache/devonport/pass8b``) and from commit 2bbdffb in another
+(``/var/cache/devonport/pass8c``, the record); all three keep 6f7548d's scripts
 before the ECO stage, so only the ECO stage and the stages after it ran again, and
 ``signoff/pending`` was brought to the results before each sign-off run. It adds to run
 pass7's flow the island's leaf fed from the port's buffer (commit ed8a409), the port
@@ -117,9 +118,10 @@ sinks (``sequencer_sinks.rst``), merged after this run, has not been through a l
 Sign-off
 --------
 
-``signoff`` ran in full in both modes twice on this routing: on the ECO stage of commit
-633e679 (setup swaps only) and on that of commit 6370630 (setup and slew swaps), the
-second with ``--record`` for ``runs/signoff.csv``. Its result on the second::
+``signoff`` ran in full in both modes three times on this routing: on the ECO stage of
+commit 633e679 (setup swaps only), on that of commit 6370630 (setup and slew swaps) and on
+that of commit 2bbdffb (the same swaps, the extraction in a child session), the last with
+``--record`` for ``runs/signoff.csv``. Its result on 6370630::
 
     SIGNOFF FAIL devonport_aud (not signed off): 23 passed; failed: routing, drc, lvs; open:
     clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -193,7 +195,17 @@ pass7. The clock-pin slew misses are on leaves driven by ``BUFx16f`` already, wh
 stronger driver cannot mend (on run pass7's routed database 31 of the 34 clock nets over
 55 ps at SS were such).
 
-The project's own checks on the final database of 6370630: scan shift PASS (17,689 bits,
+On the ECO stage of commit 2bbdffb, whose swaps are the same 358 and 126 cells and whose
+DEF has the 2,180,610 path segments of the routing alone, the record run::
+
+    SIGNOFF OPEN devonport_aud (not signed off): 26 passed; open: clocks, electrical; not
+    applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with ``routing`` (6 of 6), ``drc`` (3 of 3) and ``lvs`` (7 of 7) passing and the other
+figures as on 6370630: setup +5.18 ps, hold +4.07 ps, 23 slew pins at SS, port registers
+52.3 ps, clock-pin slew 69.3 ps, IR drop 1.82%.
+
+The project's own checks on the final database of 6370630 (the same netlist and routing): scan shift PASS (17,689 bits,
 no mismatch), four-state PASS, gating PASS, floorplan check PASS, power ratios FAIL (idle
 24.69%, two sinks 58.56% of 969.56 uW, SLVT share 3.98%; on the database of 633e679
 24.66%, 58.55% and 969.12 uW, below).

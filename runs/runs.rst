@@ -120,14 +120,14 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - 20,416 (59% with macros) after global route; 12,089 in sign-off's cell area
      - ``pass7.rst``
    * - pass8
-     - 6f7548d (clean clone) to the detailed route; ECO stage and after from 633e679 and
-       from 6370630 (the record)
-     - GDS and two full ``signoff`` runs
+     - 6f7548d (clean clone) to the detailed route; ECO stage and after from 633e679,
+       6370630 and 2bbdffb (the record)
+     - GDS and three full ``signoff`` runs; SIGNOFF OPEN on 2bbdffb's
      - +5.2 (sign-off, SS, func)
      - 0
      - +4.1 (sign-off)
      - 13 after ten rounds, 1 after the repairs' incremental routes
-     - 0 router violations after eight rounds; the ECO stage's written wires failed
-       ``routing``, ``drc`` and ``lvs``
+     - 0 router violations after eight rounds; routing, drc and lvs PASS on 2bbdffb's
+       ECO stage (the earlier stages' written wires failed them)
      - 12,505 in sign-off's cell area
      - ``pass8.rst``
