@@ -69,6 +69,76 @@ $root setLocation [[$block getCoreArea] xMin] [$pin yMin]
 $root setPlacementStatus PLACED
 detailed_placement
 
+# wide leaves
+# the tree builder leaves some leaves of the register-level gates wider than its clusters, with the driver at
+# one edge: on run pass8, clkbuf_3_0_0__060207_ drove 14 sequencer registers spread over 32 by 21 um from their
+# upper edge, and its farthest clock pins read 69.3 ps of slew at TT once routed (60 allowed), a neighbour's
+# 58.5 ps; 100 of the 1,372 leaves spanned more than 40 um (width and height), twice a cluster's diameter;
+# each such leaf is cut in two across its longer side, the second half behind a copy of the driver, and each
+# driver stands at the centre of its half
+proc register_leaf {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      return {}
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+proc iterm_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set leaf_splits 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks [register_leaf $net]
+  if {[llength $sinks] < 4} {
+    continue
+  }
+  set xs [lmap iterm $sinks {lindex [iterm_centre $iterm] 0}]
+  set ys [lmap iterm $sinks {lindex [iterm_centre $iterm] 1}]
+  set width [to_um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+  set height [to_um [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$width + $height <= $clock_leaf_span_um} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set order [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [iterm_centre $iterm] $axis]}]]
+  set half [expr {[llength $order] / 2}]
+  set copy [odb::dbInst_create $block [$inst getMaster] clkleaf_split_$leaf_splits]
+  set copy_net [odb::dbNet_create $block clkleaf_net_$leaf_splits]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach item [lrange $order $half end] {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  foreach driver [list $inst $copy] part [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]] {
+    set centres [lmap item $part {iterm_centre [lindex $item 0]}]
+    set x [expr {[tcl::mathop::+ {*}[lmap c $centres {lindex $c 0}]] / [llength $centres]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap c $centres {lindex $c 1}]] / [llength $centres]}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+  }
+  incr leaf_splits
+}
+utl::report "cts: $leaf_splits leaves wider than $clock_leaf_span_um um cut in two"
+detailed_placement
+
 # constraints with the tree
 # port delays now count from the registers' mean arrival, so the SDC is read again before any repair
 set ::clock_tree_built 1
@@ -379,20 +449,29 @@ foreach group {video island u_cg_input.u_icg u_cg_engine.u_icg} {
 # stages of their own until their mean arrival is at the registers' mean, where the tree had put them; the
 # stages are HB4xp67, which gives about two and a half times a BUFx2's delay for about the same switched
 # energy (idle 156.7 to 139.9 uW against a leaf fed from the video chain's last stage, runs/power_tree.rst)
-proc island_registers {} {
-  set island {}
+# every register of clk, whose mean arrival the port budgets count from
+proc clock_registers {} {
+  set registers {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [string match ICG* [$master getName]]} {
       continue
     }
+    lassign [clock_path $inst] path port
+    if {$port eq "clk"} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+proc island_registers {} {
+  set island {}
+  foreach inst [clock_registers] {
     if {[string match u_video.* [$inst getName]]} {
       continue
     }
     lassign [clock_path $inst] path port
-    if {$port ne "clk"} {
-      continue
-    }
     if {[llength [lmap upper $path {expr {[string match ICG* [[$upper getMaster] getName]] ? 1 : [continue]}}]] == 0} {
       lappend island $inst
     }

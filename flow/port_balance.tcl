@@ -1,10 +1,11 @@
-# port registers against their own mean
-# sign-off holds the registers on port paths within 5% of the period (44.45 ps) of their mean arrival at every
-# corner, while the branch balance above aims every gate's group at the mean of all registers; on run pass7's
-# tree the input registers stood 40.6 ps before that mean and the video pipe's 62 to 78 ps after it, and the
-# routed wires spread them 31 ps further (runs/clock_tree.rst); here the leaves whose port registers stand
-# early get delay stages for those registers alone, and delay stages that serve only late port registers'
-# branches come out
+# port registers against the mean arrival at all registers
+# sign-off holds the registers on port paths within 5% of the period (44.45 ps) of the mean clock arrival at
+# all the registers of their clock, the arrival that the port budgets count from (SDC: at_mean_arrival); run
+# pass8 balanced them against their own mean instead, which stood 17.7 ps after the registers' (574.3 against
+# 556.6 ps here), and its routed wires put the video pipe's stage 3 at +52.3 ps and the input registers at
+# -48 ps from the registers' mean of 519.5 at SS (runs/clock_tree.rst); here the leaves whose port registers
+# stand early get delay stages for those registers alone, and delay stages that serve only late port
+# registers' branches come out
 # registers that a data input reaches, or that reach an output, through logic alone; the ports that case
 # analysis holds in every mode (the scan enable and test mode) start no port path
 proc port_registers {} {
@@ -100,15 +101,17 @@ proc sinks_below {inst} {
 }
 
 proc port_report {registers label} {
-  set mean [mean_arrival $registers]
+  global all_registers
+  set mean [mean_arrival $all_registers]
   set values [lmap inst $registers {expr {[pin_arrival [plain_name $inst]/CLK] - $mean}}]
   set sorted [lsort -real $values]
-  utl::report [format "cts: %s: %d port registers, mean %.1f ps, from %+.1f to %+.1f" $label \
-    [llength $registers] $mean [lindex $sorted 0] [lindex $sorted end]]
+  utl::report [format "cts: %s: %d port registers at %.1f ps on average, from %+.1f to %+.1f of the registers' mean %.1f" \
+    $label [llength $registers] [mean_arrival $registers] [lindex $sorted 0] [lindex $sorted end] $mean]
   return $mean
 }
 
 set port_regs [port_registers]
+set all_registers [clock_registers]
 if {[llength $port_regs] == 0} {
   error "cts: no register on a port path of clk"
 }
@@ -121,8 +124,8 @@ foreach inst $port_regs {
   dict set port_names [$inst getName] 1
 }
 set removed_late 0
-for {set round 0} {$round < 3} {incr round} {
-  set port_mean [mean_arrival $port_regs]
+for {set round 0} {$round < $port_balance_rounds} {incr round} {
+  set port_mean [mean_arrival $all_registers]
   set candidates {}
   foreach inst [$block getInsts] {
     if {![string match delaybuf_* [$inst getName]]} {
@@ -156,9 +159,63 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 
+# late leaves: where no stage can come out, the buffers that serve only late port registers' leaves go one
+# threshold-voltage flavour faster, the same footprint, from the leaf up; on the pass8 database the video pipe's
+# leaves still stood 35 ps after the registers' mean once three stages above them had come out
+proc late_leaves {port_regs port_mean} {
+  global port_balance_tolerance_ps
+  set leaves [dict create]
+  foreach inst $port_regs {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set late [dict create]
+  dict for {leaf registers} $leaves {
+    if {[mean_arrival $registers] - $port_mean > $port_balance_tolerance_ps} {
+      foreach inst $registers {
+        dict set late [$inst getName] 1
+      }
+    }
+  }
+  return $late
+}
+set faster 0
+for {set round 0} {$round < $port_balance_rounds} {incr round} {
+  set port_mean [mean_arrival $all_registers]
+  set late [late_leaves $port_regs $port_mean]
+  if {[dict size $late] == 0} {
+    break
+  }
+  set swaps {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF*_ASAP7_75t_L $master]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set below [sinks_below $inst]
+    if {[llength $below] == 0 || [llength [lmap sink $below {expr {[dict exists $late [$sink getName]] ? [continue] : 1}}]] > 0} {
+      continue
+    }
+    lappend swaps [list $inst [string map {_75t_L _75t_SL} $master]]
+  }
+  if {[llength $swaps] == 0} {
+    break
+  }
+  foreach item $swaps {
+    lassign $item inst master
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  incr faster [llength $swaps]
+  estimate_parasitics -placement
+  utl::report "cts: [llength $swaps] buffers above late port registers one flavour faster"
+}
+
 # early: the port registers of a leaf that stands early by more than the tolerance move behind delay stages
 # of their own, placed at their centre
-set port_mean [mean_arrival $port_regs]
+set port_mean [mean_arrival $all_registers]
 set leaves [dict create]
 foreach inst $port_regs {
   dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
@@ -196,5 +253,5 @@ dict for {leaf_name registers} $leaves {
 }
 detailed_placement
 estimate_parasitics -placement
-utl::report "cts: $removed_late delay stages removed above late port registers, $port_stages added below early ones"
+utl::report "cts: $removed_late delay stages removed above late port registers, $faster buffers made faster above them, $port_stages added below early ones"
 port_report $port_regs "after port balance"

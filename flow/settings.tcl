@@ -101,7 +101,9 @@ set hold_margin_ps 12
 # +10 ps and +12 ps on global-route parasitics, read -61.7 ps setup and -10.2 ps hold once routed
 set grt_setup_margin_ps 25
 set grt_hold_margin_ps 20
-set grt_slew_margin_percent 20
+# run pass8 left 23 pins over the slew limit at SS once routed (0.320 to 0.344 ns, 22 of them the mux selects
+# of one BUFx5 over 49 pins), up to 34% above the 0.256 ns that the repair here aimed at with a 20% margin
+set grt_slew_margin_percent 30
 set grt_cap_margin_percent 20
 set hold_buffer_cells {*/HB*xp67_ASAP7_75t_*}
 set repair_tns_percent 100
@@ -113,6 +115,8 @@ set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L 
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter_um 20
+# a leaf of registers wider and higher than this together is cut in two (flow/cts.tcl)
+set clock_leaf_span_um 40
 set branch_gate_cell ICGx4_ASAP7_75t_L
 set clock_slew_limit_ps 55
 set clock_repeater_cell BUFx12f_ASAP7_75t_L
@@ -127,5 +131,6 @@ set island_max_stages 40
 set macro_clock_lead_ps 20
 # port registers more than this from their mean get delay stages, or lose them (flow/port_balance.tcl)
 set port_balance_tolerance_ps 15
+set port_balance_rounds 8
 set port_stage_cell BUFx4_ASAP7_75t_L
 set port_stage_ps 30
