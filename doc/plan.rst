@@ -503,11 +503,28 @@ taken over every register of a gate's group, and a leaf of input registers can s
 40 ps early inside a group that is on the mean. After the island's leaf, the flow
 therefore measures the registers that a data input reaches, or that reach an output,
 through logic alone (2,262 registers, a superset of the timing budget's port
-registers), removes chain stages that serve only late ones, and puts the port
-registers of each leaf that stands more than 15 ps before their mean behind
-``BUFx4`` delay stages of their own (about 30 ps a stage at SS). On the tree of run
-pass8 this took the port registers from -55.2 to +28.6 ps about their mean to -22.6
-to +23.3 ps, with one chain stage removed and 29 added. Every picosecond between neighbouring scan flops on different branches
+registers) against the mean arrival of all registers of ``clk``, from which the port
+budgets count and against which sign-off measures them. It removes chain stages that
+serve only late ones, makes the buffers that serve only late leaves one
+threshold-voltage flavour faster, and puts the port registers of each leaf that stands
+more than 15 ps before the mean behind ``BUFx4`` delay stages of their own (about 30 ps
+a stage at SS). Run pass8 aimed at the port registers' own mean, which stood 17.7 ps
+after that of all registers, and its routed wires put the video pipe's third stage at
++52.3 ps and the input registers at -48 ps at SS; on the tree of run pass9 the balance
+took the port registers from -45.5 and +24.7 ps to -16.9 and +24.1 ps about the
+registers' mean. The routed wires move the deep input branch about 26 ps earlier
+against the rest than placement parasitics have it, so the ECO stage measures the port
+registers once more on the extracted wires and swaps clock buffers one flavour faster
+or slower, the nearest buffer to each leaf outside 30 ps at SS under which no other port
+register would leave the tolerance; a swap keeps the footprint, so no wire moves.
+
+The tree builder leaves some leaves of the register-level gates wider than its 20 um
+clusters, with the driver at one edge (run pass8: 14 sequencer registers over 32 by
+21 um, 69.3 ps of clock-pin slew at TT once routed). Every leaf of registers that spans
+more than 40 um in width and height together is cut in two across its longer side,
+each half behind its own driver at its centre (158 leaves on run pass9's tree).
+
+Every picosecond between neighbouring scan flops on different branches
 costs hold buffers on the shift paths, and the sequencer branch, whose 5,050 registers
 span 87 ps at SS, sets that cost.
 
@@ -1084,8 +1101,9 @@ unit), and each crossing wire starts from a flop with the whole budget less
 clock-to-output and setup. The configuration fields that leave the register file end in
 a copy beside each reader for the same reason (see Register file).
 
-Port delays count from the mean clock arrival at the port registers, and those
-registers must lie within 5% of the period (44 ps) of the mean at every corner. Hold is
+Port delays count from the mean clock arrival at all registers of ``clk``, and the
+registers on port paths must lie within 5% of the period (44 ps) of that mean at every
+corner. Hold is
 checked at FF with 8 ps of uncertainty, and each macro input needs about 50 ps of hold.
 The crossing between ``clk`` and ``reg_clk`` carries only level signals and held fields,
 so it is bounded by one ``clk`` period and has no hold check.

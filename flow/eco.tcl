@@ -4,6 +4,18 @@ set eco_setup_margin_ps 5
 set eco_swap_paths 100
 # a cell on a hold path goes slower only with this much setup slack at its output
 set eco_hold_setup_room_ps 40
+# port registers are held this near the registers' mean arrival at SS (sign-off: 44.45 ps at every corner)
+set eco_port_tolerance_ps 30
+set eco_clock_rounds 8
+set eco_clock_room_ps 10
+# clock pins above this slew at SS get their leaf's driver one flavour faster (sign-off: 60 ps at TT, which
+# read 69.3 where SS read 72.9 on run pass8)
+set eco_clock_slew_ps 56
+# leakage recovery: a cell goes one flavour slower where its output keeps this much setup slack, and its net
+# this fraction of the slew limit at the driver and at every load
+set eco_recover_from_ps 25
+set eco_recover_keep_ps 15
+set eco_recover_slew_fraction 0.85
 load_stage 5_2_route.odb
 set ::clock_tree_built 1
 read_constraints
@@ -185,13 +197,275 @@ proc swap_slew_drivers {rounds} {
   return $swaps
 }
 
+# the tree stage's procedures, read without running the stage: clock paths, arrivals, the registers of clk
+# and those on port paths
+proc source_procs {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set command ""
+  foreach line [split $text "\n"] {
+    append command $line "\n"
+    if {[info complete $command]} {
+      if {[string match "proc *" $command]} {
+        uplevel #0 $command
+      }
+      set command ""
+    }
+  }
+}
+source_procs flow/cts.tcl
+source_procs flow/port_balance.tcl
+
+# clock buffers one flavour faster or slower on the routed wires
+# the tree stage balanced the port registers on placement parasitics; on run pass8's routed wires the input
+# registers' branch came out 26 ps earlier and the video pipe's leaves 4 ps later against the rest than the
+# estimate had them, which put them at -48 and +52.3 ps from the mean at SS; a buffer swapped keeps its
+# footprint, so no wire moves
+proc clock_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+}
+
+proc swap_clock_slew {} {
+  global eco_clock_slew_ps
+  set drivers [dict create]
+  foreach inst [clock_registers] {
+    set pin [get_pins "[plain_name $inst]/CLK"]
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $eco_clock_slew_ps} {
+      continue
+    }
+    set driver [[net_driver [[$inst findITerm CLK] getNet]] getInst]
+    if {[clock_buffer $driver]} {
+      dict set drivers [$driver getName] $driver
+    }
+  }
+  set swapped 0
+  dict for {name driver} $drivers {
+    set target [flavour_step [[$driver getMaster] getName] faster]
+    if {$target ne ""} {
+      $driver swapMaster [[ord::get_db] findMaster $target]
+      incr swapped
+    }
+  }
+  utl::report "eco: [dict size $drivers] leaves with clock pins over $eco_clock_slew_ps ps of slew at SS, $swapped drivers one flavour faster"
+  return $swapped
+}
+
+# a leaf's port registers out of the tolerance move by the buffer nearest to them under which every port
+# register is out on the same side or has room for a stage's change (eco_clock_room_ps) inside the
+# tolerance, one such buffer a leaf and a round
+proc shift_room {sinks offsets direction} {
+  global eco_port_tolerance_ps eco_clock_room_ps
+  foreach sink $sinks {
+    if {![dict exists $offsets [$sink getName]]} {
+      continue
+    }
+    set offset [dict get $offsets [$sink getName]]
+    if {$direction eq "slower" && $offset > -$eco_port_tolerance_ps && $offset + $eco_clock_room_ps > $eco_port_tolerance_ps} {
+      return 0
+    }
+    if {$direction eq "faster" && $offset < $eco_port_tolerance_ps && $offset - $eco_clock_room_ps < -$eco_port_tolerance_ps} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc balance_port_clocks {port_regs all_registers} {
+  global eco_port_tolerance_ps eco_clock_rounds
+  set swaps 0
+  set leaves [dict create]
+  foreach inst $port_regs {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  for {set round 0} {$round < $eco_clock_rounds} {incr round} {
+    set mean [mean_arrival $all_registers]
+    set offsets [dict create]
+    set out {}
+    dict for {leaf registers} $leaves {
+      set offset [expr {[mean_arrival $registers] - $mean}]
+      foreach inst $registers {
+        dict set offsets [$inst getName] $offset
+      }
+      if {abs($offset) > $eco_port_tolerance_ps} {
+        lappend out [list [lindex $registers 0] [expr {$offset > 0 ? "faster" : "slower"}] $offset]
+      }
+    }
+    set values [lmap inst $port_regs {expr {[pin_arrival [plain_name $inst]/CLK] - $mean}}]
+    utl::report [format "eco: clock round %d, port registers from %+.1f to %+.1f ps of the mean %.1f at SS, %d leaves out" \
+      $round [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean [llength $out]]
+    if {[llength $out] == 0} {
+      break
+    }
+    set chosen [dict create]
+    foreach item $out {
+      lassign $item register direction
+      lassign [clock_path $register] path port
+      foreach upper $path {
+        if {![clock_buffer $upper] || [dict exists $chosen [$upper getName]]} {
+          continue
+        }
+        if {![shift_room [sinks_below $upper] $offsets $direction]} {
+          break
+        }
+        set target [flavour_step [[$upper getMaster] getName] $direction]
+        if {$target ne ""} {
+          dict set chosen [$upper getName] [list $upper $target]
+          break
+        }
+      }
+    }
+    if {[dict size $chosen] == 0} {
+      break
+    }
+    dict for {name item} $chosen {
+      lassign $item inst target
+      $inst swapMaster [[ord::get_db] findMaster $target]
+    }
+    incr swaps [dict size $chosen]
+  }
+  return $swaps
+}
+
+set clock_slew_swaps [swap_clock_slew]
+set port_regs [port_registers]
+set all_registers [clock_registers]
+set clock_swaps [balance_port_clocks $port_regs $all_registers]
+utl::report "eco: $clock_swaps clock buffers swapped for the port registers"
+
+# the port delays count from the registers' mean arrival, which the SDC takes when it is read: read before the
+# routed wires and the swaps above, it had the flow time the output paths against another pin than sign-off
+# did (on run pass8's database sign-off found scan_out[12] 3.9 ps short where the flow saw more than 15 ps of
+# slack), so it is read once more, and the wires after it
+read_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/5_2_route.spef
+}
+
 set setup_swaps [swap_flavours setup 12 $eco_swap_paths]
 set slew_swaps [swap_slew_drivers 4]
 utl::report "eco: [llength [slew_violators]] pins over the slew limit after the swaps"
 set hold_swaps [expr {[worst_slack min] < 0 ? [swap_flavours hold 6 $eco_swap_paths] : 0}]
 utl::report "eco: $setup_swaps cells one flavour faster for setup, $slew_swaps for slew, $hold_swaps one flavour slower for hold"
 
+# leakage recovery
+# the repairs before the route aimed at 25 ps of setup margin and 30% of slew margin with low-threshold cells,
+# and on run pass8's final netlist the SLVT and LVT cells (3,166 and 8,626 of 77,000) drew 94.4 of the 105.4 uW
+# of leakage, the larger part of idle power; with the routed wires known, each such cell whose output keeps
+# its setup slack and slew goes one flavour slower, from the largest slack down; the exclusive-or and adder
+# cells go no slower than LVT, since the kit's RVT views of them stop the timer (STA-1111)
+proc recoverable {inst} {
+  global dont_use_cells
+  set master [[$inst getMaster] getName]
+  if {![regexp {_ASAP7_75t_(SL|L)$} $master -> flavour] || [$inst findITerm CLK] ne "NULL"} {
+    return 0
+  }
+  foreach pattern $dont_use_cells {
+    if {[string match $pattern $master]} {
+      return 0
+    }
+  }
+  if {[regexp {^(XOR|XNOR|HA|FA)} $master] && $flavour eq "L"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc output_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pins [get_pins "[plain_name $inst]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+# the least setup slack and the largest net slew over a cell's outputs
+proc output_margins {pins} {
+  set slack INF
+  set slew 0.0
+  foreach pin $pins {
+    set pin_slack [get_property $pin slack_max]
+    if {$pin_slack ne "INF" && ($slack eq "INF" || $pin_slack < $slack)} {
+      set slack $pin_slack
+    }
+    set slew [expr {max($slew, [net_slew $pin])}]
+  }
+  return [list $slack $slew]
+}
+
+# the largest slew on a driver's net, at the driver or at any load, where the wire adds to it
+proc net_slew {pin} {
+  set worst 0.0
+  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+    set worst [expr {max($worst, [get_property $other slew_max_rise], [get_property $other slew_max_fall])}]
+  }
+  return $worst
+}
+
+proc recover_leakage {} {
+  global eco_recover_from_ps eco_recover_keep_ps eco_recover_slew_fraction
+  set limit [expr {$eco_recover_slew_fraction * 320.0}]
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![recoverable $inst]} {
+      continue
+    }
+    set pins [output_pins $inst]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    lassign [output_margins $pins] slack slew
+    if {($slack eq "INF" || $slack >= $eco_recover_from_ps) && $slew <= $limit} {
+      lappend candidates [list $inst $pins [expr {$slack eq "INF" ? 1e9 : $slack}]]
+    }
+  }
+  set kept 0
+  set undone 0
+  foreach item [lsort -real -decreasing -index 2 $candidates] {
+    lassign $item inst pins
+    set master [$inst getMaster]
+    set target [flavour_step [$master getName] slower]
+    if {$target eq ""} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    lassign [output_margins $pins] slack slew
+    if {($slack ne "INF" && $slack < $eco_recover_keep_ps) || $slew > $limit} {
+      $inst swapMaster $master
+      incr undone
+    } else {
+      incr kept
+    }
+    if {($kept + $undone) % 2000 == 0} {
+      utl::report "eco: leakage recovery, [expr {$kept + $undone}] cells tried, $kept kept"
+    }
+  }
+  utl::report "eco: leakage recovery, [llength $candidates] cells with $eco_recover_from_ps ps of setup slack or more, $kept one flavour slower, $undone left as they were"
+  return $kept
+}
+
+set recovered [recover_leakage]
+set setup_after [worst_slack max]
+if {$setup_after < 0} {
+  incr setup_swaps [swap_flavours setup 4 $eco_swap_paths]
+}
+utl::report "eco: $recovered cells one flavour slower for leakage; setup [format %.2f [worst_slack max]] ps, hold [format %.2f [worst_slack min]] ps"
+
 # reports
+# after some thousand swaps the session's incremental worst slack read -1,257 ps where every path group's
+# worst path met (run pass8's database, the recovery's first trial); the delays are found again first
+sta::delays_invalid
 report_timing_summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

@@ -388,3 +388,87 @@ tree::
     cts: delaybuf_11_clk removed above late port registers
     cts: 1 delay stages removed above late port registers, 29 added below early ones
     cts: after port balance: 2262 port registers, mean 574.3 ps, from -22.6 to +23.3
+
+Port registers against the registers' mean
+------------------------------------------
+
+Sign-off measures the port registers against the mean arrival of every clock pin of
+``clk``, the arrival that the port budgets count from, not against the port registers'
+own mean. Its timing of run pass8's final database at SS (the per-pin arrivals that it
+writes for its ``clocks`` check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - count
+     - mean (ps)
+     - extreme (ps)
+   * - all of ``clk``
+     - 14,772
+     - 519.5
+     -
+   * - video stage 3
+     - 208
+     - 569.9
+     - 571.8 (+52.3)
+   * - video stage 1
+     - 208
+     - 555.0
+     - 557.1 (+37.6)
+   * - input registers (``u_extractor``)
+     - 112
+     - 471.4
+     - 468.0 (-51.5)
+
+On run pass8's tree the port balance had held its 2,262 registers from -22.6 to
++23.3 ps about their own mean of 574.3 ps, which stood 17.7 ps after the registers'
+mean of 556.6 ps. The flow's own timing of run pass8's final database at SS, once with
+placement parasitics and once with the extracted wires (a scratch script under
+``/var/cache``, not committed), relative to the 2,262 registers' mean in each case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaves
+     - placement (ps)
+     - routed (ps)
+   * - video stage 3 (``clknet_leaf_23`` to ``_28_clk_regs``)
+     - +35.9 to +38.4
+     - +40.2 to +42.6
+   * - input registers (``clk_input_regs`` leaves, depth 22)
+     - -40.5 to -42.0
+     - -66.3 to -68.0
+   * - extractor leaves of ``_060303_`` (depth 21)
+     - -30.9 to -35.6
+     - -57.5 to -62.9
+
+The routed wires move the deep input branch about 26 ps earlier against the rest than
+the placement estimate has it, and the video leaves about 4 ps later. Commit 9dee2dd
+therefore aims the port balance at the registers' mean, removes up to eight chain stages
+above late port registers, and then makes the buffers that serve only late leaves one
+flavour faster. A trial of that balance on run pass8's tree database, which already
+carried pass8's 29 stages for the old target, took the port registers from -46.6 and
++38.2 ps to -12.2 and +33.9 ps about the registers' mean (8 stages removed, 52 buffers
+faster, 13 stages added), with pass8's own stages left late. Run pass9's tree stage::
+
+    cts: before port balance: 2265 port registers at 575.7 ps on average, from -45.5 to +24.7 of the registers' mean 575.9
+    cts: delaybuf_31_clk removed above late port registers
+    cts: delaybuf_42_clk removed above late port registers
+    cts: 11 buffers above late port registers one flavour faster
+    cts: 2 delay stages removed above late port registers, 11 buffers made faster above them, 50 added below early ones
+    cts: after port balance: 2265 port registers at 580.0 ps on average, from -16.9 to +24.1 of the registers' mean 576.6
+
+Wide leaves
+-----------
+
+The five clock pins over 60 ps at TT on run pass8 all hang on one leaf,
+``clkbuf_3_0_0__060207_``, a ``BUFx16f`` that drives 14 sequencer registers spread
+over 32 by 21 um from their upper edge (69.3 ps at TT, 72.9 ps at SS, 68.6 ps at FF;
+its neighbour's pins read 58.5 ps). The placement estimate gave that pin 31.1 ps at SS.
+On the tree database 100 of the 1,372 register leaves spanned more than 40 um in width
+and height together. Cutting each such leaf in two across its longer side, the second
+half behind a copy of the driver and each driver at its half's centre, brought the pin
+to 16.7 ps on the same estimate (trial on run pass8's tree database). Commit 9dee2dd
+does that on the tree builder's output, before any balance; run pass9's tree cut 158
+leaves.
