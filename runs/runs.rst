@@ -131,3 +131,13 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
        ECO stage (the earlier stages' written wires failed them)
      - 12,505 in sign-off's cell area
      - ``pass8.rst``
+   * - eco-trials
+     - ECO stage of d7a7b4f and two earlier settings on run pass8's routed database
+     - finish, power ratios (trial 1), ``signoff run --only timing`` (trials 2 and 3)
+     - +5.21 (sign-off, SS, func; trial 3)
+     - 0
+     - +5.11 (sign-off, FF; trial 3)
+     - as pass8
+     - as pass8 (no wire changed)
+     - as pass8
+     - ``eco_trials.rst``

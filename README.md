@@ -54,7 +54,19 @@ routing, because extraction drops the router's patches; commit 2bbdffb extracts 
 child session.
 
 Since run pass8 the sequencer's downmix runs only for the enabled sinks (merged after
-that run, `runs/sequencer_sinks.rst`); no layout has run it yet.
+that run, `runs/sequencer_sinks.rst`); no layout has run it yet. The tree stage now
+balances the port registers against the mean arrival of all registers, from which the
+port budgets count and sign-off measures them, and cuts leaves wider than 40 um in two
+(commit 9dee2dd, `runs/clock_tree.rst`); the repair on global-route parasitics keeps
+30% of slew margin. The ECO stage (commit d7a7b4f) moves port registers on the routed
+wires by swapping clock buffers one flavour faster or slower, reads the SDC again after
+those swaps, and then makes SLVT and LVT cells with room one flavour slower. On run
+pass8's routed database (`runs/eco_trials.rst`) it brought sign-off's port skew to
+26.8, 28.4 and 29.8 ps at SS, TT and FF with setup (+5.21 ps) and hold (+5.11 ps) met,
+and in its first trial idle power from 239.4 to 182.8 uW (19.7% of 928.8 uW) and the
+SLVT share from 3.98% to 0.44%; the clock-pin slew (68.3 ps) and the 23 slew pins
+stayed, since they need the tree stage's and the route repair's changes, which only a
+new pass runs. These figures are trials, not a run of record.
 
 The hand-off views were written by `make views` from the final files of run second-pass
 and again from those of run pass4, not from those of runs pass7 or pass8; both times they
