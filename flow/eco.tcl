@@ -399,13 +399,13 @@ proc output_margins {pins} {
     if {$pin_slack ne "INF" && ($slack eq "INF" || $pin_slack < $slack)} {
       set slack $pin_slack
     }
-    set slew [expr {max($slew, [net_slew $pin])}]
+    set slew [expr {max($slew, [net_worst_slew $pin])}]
   }
   return [list $slack $slew]
 }
 
 # the largest slew on a driver's net, at the driver or at any load, where the wire adds to it
-proc net_slew {pin} {
+proc net_worst_slew {pin} {
   set worst 0.0
   foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
     set worst [expr {max($worst, [get_property $other slew_max_rise], [get_property $other slew_max_fall])}]
