@@ -378,19 +378,24 @@ gating-selftest:
 ci: bench mutants coverage gating flow-ci early
 
 # full sign-off from the final database, then the project's own checks
-# every step runs even when an earlier one fails, and the summary fails if any did
+# once the GDS stands, the steps run side by side, each with its own log, and every step runs even when another
+# fails; the final files are taken as they stand (make -o), so that no two steps look at the stage stamps at
+# once; the summary fails if any step did
 SIGNOFF_STEPS = signoff-run power-final scan-shift four-state gating check-floorplan
 SUMMARY = $(BUILD)/signoff_summary.txt
+STEP_LOGS = $(BUILD)/signoff_steps
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
 signoff: gds
-	@rm -f $(SUMMARY)
+	@rm -f $(SUMMARY); mkdir -p $(STEP_LOGS)
 	@for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step" >> $(SUMMARY); else echo "FAIL $$step" >> $(SUMMARY); fi; \
-	done
+	  ( if $(MAKE) --no-print-directory -o $(FLOW_DIR)/6_final.odb -o $(FLOW_DIR)/6_final.gds $$step \
+	      > $(STEP_LOGS)/$$step.log 2>&1; then echo "PASS $$step" >> $(SUMMARY); else echo "FAIL $$step" >> $(SUMMARY); fi ) & \
+	done; wait
+	@for step in $(SIGNOFF_STEPS); do echo "== $$step"; tail -n 15 $(STEP_LOGS)/$$step.log; done
 	@echo "make signoff:"; cat $(SUMMARY)
-	@! grep -q '^FAIL' $(SUMMARY)
+	@test $$(grep -c '^PASS' $(SUMMARY)) -eq $(words $(SIGNOFF_STEPS))
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed
 SIGNOFF_ARGS ?=

@@ -158,7 +158,7 @@ targets:
 | `make picture` | layout picture of `build/flow/6_final.odb` as it stands, in `6_final.png` (900 x 700) and `6_final_small.png` (450 wide) beside it, with macros, cells coloured by unit, the clock tree, repair and hold buffers, the video band and its stages, pins and the M6 wires. It runs no flow stage and fails when the database is missing. `PICTURE_DB=` names another database, for example a placed one, and the pictures take its file name |
 | `make picture-gds` | the GDS view of M2 to M7 through klayout, in `build/flow/6_final_gds.png` (builds the GDS first) |
 | `make views` | hand-off views in `build/flow/views` (`doc/integration.rst`): database, GDS, abstract LEF, late and early timing models at SS, TT and FF, netlists with and without taps and fill, SPEF, the SDC of each mode at each corner and the pin order, then the views check and its self-test; `FINAL_DIR=folder` takes the final files of a finished run as they stand |
-| `make signoff` | everything to the GDS, then `signoff run` in full (both modes, IR from the bumps), the power ratios on the final netlist with extracted parasitics, the scan shift and four-state simulations and the floorplan check; a summary in `build/signoff_summary.txt`, failing if any step failed. `ECO=0` finishes without the ECO stage; `SIGNOFF_ARGS=--record` has `signoff` write `runs/signoff.csv` (the committed file is that output of run pass8) |
+| `make signoff` | everything to the GDS, then side by side `signoff run` in full (both modes, IR from the bumps), the power ratios on the final netlist with extracted parasitics, the scan shift and four-state simulations, the gating simulation and the floorplan check, each step's log in `build/signoff_steps`; a summary in `build/signoff_summary.txt`, failing if any step failed. `ECO=0` finishes without the ECO stage; `SIGNOFF_ARGS=--record` has `signoff` write `runs/signoff.csv` (the committed file is that output of run pass8) |
 | `make bench`, `mutants`, `coverage`, `early` | the `signoff` checks above, each with its own output folder under `build/signoff` |
 | `power/power_ratios.sh [DATABASE]` | the three power ratios and the SLVT share from gate-level activity |
 | `checks/scan_shift.sh [DATABASE]` | a shift through all sixteen scan chains of a database's netlist |
