@@ -8,6 +8,8 @@ set eco_hold_setup_room_ps 40
 set eco_port_tolerance_ps 30
 set eco_clock_rounds 8
 set eco_clock_room_ps 10
+# a clock buffer swapped for hold may take the port registers this far past the tolerance
+set eco_port_hold_room_ps 8
 # clock pins above this slew at SS get their leaf's driver one flavour faster (sign-off: 60 ps at TT, which
 # read 69.3 where SS read 72.9 on run pass8)
 set eco_clock_slew_ps 56
@@ -351,6 +353,85 @@ set slew_swaps [swap_slew_drivers 4]
 utl::report "eco: [llength [slew_violators]] pins over the slew limit after the swaps"
 set hold_swaps [expr {[worst_slack min] < 0 ? [swap_flavours hold 6 $eco_swap_paths] : 0}]
 utl::report "eco: $setup_swaps cells one flavour faster for setup, $slew_swaps for slew, $hold_swaps one flavour slower for hold"
+
+# the sum of the hold misses, in ps, over every endpoint that misses
+proc hold_misses {} {
+  set total 0.0
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+    set total [expr {$total - [get_property $path_end slack]}]
+  }
+  return $total
+}
+
+# the port registers' largest distance from the registers' mean arrival at SS
+proc port_spread {} {
+  global port_regs all_registers
+  set mean [mean_arrival $all_registers]
+  return [tcl::mathfunc::max {*}[lmap inst $port_regs {expr {abs([pin_arrival [plain_name $inst]/CLK] - $mean)}}]]
+}
+
+# hold misses whose data paths are all at the slowest flavour: the nearest clock buffer above the capturing
+# register not yet tried one flavour faster, a round at a time, kept only where setup stays at the margin (or
+# where it stood), the sum of hold misses falls and the port registers stay within the tolerance and a little
+# room; on run pass9's global route, tx5_ready reached u_sched5.tx_last through three RVT cells in 51 ps
+# at FF, against a capture clock 52 ps after the mean that the input budget counts from, and the resizer
+# left -15.8 ps there after twelve hold buffers; on that database's placement parasitics six such swaps
+# took hold from -14.1 to +0.5 ps
+proc hold_by_clock {rounds} {
+  global eco_setup_margin_ps eco_port_tolerance_ps eco_port_hold_room_ps
+  set kept 0
+  set tried [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set drivers [dict create]
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+      set pin [get_property $path_end endpoint]
+      if {[string first / [get_full_name $pin]] < 0} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      lassign [clock_path $inst] path port
+      foreach upper $path {
+        if {[clock_buffer $upper] && ![dict exists $tried [$upper getName]] \
+            && [flavour_step [[$upper getMaster] getName] faster] ne ""} {
+          dict set drivers [$upper getName] $upper
+          break
+        }
+      }
+    }
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    dict for {name driver} $drivers {
+      dict set tried $name 1
+      set master [$driver getMaster]
+      set target [flavour_step [$master getName] faster]
+      if {$target eq ""} {
+        continue
+      }
+      set setup_before [worst_slack max]
+      set hold_before [hold_misses]
+      set spread_before [port_spread]
+      $driver swapMaster [[ord::get_db] findMaster $target]
+      set setup_after [worst_slack max]
+      set hold_after [hold_misses]
+      set spread_after [port_spread]
+      if {$setup_after < min($setup_before, $eco_setup_margin_ps) || $hold_after >= $hold_before \
+          || $spread_after > max($spread_before, $eco_port_tolerance_ps + $eco_port_hold_room_ps)} {
+        $driver swapMaster $master
+      } else {
+        incr kept
+        utl::report [format "eco: %s one flavour faster for hold; hold misses %.2f to %.2f ps in all, setup %.2f to %.2f ps, port registers within %.1f ps" \
+          $name $hold_before $hold_after $setup_before $setup_after $spread_after]
+      }
+    }
+  }
+  return $kept
+}
+set hold_clock_swaps [expr {[worst_slack min] < 0 ? [hold_by_clock 8] : 0}]
+utl::report "eco: $hold_clock_swaps clock buffers one flavour faster for hold; setup [format %.2f [worst_slack max]] ps, hold [format %.2f [worst_slack min]] ps"
 
 # leakage recovery
 # the repairs before the route aimed at 25 ps of setup margin and 30% of slew margin with low-threshold cells,
