@@ -543,6 +543,15 @@ if {$setup_after < 0} {
 }
 utl::report "eco: $recovered cells one flavour slower for leakage; setup [format %.2f [worst_slack max]] ps, hold [format %.2f [worst_slack min]] ps"
 
+# clock pins: the largest slew at SS and the port registers' spread, for the record
+set clock_slew_worst 0.0
+foreach inst $all_registers {
+  set pin [get_pins "[plain_name $inst]/CLK"]
+  set clock_slew_worst [expr {max($clock_slew_worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+utl::report [format "eco: clock pins at most %.1f ps of slew at SS; port registers within %.1f ps of the registers' mean at SS" \
+  $clock_slew_worst [port_spread]]
+
 # reports
 # after some thousand swaps the session's incremental worst slack read -1,257 ps where every path group's
 # worst path met (run pass8's database, the recovery's first trial); the delays are found again first
