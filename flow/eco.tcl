@@ -348,12 +348,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/5_2_route.spef
 }
 
-set setup_swaps [swap_flavours setup 12 $eco_swap_paths]
-set slew_swaps [swap_slew_drivers 4]
-utl::report "eco: [llength [slew_violators]] pins over the slew limit after the swaps"
-set hold_swaps [expr {[worst_slack min] < 0 ? [swap_flavours hold 6 $eco_swap_paths] : 0}]
-utl::report "eco: $setup_swaps cells one flavour faster for setup, $slew_swaps for slew, $hold_swaps one flavour slower for hold"
-
 # the sum of the hold misses, in ps, over every endpoint that misses
 proc hold_misses {} {
   set total 0.0
@@ -369,6 +363,97 @@ proc port_spread {} {
   set mean [mean_arrival $all_registers]
   return [tcl::mathfunc::max {*}[lmap inst $port_regs {expr {abs([pin_arrival [plain_name $inst]/CLK] - $mean)}}]]
 }
+
+# setup misses that the flavours of their data paths cannot close: a clock buffer one flavour slower above the
+# capturing register or gate, or one faster above the launching register, the nearest not yet tried on each
+# side, kept only where the sum of setup misses falls, the sum of hold misses does not grow and the port
+# registers stay within the tolerance and a little room; on run pass9's routed wires the sink gates' enables
+# (u_cg_sink5.u_icg/ENA at -31.7 ps) come from the sequencer through seven cells against a gate clock 329 ps
+# ahead of the launching register's
+proc setup_misses {} {
+  set total 0.0
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+    set total [expr {$total - [get_property $path_end slack]}]
+  }
+  return $total
+}
+
+proc nearest_clock_buffer {pin direction tried} {
+  if {[string first / [get_full_name $pin]] < 0} {
+    return ""
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[$inst findITerm CLK] eq "NULL"} {
+    return ""
+  }
+  lassign [clock_path $inst] path port
+  foreach upper $path {
+    if {[clock_buffer $upper] && ![dict exists $tried "[$upper getName] $direction"] \
+        && [flavour_step [[$upper getMaster] getName] $direction] ne ""} {
+      return $upper
+    }
+  }
+  return ""
+}
+
+proc setup_by_clock {rounds} {
+  global eco_port_tolerance_ps eco_port_hold_room_ps
+  set kept 0
+  set tried [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+      set capture [nearest_clock_buffer [get_property $path_end endpoint] slower $tried]
+      if {$capture ne ""} {
+        lappend candidates [list $capture slower]
+        dict set tried "[$capture getName] slower" 1
+      }
+      set launch [nearest_clock_buffer [get_property $path_end startpoint] faster $tried]
+      if {$launch ne ""} {
+        lappend candidates [list $launch faster]
+        dict set tried "[$launch getName] faster" 1
+      }
+    }
+    if {[llength $candidates] == 0} {
+      break
+    }
+    foreach item $candidates {
+      lassign $item buffer direction
+      set master [$buffer getMaster]
+      set target [flavour_step [$master getName] $direction]
+      if {$target eq ""} {
+        continue
+      }
+      set setup_before [setup_misses]
+      if {$setup_before == 0} {
+        return $kept
+      }
+      set hold_before [hold_misses]
+      set spread_before [port_spread]
+      $buffer swapMaster [[ord::get_db] findMaster $target]
+      set setup_after [setup_misses]
+      set hold_after [hold_misses]
+      set spread_after [port_spread]
+      if {$setup_after >= $setup_before || $hold_after > $hold_before \
+          || $spread_after > max($spread_before, $eco_port_tolerance_ps + $eco_port_hold_room_ps)} {
+        $buffer swapMaster $master
+      } else {
+        incr kept
+        utl::report [format "eco: %s one flavour %s for setup; setup misses %.2f to %.2f ps in all, hold misses %.2f to %.2f, port registers within %.1f ps" \
+          [$buffer getName] $direction $setup_before $setup_after $hold_before $hold_after $spread_after]
+      }
+    }
+  }
+  return $kept
+}
+
+set setup_swaps [swap_flavours setup 12 $eco_swap_paths]
+set setup_clock_swaps [expr {[worst_slack max] < 0 ? [setup_by_clock 6] : 0}]
+utl::report "eco: $setup_clock_swaps clock buffers swapped for setup; setup [format %.2f [worst_slack max]] ps, hold [format %.2f [worst_slack min]] ps"
+set slew_swaps [swap_slew_drivers 4]
+utl::report "eco: [llength [slew_violators]] pins over the slew limit after the swaps"
+set hold_swaps [expr {[worst_slack min] < 0 ? [swap_flavours hold 6 $eco_swap_paths] : 0}]
+utl::report "eco: $setup_swaps cells one flavour faster for setup, $slew_swaps for slew, $hold_swaps one flavour slower for hold"
 
 # hold misses whose data paths are all at the slowest flavour: the nearest clock buffer above the capturing
 # register not yet tried one flavour faster, a round at a time, kept only where setup stays at the margin (or
