@@ -105,27 +105,32 @@ proc swap_flavours {kind rounds path_count} {
     if {[llength $paths] == 0} {
       break
     }
-    # the paths go stale once a cell is swapped, so the cells are chosen first
-    set done [dict create]
+    # the paths go stale once a cell is swapped, and a path of the hold search once the setup slack is asked
+    # for (on run pass9 reading the points of the next one stopped the session, signal 11 in
+    # PathExpanded::expand), so every path's output pins are read first and the cells chosen after
+    set pins {}
     foreach path_end $paths {
       foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} {
-          continue
+        if {[get_property $pin direction] eq "output" && [string first / [get_full_name $pin]] >= 0} {
+          lappend pins $pin
         }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {[dict exists $done [$inst getName]] || ![swappable $inst]} {
-          continue
-        }
-        if {$kind eq "hold" && [get_property $pin slack_max] < $eco_hold_setup_room_ps} {
-          continue
-        }
-        set target [flavour_step [[$inst getMaster] getName] [expr {$kind eq "setup" ? "faster" : "slower"}]]
-        if {$target eq "" || [set master [[ord::get_db] findMaster $target]] eq "NULL"} {
-          continue
-        }
-        dict set done [$inst getName] [list $inst $master]
       }
+    }
+    set done [dict create]
+    foreach pin $pins {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[dict exists $done [$inst getName]] || ![swappable $inst]} {
+        continue
+      }
+      if {$kind eq "hold" && [get_property $pin slack_max] < $eco_hold_setup_room_ps} {
+        continue
+      }
+      set target [flavour_step [[$inst getMaster] getName] [expr {$kind eq "setup" ? "faster" : "slower"}]]
+      if {$target eq "" || [set master [[ord::get_db] findMaster $target]] eq "NULL"} {
+        continue
+      }
+      dict set done [$inst getName] [list $inst $master]
     }
     dict for {name item} $done {
       lassign $item inst master
