@@ -141,3 +141,13 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - as pass8 (no wire changed)
      - as pass8
      - ``eco_trials.rst``
+   * - pass9
+     - 9dee2dd (clean clone) to the detailed route; ECO stage and after from a later commit
+     - detailed route; ECO stage running
+     - -31.65 on the routed wires before the ECO stage
+     - -229.6
+     - -15.65 (routed, FF)
+     - 0 (ten rounds)
+     - 0 router violations after nine rounds
+     - not yet measured
+     - ``pass9.rst``

@@ -68,6 +68,15 @@ SLVT share from 3.98% to 0.44%; the clock-pin slew (68.3 ps) and the 23 slew pin
 stayed, since they need the tree stage's and the route repair's changes, which only a
 new pass runs. These figures are trials, not a run of record.
 
+Run pass9 (`runs/pass9.rst`), a clean clone of commit 9dee2dd with the sequencer change
+and the tree and repair changes above, reached the detailed route with no violation
+(45,001 to 0 in nine rounds) from a global route with no overflow. On its routed wires
+setup stood at -31.65 ps, on the sink gates' enables, and hold at -15.65 ps, on an input
+path of three RVT cells, neither of which threshold-voltage swaps on the data path can
+close; the ECO stage therefore also swaps clock buffers for setup and hold (commits
+f563704 and 71bd7ba) and runs on that database now. No figure of run pass9 after the
+detailed route is final, and the table below still gives run pass8's.
+
 The hand-off views were written by `make views` from the final files of run second-pass
 and again from those of run pass4, not from those of runs pass7 or pass8; both times they
 passed the views check (37 of 37) and each corner's timing model matched the block's own
