@@ -147,7 +147,7 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - -31.65 on the routed wires before the ECO stage
      - -229.6
      - -15.65 (routed, FF)
-     - 0 (ten rounds)
+     - 0 after nine extra rounds
      - 0 router violations after nine rounds
      - not yet measured
      - ``pass9.rst``
