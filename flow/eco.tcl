@@ -520,7 +520,7 @@ proc hold_by_clock {rounds} {
   }
   return $kept
 }
-set hold_clock_swaps [expr {[worst_slack min] < 0 ? [hold_by_clock 16] : 0}]
+set hold_clock_swaps [expr {[worst_slack min] < 0 ? [hold_by_clock 8] : 0}]
 utl::report "eco: $hold_clock_swaps clock buffers one flavour faster for hold; setup [format %.2f [worst_slack max]] ps, hold [format %.2f [worst_slack min]] ps"
 
 # leakage recovery
