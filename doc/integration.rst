@@ -9,10 +9,9 @@ clocks and resets, and passes a 208-bit video bus through in three cycles. What 
 ports carry is specified in the Devonport-AUD interface specification. This document
 gives what the chip needs to place, connect, time and power the block.
 
-The figures below come from run second-pass, whose final files the views were written
-from, except the pins, which are those of run pass4, and the open items, which are those
-of run pass8, the latest routed database. The block is not signed off, and the items that are still open are
-listed at the end.
+The figures below come from run pass9, the layout of release 1.0, whose final files the
+views were written from. The block is not signed off, and the items that are still open
+are listed at the end.
 
 Hand-off views
 --------------
@@ -144,8 +143,8 @@ check, so the chip needs no relation between the two clocks.
      - 27 ps, 8 ps
 
 Each clock port drives the block's own tree. The port budgets count from the mean clock
-arrival at the port registers, which sign-off measured from the clock port with a
-``BUFx4_ASAP7_75t_R`` driving it (run second-pass):
+arrival at all registers of the clock, which sign-off measured from the clock port with a
+``BUFx4_ASAP7_75t_R`` driving it (run pass9):
 
 .. list-table::
    :header-rows: 1
@@ -155,17 +154,18 @@ arrival at the port registers, which sign-off measured from the clock port with 
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 576.4
-     - 423.0
-     - 339.0
+     - 528.2
+     - 396.8
+     - 323.6
    * - ``reg_clk``
-     - 140.6
-     - 101.9
-     - 80.6
+     - 139.3
+     - 101.7
+     - 81.5
 
 The chip's registers that talk to the block must be clocked at about the same time as
-the block's port registers, that is with the chip's tree up to the ``clk`` pin plus this
-mean, to get the budgets below. The timing models carry the same relation in their
+the block's registers, that is with the chip's tree up to the ``clk`` pin plus this
+mean, to get the budgets below. The block holds its port registers within 24.6 ps of
+that mean at SS, 33.2 ps at TT and 40.8 ps at FF (44.45 ps allowed). The timing models carry the same relation in their
 arcs, which count from the clock pin, and list the block's shortest and longest clock
 tree paths as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
@@ -200,7 +200,7 @@ resets bypass their synchronizers.
 Port timing budgets
 -------------------
 
-Every budget is an external delay from the mean clock arrival at the port registers, with
+Every budget is an external delay from the mean clock arrival at the registers, with
 0 as its minimum. A budget holds an input's launch outside the block and an output's
 capture outside. The neighbours are modelled as a ``BUFx4_ASAP7_75t_R`` driving every
 input and 5 fF on every output.
@@ -245,10 +245,11 @@ input and 5 fF on every output.
      - 4,000, bounded to 10,000
      - 2,500, bounded to 5,000
 
-The block does not meet every budget on run second-pass. At SS in ``func``, 160 inputs
-miss setup by up to 58.5 ps (``vid_in[21]`` into the first video stage) and 19 of 786
-outputs by up to 188 ps (``tx0_data[43]``), and ``tx0_ready`` misses hold at every corner
-(12.2 ps at SS, 1.6 ps at FF).
+On run pass9 the block meets every budget for setup at every corner in both modes. At FF
+one input misses hold: ``tx5_ready`` reaches ``u_sched5.tx_last`` 4.19 ps short (three
+endpoints, 6.4 ps in all), because that register's clock stands after the mean at FF
+and the path is three cells long; the chip can cover it with 5 ps of hold margin on
+``tx5_ready`` until the block closes it.
 
 Timing models
 -------------
@@ -261,7 +262,7 @@ clock pin and include the block's own tree, with extracted parasitics, and neith
 derates nor clock uncertainty. The chip applies its own. ``scan_en`` and ``scan_mode``
 have no arc, since the mode holds them at 0.
 
-.. list-table:: Clock tree paths of the models, shortest and longest, rise and fall (run second-pass)
+.. list-table:: Clock tree paths of the models, shortest and longest, rise and fall (run pass9)
    :header-rows: 1
 
    * - Clock
@@ -269,19 +270,19 @@ have no arc, since the mode holds them at 0.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 273 to 720
-     - 217 to 564
-     - 186 to 476
+     - 470 to 642
+     - 351 to 480
+     - 275 to 401
    * - ``reg_clk``
-     - 106 to 126
-     - 80 to 92
-     - 65 to 74
+     - 107 to 136
+     - 81 to 98
+     - 66 to 77
 
 The late file of each corner holds the longest
 clock-to-output and the early file the shortest. A minimum analysis at the chip must read the early file, because a
 clock-to-output arc has one value and the longest path would hide a hold miss. On run
-second-pass the two differ by up to 29 ps at FF (``scan_out[14]``) and 175 ps at SS
-(``tx0_data[43]``).
+pass9 the largest table entries of the two differ by up to 37 ps at SS (``scan_out[3]``),
+28 ps at TT and 23 ps at FF (``scan_out[14]``).
 The clock-to-output tables are the block's own paths at each load of the table, since
 OpenROAD's model leaves out the wire between a port's driver and its pin. The run
 record of the views compares every arc with the block's own timing at its corner.
@@ -305,36 +306,41 @@ each) leave the rest of the period to the block.
 Scan
 ----
 
-The block has 16 scan chains through 14,050 scan flops. Chain n runs from ``scan_in[n]``
+The block has 16 scan chains through 14,912 scan flops. Chain n runs from ``scan_in[n]``
 to ``scan_out[n]``. ``scan_mode`` selects the raw resets in place of their synchronizers,
 and ``scan_en`` makes every scan flop take its scan input and opens every clock gate. In
 functional operation both must be 0, ``scan_in`` is then ignored and ``scan_out`` carries
 no defined value. Mode ``shift`` times both clocks at 5 ns (200 MHz) with ``scan_en`` and
 ``scan_mode`` at 1.
 
-.. list-table:: Chains on run second-pass
+.. list-table:: Chains on run pass9
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops each
      - Polarity at ``scan_out``
-   * - 0 to 13
+   * - 0, 2, 4, 6, 8, 10, 12
      - ``clk``
-     - 931
+     - 988
+     - in phase
+   * - 1, 3, 5, 7, 9, 11, 13
+     - ``clk``
+     - 989
      - inverted
    * - 14
      - ``clk``
-     - 932
-     - in phase
+     - 989
+     - inverted
    * - 15
      - ``reg_clk``
      - 84
      - in phase
 
 The first stage of each reset synchronizer is on no chain. The chains were found and
-shifted in the netlist of run second-pass by the project's scan shift check, with no
-mismatch. Shift timing has a hold miss of 57 ps at FF on that run (see open items).
+shifted in the netlist of run pass9 by the project's scan shift check (17,760 bits, no
+mismatch). Mode ``shift`` meets setup at every corner; its hold carries the same 4.19 ps
+miss at FF as mode ``func`` (see open items).
 
 Power
 -----
@@ -364,11 +370,10 @@ one feed point on M9 at each. The chip must place a bump of the right rail over 
 them. The ``VSS`` straps at x 214.66 and y 164.66 were not fed.
 
 Full load (eight channels at 192 kHz, every sink at eight channels and 4:1) drew
-22.49 mW at TT on run second-pass, 17.62 mW of it in the SRAM macros at the
-specification's fixed figures. At 0.7 V that is 32.1 mA on each rail, or 2.7 mA a bump
-(the largest branch current of the analysis was 2.67 mA on ``VDD``).
+22.66 mW at TT on run pass9, 17.63 mW of it in the SRAM macros at the specification's
+fixed figures. At 0.7 V that is 32.4 mA on each rail, or 2.7 mA a bump.
 
-.. list-table:: Static IR drop from the bumps, run second-pass
+.. list-table:: Static IR drop from the bumps, run pass9
    :header-rows: 1
 
    * - Rail
@@ -376,18 +381,18 @@ specification's fixed figures. At 0.7 V that is 32.1 mA on each rail, or 2.7 mA 
      - At 1.25 times full load
      - Worst point
    * - ``VDD``
-     - 11.7 mV (1.67%)
-     - 2.08%
-     - ``u_fifo`` macro (6.34, 121.82 um)
+     - 12.8 mV (1.82%)
+     - 2.28%
+     - ``u_fifo`` macro (6.34, 148.18 um)
    * - ``VSS``
-     - 8.56 mV (1.22%)
-     - 1.53%
-     - clock buffer at (208.49, 97.20 um)
+     - 12.0 mV (1.72%)
+     - 2.15%
+     - ``u_fifo`` macro (6.34, 147.79 um)
 
 Static drop scales with current, so the figure at 1.25 times full load is 1.25 times the
 measured one. The specification allows 3% per rail at 1.25 times full load for the chip
-and block together. The block uses at most 2.08% of it from its bumps down, which leaves
-0.92% for the package, the bumps and the chip grid above them.
+and block together. The block uses at most 2.28% of it from its bumps down, which leaves
+0.72% for the package, the bumps and the chip grid above them.
 
 SRAM macros
 -----------
@@ -407,28 +412,24 @@ for them, and sign-off judges them by their LEF pins.
 Open items
 ----------
 
-The block is not signed off. These items of sign-off stay open on run pass8, the
-latest routed database, each with its figure. The views were last written from run
-pass4 (Hand-off views run record, section Run pass4); run pass8 keeps its floorplan and
-pin order, so its pins stand where the table above gives them, but its views have not
-been written.
+The block is not signed off. These items of sign-off stay open on run pass9, the
+layout of release 1.0, each with its figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on run pass8
-   * - clocks
-     - port registers up to 52.3 ps from the mean at SS on 274 of 1,076 (44 allowed),
-       within at TT and FF; clock-pin slew up to 69.3 ps at TT on 5 of 14,857 pins (60
-       allowed)
-   * - slew and load
-     - 23 pins over the slew limit at SS, 12 at TT and 17 at FF, none over capacitance
+     - Figure on run pass9
+   * - hold
+     - 4.19 ps short at FF in both modes on three endpoints, ``tx5_ready`` to
+       ``u_sched5.tx_last`` (see Port timing budgets); setup met at every corner
+   * - clock-pin slew
+     - up to 104.2 ps at TT on 6 of 14,914 clock pins (60 allowed), all on one sequencer
+       leaf, ``clkbuf_1_1__f__060300_``; the port registers are within the 44.45 ps
+       at every corner
    * - standard-cell power ratios
-     - idle 24.7% and two sinks 58.6% of 969.6 uW (15% and 35% allowed)
+     - idle 29.0% and two sinks 51.6% of 1,057.1 uW (15% and 35% allowed)
 
-Setup and hold are met at every corner in both modes, routing, DRC and LVS pass, and
-static IR drop is 1.82% on the worst rail.
-
-Until these close, the views are for floorplanning, grid planning and early timing of
-the chip, and the timing models will change with the repairs.
+Slew and load, routing, DRC, LVS and static IR pass. Until the open items close, the
+views are for floorplanning, grid planning and early timing of the chip, and the timing
+models will change with the repairs.

@@ -1167,9 +1167,14 @@ which the walk over enabled sinks cuts by 44%, and the units' 6% more cost nothi
 sinks would come to 43.0%. The walk over enabled sinks therefore leaves the two-sink
 ratio at about 43% or more, and misses 35% on its own. The rest must come from idle and from the
 shared work above. The figure is a projection from open cycles in the RTL bench, and no
-layout has measured it yet. On run pass8, before that change, full load was 969.6 uW,
-idle 24.7% and two sinks 58.6%; idle there is mostly leakage (105.0 of 239.0 uW), which
-the repairs and swaps after the tree raise as they make cells faster.
+layout had measured it then. On run pass8, before that change, full load was 969.6 uW,
+idle 24.7% and two sinks 58.6%; idle there was mostly leakage (105.0 of 239.0 uW), which
+the repairs and swaps after the tree raise as they make cells faster. Run pass9, with the
+change and the ECO stage's leakage recovery, measured full load at 1,057.1 uW, two sinks
+at 51.6% and idle at 29.0%: leakage fell to 50.6 uW in idle, but the clock buffers that
+switch in idle rose from 92.5 to 216.4 uW, in the shared trunk and its delay chain
+(206.5 uW, of which 102.1 uW in 17 buffers of the video branch that now also drive other
+registers), whose cause is not yet found (Ninth pass run record, Power).
 
 The video pipe is the video team's. It consists of the three register stages of
 ``u_video``, the clock buffers and inverters whose whole fanout is video flops, and

@@ -142,12 +142,12 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - as pass8
      - ``eco_trials.rst``
    * - pass9
-     - 9dee2dd (clean clone) to the detailed route; ECO stage and after from a later commit
-     - detailed route; ECO stage running
-     - -31.65 on the routed wires before the ECO stage
-     - -229.6
-     - -15.65 (routed, FF)
+     - 9dee2dd (clean clone) to the detailed route; ECO stage and after from cba5cb9
+     - GDS, views and a full ``make signoff``; SIGNOFF OPEN (slack, clocks)
+     - +0.57 (sign-off, SS, func); -31.65 routed before the ECO stage
+     - 0
+     - -4.19 (sign-off, FF, 3 endpoints)
      - 0 after nine extra rounds
-     - 0 router violations after nine rounds
-     - not yet measured
+     - 0 router violations after nine rounds; routing, drc and lvs PASS
+     - 12,879 in sign-off's cell area
      - ``pass9.rst``

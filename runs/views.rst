@@ -252,3 +252,22 @@ checks::
 
 The figures of the tables above stay those of run second-pass; the port timing of run
 pass4 is in its sign-off record (``pass4.rst``).
+
+Run pass9
+---------
+
+``make views FINAL_DIR=/var/cache/devonport/pass9/flow`` in run pass9's clone at commit
+cba5cb9 wrote every view from the final files of release 1.0's layout (1,541 s)::
+
+    views check: 37 checks, 0 failed
+    model compare build/flow/views/devonport_aud_ss.lib: 1474 arcs, 0 failed
+    model compare build/flow/views/devonport_aud_tt.lib: 1474 arcs, 0 failed
+    model compare build/flow/views/devonport_aud_ff.lib: 1474 arcs, 0 failed
+    views-check-selftest: the check failed as it should
+    views-check-selftest: the comparison failed as it should
+
+The models' clock tree paths run from 470 to 642 ps at SS, 351 to 480 ps at TT and 275
+to 401 ps at FF for ``clk``. The largest table entries of the late and the early files
+differ by up to 37 ps at SS (``scan_out[3]``), 28 ps at TT and 23 ps at FF
+(``scan_out[14]``), a comparison of the two files' largest values per output (a
+scratch script, not committed).

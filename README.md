@@ -8,7 +8,7 @@ with a lower rate ceiling, and hands each transmit link finished sample packets 
 corrected channel status and BCH parity. A 208-bit video bus crosses the block in
 exactly three register stages.
 
-![routed layout of run pass8, cells coloured by unit](runs/pass8_small.png)
+![routed layout of run pass9, cells coloured by unit](runs/pass9_small.png)
 
 The specification is in `doc/`: `interface.rst` (ports, packets, registers, arithmetic,
 resets), `plan.rst` (units, memories, frame schedule and budget cases, clocking,
@@ -16,7 +16,59 @@ floorplan, budgets) and `design_review.rst` (review findings and the runs that c
 them). `integration.rst` gives the chip team the hand-off views, pins, clocks, budgets
 and grid. Run records are in `runs/`.
 
-## Status
+| Target | Specification | Measured on run pass9 | Source |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C with OCV | 889 ps | met in `func` and `shift` at SS, TT and FF (+0.57 ps at SS; -31.65 ps on the routed wires before the ECO stage) | `signoff` slack |
+| hold at FF | met | **missed** by 4.19 ps at FF in both modes (3 of 30,811 endpoints, 6.4 ps in all, `tx5_ready` to `u_sched5.tx_last`); met at SS and TT | `signoff` slack |
+| scan shift at 200 MHz | met | met in `shift` at every corner for setup; hold as above | `signoff` slack |
+| port registers within 5% of the period of the mean | 44 ps | 24.6 ps at SS, 33.2 ps at TT, 40.8 ps at FF, none of 1,078 over (run pass8 52.3 ps at SS) | `signoff` clocks |
+| clock-pin slew at TT | 60 ps | **missed**: 104.2 ps on 6 of 14,914 pins, all on one sequencer leaf (run pass8 69.3 ps on 5) | `signoff` clocks |
+| slew and load | Liberty and SDC limits | none over at any corner (run pass8: 23 pins at SS) | `signoff` electrical |
+| comparison with the RTL, equivalence, constraints, exceptions, SDC, crossings, gate-level simulation, macros, grid, placement, corners, parasitics | signoff checks | PASS | `signoff` |
+| routing | no marker | 0 violations after the detailed route (45,001 to 0 in nine rounds); routing check PASS | detailed route and `signoff` routing |
+| DRC | no error class beyond a stock block's | 0 judged markers (54,694 in the rules that stock blocks break) | `signoff` drc |
+| LVS | clean | PASS (metal and vias traced to the cells' pins; the kit has no LVS deck) | `signoff` lvs |
+| static IR drop | at most 3% at 1.25 times full load (2.4% locked) | 1.82% (12.8 mV) on `VDD` and 1.72% on `VSS` at 22.66 mW full-load power | `signoff` power and ir |
+| die area | 35,950 to 36,700 um2 (locked) | 36,317 um2 | `signoff` goals |
+| starting utilization | 53% | 53.0% for the synthesis at RTL freeze; 54.4% for run pass9's synthesis in the same outline | floorplan check |
+| SLVT share | at most 35% of cells | 0.38% on the final netlist (run pass8 3.98%) | `power/power_ratios.sh` |
+| standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load, video pipe left out | full load 1,057.1 uW; idle 306.1 uW (29.0%) and two sinks 545.7 uW (51.6%), **missed** (run pass8 969.6 uW, 24.7% and 58.6%) | `power/power_ratios.sh` on the final netlist with extracted parasitics; `runs/pass9.rst` |
+| frame latency | at most 1,300 cycles | 1,145 cycles, the largest over all bench runs, the figure that `signoff`'s goal judges (`bench_max_frame_latency_cycles`, PASS); the full-load run alone reaches 458 (`bench_frame_latency_cycles`, the figure kept in `runs/signoff.csv`) | `signoff` goals |
+| bench on RTL | every run passes | 16 of 16 items, every run passing; gate-level simulation PASS (24 of 24 items) | `signoff` bench and gatesim |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `signoff` coverage |
+| mutants | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 of control (95%), the same four survivors as run pass8 | `signoff` mutants |
+| clock gate timing | the plan's gate timing table | every rule holds in every bench run | `make gating` in `make signoff` |
+| cell count | planned 48,000 (check allows 96,000) | 66,887 after synthesis; size check PASS | `signoff` size |
+| scan chains | 16 chains flush | 16 of 16, no mismatch | `checks/scan_shift.sh` in `make signoff` |
+| no unknown control output after reset | four-state simulation | none unknown | `checks/four_state.sh` in `make signoff` |
+| macros enabled only on access, none in idle | assertion in the top | holds in every bench run | `signoff` bench |
+
+## Release 1.0
+
+Release 1.0 is this commit's layout, run pass9 (`runs/pass9.rst`), and it is **not
+signed off**: `signoff` gave **SIGNOFF OPEN, 26 checks passed and none failed**. Open are
+`slack` (hold 4.19 ps short at FF on one input path) and `clocks` (clock-pin slew
+104.2 ps at TT on one leaf), and of the project's own checks the power ratios (idle
+29.0%, two sinks 51.6%); the other steps of `make signoff` passed, and `electrical`
+passed for the first time. Each miss is listed in `signoff/pending` with its figure,
+cause and the attempts made. `signoff run --release`
+was not run, since it needs every check passed.
+
+Run pass9 was `make route` on a clean clone of commit 9dee2dd, then `make signoff
+SIGNOFF_ARGS=--record` in that clone brought to commit cba5cb9, whose scripts before the
+ECO stage are those of 9dee2dd, so the stage stamps, which hash every input, kept every
+stage up to the detailed route as it stood. This commit has cba5cb9's scripts for every
+stage; it adds only documents, `runs/signoff.csv` and `signoff/pending`, whose three
+rows, for the same items, were in that clone's working tree when the run started and
+whose texts were brought to the run's figures after it. A `make signoff` from a clean
+checkout of this commit, which takes about six hours, has not been run; it is the one
+step of the release that is still open.
+
+The hand-off views were written by `make views FINAL_DIR=` from run pass9's final files
+and passed the views check (37 of 37) and the model comparison on all 1,474 arcs at each
+corner (`runs/views.rst`). The figures of `doc/integration.rst` come from run pass9.
+
+## Status and history
 
 The RTL was frozen at commit 03e59d1. Every later RTL change has a reason from a
 report, a review or a failing test: registered history and coefficient reads and
@@ -29,99 +81,24 @@ cycles only for enabled sinks (the sequencer gate's open cycles in run pass7,
 from the power breakdown, which had only left the units of disabled sinks idle while each
 coefficient word still served four sinks. CI runs the coverage check from the freeze on.
 
-Run pass8 (`runs/pass8.rst`) is the latest layout: `make route` on a clean clone of
-commit 6f7548d, then the ECO stage and the stages after it from commit 2bbdffb, whose
-scripts before the ECO stage are those of 6f7548d. It adds to run pass7 the island's leaf
-fed from the port's buffer, the port registers balanced against their own mean at the tree
-stage (`runs/clock_tree.rst`), margins in the repairs on global-route parasitics (slew
-and capacitance 20%, setup 25 ps, hold 20 ps), and an ECO stage that changes no wire. Its
-detailed route ended with **no violation** after eight rounds (42,590 to 0). On the
-routed wires setup was at -47.2 ps and hold at +4.35 ps; the ECO stage then swapped 358
-cells of the setup paths one threshold-voltage flavour faster (setup +5.2 ps) and the
-drivers of 126 nets over the slew limit (358 pins to 23), keeping every footprint and
-wire. Every attempt to route ECO changes among the old wires blew up (about two million
-violations in the first round, three tries on runs pass7 and pass8, each with cells that
-the resizer had swapped), which is why the stage now makes its own swaps and routes
-nothing. `signoff` ran in full on the final database: **SIGNOFF OPEN**, 26 checks passed, none failed.
-`slack`, `routing`, `drc` and `lvs` pass, with setup and hold met in both modes at every
-corner for the first time; `clocks` and `electrical` stay open with their figures in
-`signoff/pending`. The design is **not signed off**. The project's own checks on the
-same netlist and routing (the final database of commit 6370630's ECO stage, whose swaps
-are the same): scan shift, four-state, gating and floorplan check PASS, power ratios FAIL.
-An earlier ECO stage (commit 6370630), which extracted the routed wires in its own
-session and then wrote its database, failed `routing`, `drc` and `lvs` on the same
-routing, because extraction drops the router's patches; commit 2bbdffb extracts in a
-child session.
+Run pass8 (`runs/pass8.rst`), on the RTL before the downmix over enabled sinks, was the
+first layout with setup and hold met in both modes at every corner (SIGNOFF OPEN, 26
+passed; `clocks` and `electrical` open). Run pass9 runs the current RTL and adds the port
+balance aimed at the registers' mean and the cut of wide leaves at the tree stage
+(`runs/clock_tree.rst`), 30% slew margin in the repairs on global-route parasitics, and an
+ECO stage that changes no wire: it balances the port registers on the routed wires by
+swapping clock buffers one threshold-voltage flavour faster or slower, swaps clock
+buffers for the setup and hold misses that the data paths' flavours cannot close, reads
+the SDC again after its clock swaps, and recovers leakage (`runs/eco_trials.rst`,
+`runs/pass9.rst`). Against run pass8, the slew pins went from 23 to none and the port
+registers from 52.3 to 24.6 ps at SS, and the leakage in idle from 105.4 to 50.6 uW; one
+input path now misses hold at FF, one leaf's clock pins are slower, and the clock
+buffers that switch in idle rose from 92.5 to 216.4 uW, so the idle ratio rose from
+24.7% to 29.0% while two sinks fell from 58.6% to 51.6%. Every attempt to route ECO
+changes among the old wires blew up (about two million violations in the first round,
+three tries on runs pass7 and pass8), which is why the ECO stage makes only swaps.
 
-Since run pass8 the sequencer's downmix runs only for the enabled sinks (merged after
-that run, `runs/sequencer_sinks.rst`); no layout has run it yet. The tree stage now
-balances the port registers against the mean arrival of all registers, from which the
-port budgets count and sign-off measures them, and cuts leaves wider than 40 um in two
-(commit 9dee2dd, `runs/clock_tree.rst`); the repair on global-route parasitics keeps
-30% of slew margin. The ECO stage (commit d7a7b4f) moves port registers on the routed
-wires by swapping clock buffers one flavour faster or slower, reads the SDC again after
-those swaps, and then makes SLVT and LVT cells with room one flavour slower. On run
-pass8's routed database (`runs/eco_trials.rst`) it brought sign-off's port skew to
-26.8, 28.4 and 29.8 ps at SS, TT and FF with setup (+5.21 ps) and hold (+5.11 ps) met,
-and in its first trial idle power from 239.4 to 182.8 uW (19.7% of 928.8 uW) and the
-SLVT share from 3.98% to 0.44%; the clock-pin slew (68.3 ps) and the 23 slew pins
-stayed, since they need the tree stage's and the route repair's changes, which only a
-new pass runs. These figures are trials, not a run of record.
-
-Run pass9 (`runs/pass9.rst`), a clean clone of commit 9dee2dd with the sequencer change
-and the tree and repair changes above, reached the detailed route with no violation
-(45,001 to 0 in nine rounds) from a global route with no overflow. On its routed wires
-setup stood at -31.65 ps, on the sink gates' enables, and hold at -15.65 ps, on an input
-path of three RVT cells, neither of which threshold-voltage swaps on the data path can
-close; the ECO stage therefore also swaps clock buffers for setup and hold (commits
-f563704 and 71bd7ba) and runs on that database now. No figure of run pass9 after the
-detailed route is final, and the table below still gives run pass8's.
-
-The hand-off views were written by `make views` from the final files of run second-pass
-and again from those of run pass4, not from those of runs pass7 or pass8; both times they
-passed the views check (37 of 37) and each corner's timing model matched the block's own
-port timing on all 1,474 arcs (`runs/views.rst`). They are views of a block that is not
-signed off, and no release has been made.
-
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with OCV | 889 ps | met in `func` and `shift` at SS, TT and FF (routed -47.2 ps before the ECO stage's 358 threshold-voltage swaps) | `signoff` slack, run pass8 |
-| hold at FF | met | met at FF, TT and SS in both modes (+4.35 ps in the flow's own timing) | `signoff` slack, run pass8 |
-| scan shift at 200 MHz | met | met in `shift` at every corner | `signoff` slack, run pass8 |
-| port registers within 5% of the period of the mean | 44 ps | 52.3 ps at SS (274 of 1,076, `u_video.stage3_q` late), within at TT and FF; run pass7 92.4 ps | `signoff` clocks, run pass8 |
-| clock-pin slew at TT | 60 ps | 69.3 ps (5 of 14,857 pins); run pass7 82.1 ps (13) | `signoff` clocks, run pass8 |
-| comparison with the RTL, equivalence, constraints, exceptions, SDC, crossings, gate-level simulation, macros, grid, placement, corners, parasitics, power, IR | signoff checks | PASS | `signoff`, run pass8 |
-| routing | no marker | 0 violations after the detailed route (42,590 to 0 in eight rounds); routing check PASS | detailed route and `signoff` routing, run pass8 |
-| DRC | no error class beyond a stock block's | 0 judged markers (52,508 in 17 rules that stock blocks break; 75 of 374 windows) | `signoff` drc, run pass8 |
-| LVS | clean | PASS (metal and vias traced to the cells' pins; the kit has no LVS deck) | `signoff` lvs, run pass8 |
-| slew and load | Liberty and SDC limits | 23 pins over slew at SS (worst 0.344 ns), 12 at TT, 17 at FF; none over capacitance; run pass7 3,402 at SS | `signoff` electrical, run pass8 |
-| static IR drop | at most 3% at 1.25 times full load (2.4% locked) | 1.82% (12.7 mV) on the worst rail at 22.6 mW full-load power | `signoff` power and ir, run pass8 |
-| die area | 35,950 to 36,700 um2 (locked) | 36,317 um2 | `signoff` goals, run pass8 |
-| starting utilization | 53% | 53.0% for the synthesis at RTL freeze; 54.3% for run pass8's synthesis in the same outline | floorplan check, run pass8 |
-| SLVT share | at most 35% of cells | 3.98% on the final netlist | `power/power_ratios.sh`, run pass8 |
-| standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load, video pipe left out | full load 969.6 uW; idle 24.7%, two sinks 58.6% (missed); run pass7 963.4 uW, 23.9% and 58.0% | `power/power_ratios.sh` on run pass8's final netlist with extracted parasitics; `runs/pass8.rst` |
-| frame latency | at most 1,300 cycles | 1,145 cycles, the largest over all bench runs (case F in `test=budget_2`), the figure that `signoff`'s goal judges (`bench_max_frame_latency_cycles`, PASS); the full-load run alone reaches 458 (`bench_frame_latency_cycles`, the figure kept in `runs/signoff.csv`) | `signoff` goals, run pass8; `make bench`, commit 190e246 |
-| bench on RTL | every run passes | 16 of 16 items, every run passing; gate-level simulation PASS | `make bench`, commit 190e246; `signoff` bench and gatesim, run pass8 |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `make coverage`, commit 190e246 |
-| mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 | `signoff` mutants, run pass8; `make mutants`, commit 190e246 |
-| clock gate timing | the plan's gate timing table | every rule holds in every bench run; each rule fails on its faulty RTL copy | `make gating`, commit 190e246; `make gating-selftest`, commit 06aecf2 |
-| cell count | planned 48,000 (check allows 96,000) | 66,840 after synthesis; size check PASS | `signoff`, run pass8 |
-| scan chains | 16 chains flush | 16 of 16, 17,689 bits shifted with no mismatch | `checks/scan_shift.sh`, run pass8 |
-| no unknown control output after reset | four-state simulation | none unknown | `checks/four_state.sh` beside run pass8 (RTL of commit 6370630), and on the RTL of commit 190e246 |
-| macros enabled only on access, none in idle | assertion in the top | holds in every bench run | `make bench` |
-
-Open items, each in `signoff/pending` with its figure: 23
-pins over the slew limit at SS; the video pipe's third stage 52.3 ps after the port
-registers' mean at SS, and five clock pins over 60 ps at TT. Both power ratios miss: on
-run pass8's final netlist idle is 24.7% and two sinks 58.6% of 969.6 uW. Idle is now
-mostly leakage (105.0 of 239.0 uW) and the shared clock (91.1 uW); two sinks is set by
-the sequencer's branch, whose gate was open in 27,968 cycles of the two-sink window
-against 31,520 at full load, because the downmix read the coefficients of four sinks
-whenever one of them was enabled. Since commit 82bf218 the downmix runs only for enabled
-sinks, and in the RTL bench the gate is open in 15,680 cycles of the two-sink window
-(49.7% of full load); no layout has run it yet. Even so the plan projects two sinks at
-43% or more, because idle alone is 24.7% and the decimation and packet work of each
-frame stays (plan, Power and IR budget). Four
+Four
 mutants survive that no port-level check can catch (state that a reset of the specified
 length clears, read order, an unused value). The assembler's sink-activity survivor
 fails `make gating`, which holds every gate enable to the plan's gate timing table in
@@ -167,7 +144,7 @@ targets:
 | `make picture` | layout picture of `build/flow/6_final.odb` as it stands, in `6_final.png` (900 x 700) and `6_final_small.png` (450 wide) beside it, with macros, cells coloured by unit, the clock tree, repair and hold buffers, the video band and its stages, pins and the M6 wires. It runs no flow stage and fails when the database is missing. `PICTURE_DB=` names another database, for example a placed one, and the pictures take its file name |
 | `make picture-gds` | the GDS view of M2 to M7 through klayout, in `build/flow/6_final_gds.png` (builds the GDS first) |
 | `make views` | hand-off views in `build/flow/views` (`doc/integration.rst`): database, GDS, abstract LEF, late and early timing models at SS, TT and FF, netlists with and without taps and fill, SPEF, the SDC of each mode at each corner and the pin order, then the views check and its self-test; `FINAL_DIR=folder` takes the final files of a finished run as they stand |
-| `make signoff` | everything to the GDS, then side by side `signoff run` in full (both modes, IR from the bumps), the power ratios on the final netlist with extracted parasitics, the scan shift and four-state simulations, the gating simulation and the floorplan check, each step's log in `build/signoff_steps`; a summary in `build/signoff_summary.txt`, failing if any step failed. `ECO=0` finishes without the ECO stage; `SIGNOFF_ARGS=--record` has `signoff` write `runs/signoff.csv` (the committed file is that output of run pass8) |
+| `make signoff` | everything to the GDS, then side by side `signoff run` in full (both modes, IR from the bumps), the power ratios on the final netlist with extracted parasitics, the scan shift and four-state simulations, the gating simulation and the floorplan check, each step's log in `build/signoff_steps`; a summary in `build/signoff_summary.txt`, failing if any step failed. `ECO=0` finishes without the ECO stage; `SIGNOFF_ARGS=--record` has `signoff` write `runs/signoff.csv` (the committed file is that output of run pass9) |
 | `make bench`, `mutants`, `coverage`, `early` | the `signoff` checks above, each with its own output folder under `build/signoff` |
 | `power/power_ratios.sh [DATABASE]` | the three power ratios and the SLVT share from gate-level activity |
 | `checks/scan_shift.sh [DATABASE]` | a shift through all sixteen scan chains of a database's netlist |
