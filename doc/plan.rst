@@ -1173,8 +1173,9 @@ the repairs and swaps after the tree raise as they make cells faster. Run pass9,
 change and the ECO stage's leakage recovery, measured full load at 1,057.1 uW, two sinks
 at 51.6% and idle at 29.0%: leakage fell to 50.6 uW in idle, but the clock buffers that
 switch in idle rose from 92.5 to 216.4 uW, in the shared trunk and its delay chain
-(206.5 uW, of which 102.1 uW in 17 buffers of the video branch that now also drive other
-registers), whose cause is not yet found (Ninth pass run record, Power).
+(206.5 uW, of which 102.1 uW in 17 buffers of the video branch, which the power script
+counts with the standard cells because one video leaf was left without a load when the
+island's registers moved off it; Ninth pass run record, Power).
 
 The video pipe is the video team's. It consists of the three register stages of
 ``u_video``, the clock buffers and inverters whose whole fanout is video flops, and

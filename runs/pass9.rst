@@ -210,14 +210,23 @@ idle more than doubled:
   cells and 62.3 uW), and its ungated delay chain, 25 cells and 55.3 uW (pass8 11 cells
   and 20.2 uW);
 - among them 17 buffers of the video branch's upper tree (``clkbuf_regs_0_clk``,
-  ``clkbuf_0_clk_regs`` and those below them, 102.1 uW), which on run pass9 drive other
-  registers as well as video flops, so the power script, which leaves out only the
-  buffers whose whole fanout is video flops, counts them with the standard cells (pass8
-  left out 69 video clock buffers, pass9 51).
+  ``clkbuf_0_clk_regs`` and those below them, 102.1 uW), which on run pass9 also drive an
+  empty leaf (below), so the power script, which leaves out only the buffers whose whole
+  fanout is video flops, counts them with the standard cells (pass8 left out 69 video
+  clock buffers, pass9 51).
 
-The cause of both is not yet found; the port balance's removal of chain stages and the
-clock-side swaps of the ECO stage changed these branches, and the tree stage's figures
-were not compared with run pass8's branch by branch. Two sinks fell from 58.6% to 51.6%
+The second has a cause, found after the run on the tree and final databases (a scratch
+query, not committed): ``clkbuf_leaf_17_clk_regs``, a leaf of the video tree, drives
+nothing from the tree stage on (the only clock buffer without a load on either
+database). The tree builder had clustered only always-on island registers on that leaf
+of the video tree (no cut of wide leaves touched it: no copy hangs on its parent), and
+once the island's registers moved to their own leaf it was left empty; its repeater
+``clkrep_57`` and every buffer above it then no longer served video flops alone, and the
+power script counted them with the standard cells. Run pass8's final database, with the RTL before
+the downmix change, has no clock buffer without a load. The empty leaf and its repeater draw 19.6 uW in idle of
+their own. The fix is at the tree stage: clock buffers left without a load are taken
+out after the island's move, which needs a new pass. The rise in the trunk itself has
+no cause found yet. Two sinks fell from 58.6% to 51.6%
 with the downmix over enabled sinks (sequencer 178.1 uW at full load, 76.2 uW with two
 sinks).
 
@@ -238,7 +247,8 @@ Misses and weaknesses
   stage for the slow corner, and at the global-route repair, which did not lengthen the
   three-cell path.
 - Clock-pin slew 104.2 ps at TT on one leaf that the cut of wide leaves did not take.
-- Idle power rose (above); the leakage fell as planned.
+- Idle power rose (above): an empty video leaf that the tree stage left behind, and a
+  trunk that grew for reasons not found; the leakage fell as planned.
 - The global-route stage spent about 100 minutes in a hold repair that gained little.
 - The ECO stage's clock-side swaps are judged by the flow's slow and fast corners alone;
   sign-off's FF port skew (40.8 ps) is closer to its limit than the flow's SS figure.

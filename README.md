@@ -94,7 +94,10 @@ the SDC again after its clock swaps, and recovers leakage (`runs/eco_trials.rst`
 registers from 52.3 to 24.6 ps at SS, and the leakage in idle from 105.4 to 50.6 uW; one
 input path now misses hold at FF, one leaf's clock pins are slower, and the clock
 buffers that switch in idle rose from 92.5 to 216.4 uW, so the idle ratio rose from
-24.7% to 29.0% while two sinks fell from 58.6% to 51.6%. Every attempt to route ECO
+24.7% to 29.0% while two sinks fell from 58.6% to 51.6%. Of that rise, 102.1 uW are the
+video branch's upper buffers, which the power script counts with the standard cells
+because the tree stage left one video leaf without a load once the always-on island's
+registers moved off it (`runs/pass9.rst`, Power). Every attempt to route ECO
 changes among the old wires blew up (about two million violations in the first round,
 three tries on runs pass7 and pass8), which is why the ECO stage makes only swaps.
 
