@@ -136,7 +136,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
 
 cts: $(FLOW_DIR)/4_cts.odb
 
-$(FLOW_DIR)/5_1_grt.stamp: FORCE $(FLOW_COMMON) flow/global_route.tcl $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/5_1_grt.stamp: FORCE $(FLOW_COMMON) flow/global_route.tcl flow/hold_cells.tcl $(FLOW_DIR)/4_cts.odb
 	$(call content_stamp)
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.stamp

@@ -275,3 +275,15 @@ proc instance_centre {insts} {
 proc to_um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
+
+# worst slack of a kind (max or min) over every corner, 0 with no path
+proc worst_slack {kind} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $kind -group_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? 0.0 : $worst}]
+}

@@ -94,47 +94,70 @@ proc iterm_centre {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# a half can still be wider than the span (on run pass9, clkbuf_1_1__f__060300_ kept 5 of the sequencer's
+# registers over 32 by 34 um after one cut, and its clock pins read 104.2 ps of slew at TT once routed), so
+# the cut repeats, on the leaves of the round before, until every leaf is within the span
+proc wide_leaves {} {
+  global clock_leaf_span_um
+  set block [ord::get_db_block]
+  set wide {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks [register_leaf $net]
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap iterm $sinks {lindex [iterm_centre $iterm] 0}]
+    set ys [lmap iterm $sinks {lindex [iterm_centre $iterm] 1}]
+    set width [to_um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+    set height [to_um [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$width + $height > $clock_leaf_span_um} {
+      lappend wide [list $inst $sinks [expr {$width >= $height ? 0 : 1}]]
+    }
+  }
+  return $wide
+}
+set clock_leaf_cut_rounds 4
 set leaf_splits 0
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    continue
+for {set round 0} {$round < $clock_leaf_cut_rounds} {incr round} {
+  set wide [wide_leaves]
+  if {[llength $wide] == 0} {
+    break
   }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
+  foreach item $wide {
+    lassign $item inst sinks axis
+    set order [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [iterm_centre $iterm] $axis]}]]
+    set half [expr {[llength $order] / 2}]
+    set copy [odb::dbInst_create $block [$inst getMaster] clkleaf_split_$leaf_splits]
+    set copy_net [odb::dbNet_create $block clkleaf_net_$leaf_splits]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach item [lrange $order $half end] {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    foreach driver [list $inst $copy] part [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]] {
+      set centres [lmap item $part {iterm_centre [lindex $item 0]}]
+      set x [expr {[tcl::mathop::+ {*}[lmap c $centres {lindex $c 0}]] / [llength $centres]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap c $centres {lindex $c 1}]] / [llength $centres]}]
+      $driver setLocation $x $y
+      $driver setPlacementStatus PLACED
+    }
+    incr leaf_splits
   }
-  set sinks [register_leaf $net]
-  if {[llength $sinks] < 4} {
-    continue
-  }
-  set xs [lmap iterm $sinks {lindex [iterm_centre $iterm] 0}]
-  set ys [lmap iterm $sinks {lindex [iterm_centre $iterm] 1}]
-  set width [to_um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
-  set height [to_um [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-  if {$width + $height <= $clock_leaf_span_um} {
-    continue
-  }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set order [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [iterm_centre $iterm] $axis]}]]
-  set half [expr {[llength $order] / 2}]
-  set copy [odb::dbInst_create $block [$inst getMaster] clkleaf_split_$leaf_splits]
-  set copy_net [odb::dbNet_create $block clkleaf_net_$leaf_splits]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  foreach item [lrange $order $half end] {
-    set iterm [lindex $item 0]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  foreach driver [list $inst $copy] part [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]] {
-    set centres [lmap item $part {iterm_centre [lindex $item 0]}]
-    set x [expr {[tcl::mathop::+ {*}[lmap c $centres {lindex $c 0}]] / [llength $centres]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap c $centres {lindex $c 1}]] / [llength $centres]}]
-    $driver setLocation $x $y
-    $driver setPlacementStatus PLACED
-  }
-  incr leaf_splits
+  utl::report "cts: wide-leaf round $round: [llength $wide] leaves cut"
+}
+set still_wide [llength [wide_leaves]]
+if {$still_wide > 0} {
+  utl::warn FLW 1 "cts: $still_wide leaves still wider than $clock_leaf_span_um um after $clock_leaf_cut_rounds rounds"
 }
 utl::report "cts: $leaf_splits leaves wider than $clock_leaf_span_um um cut in two"
 detailed_placement
@@ -534,6 +557,45 @@ while {$target - [mean_arrival $island] > $step / 2} {
 utl::report [format "cts: %d island registers on a leaf of their own from %s, %d delay stages, leaf %s, %.1f ps against the mean %.1f (%.1f before)" \
   [llength $island] [$source getName] $stages $island_leaf_master [mean_arrival $island] $target $island_before]
 
+# clock buffers without a load
+# the island's registers were the only load of one video leaf (clkbuf_leaf_17_clk_regs on run pass9), which
+# kept that leaf and the video-branch buffers above it switching in every cycle for nothing, 102.1 uW in idle
+# on pass9's final netlist (runs/pass9.rst); a clock buffer whose output drives no pin goes, and so on upwards
+proc remove_unloaded_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while 1 {
+    set found {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match HB* $master]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] == 0} {
+        lappend found [list $inst $net]
+      }
+    }
+    if {[llength $found] == 0} {
+      break
+    }
+    foreach item $found {
+      lassign $item inst net
+      utl::report "cts: [$inst getName] removed, its net [$net getName] has no load"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  estimate_parasitics -placement
+  return $removed
+}
+utl::report "cts: [remove_unloaded_clock_buffers] clock buffers without a load removed"
+
 source flow/port_balance.tcl
 
 # macro clock pins on the register tree
@@ -642,6 +704,7 @@ foreach item $macro_clocks {
   set name "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
   utl::report [format "cts: %s at %.1f ps, mean %.1f" $name [pin_arrival $name] $mean]
 }
+utl::report "cts: [remove_unloaded_clock_buffers] clock buffers without a load removed after the macro pins"
 puts "cts: timing before repair"
 report_worst_slack -max
 report_worst_slack -min

@@ -57,17 +57,6 @@ proc flavour_step {master direction} {
   return ${base}_ASAP7_75t_[lindex $order $index]
 }
 
-proc worst_slack {kind} {
-  set worst ""
-  foreach path_end [find_timing_paths -path_delay $kind -group_path_count 1] {
-    set slack [get_property $path_end slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return [expr {$worst eq "" ? 0.0 : $worst}]
-}
-
 proc swappable {inst} {
   global dont_use_cells
   set master [[$inst getMaster] getName]
