@@ -60,19 +60,21 @@ reroute_changed
 repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns $repair_tns_percent -max_iterations $grt_repair_iterations -verbose
 repair_timing -hold -hold_margin $grt_hold_margin_ps -verbose
 reroute_changed
-# the endpoints that hold repair leaves short get delay cells of their own (flow/hold_cells.tcl); tried on run
-# pass9's global-route database with placement parasitics, four HB1xp67 in two rounds took its three short
-# endpoints (tx_last at -14.1 ps) to +0.5 ps or better, tx_last to +8.2 ps with its setup slack unchanged
-source flow/hold_cells.tcl
-set hold_cell HB1xp67_ASAP7_75t_R
-set hold_cell_margin_ps 2
-set hold_cell_setup_room_ps 50
-set hold_cell_rounds 3
-utl::report "global_route: [insert_hold_cells $hold_cell $hold_cell_margin_ps $hold_cell_setup_room_ps $hold_cell_rounds reroute_changed] hold cells inserted"
 # slew once more: in run pass7, 509 pins were over the slew limit after setup and hold repair and their
 # reroutes, on scan nets driven by x1 flops across 57 to 75 um, where the first round had left none
 repair_design -slew_margin $grt_slew_margin_percent -cap_margin $grt_cap_margin_percent -verbose
 reroute_changed
+# the endpoints that the repairs leave short get delay cells of their own (flow/hold_cells.tcl), after the last
+# slew repair, whose buffers undo some of the hold repair (commit 11a03a8, with this step before it, left hold at
+# -12.38 ps here); tried on run pass9's global-route database with placement parasitics, four HB1xp67 in two
+# rounds took its three short endpoints (tx_last at -14.1 ps) to +0.5 ps or better, tx_last to +8.2 ps with
+# its setup slack unchanged; the margin allows for the routed wires
+source flow/hold_cells.tcl
+set hold_cell HB1xp67_ASAP7_75t_R
+set hold_cell_margin_ps 5
+set hold_cell_setup_room_ps 50
+set hold_cell_rounds 3
+utl::report "global_route: [insert_hold_cells $hold_cell $hold_cell_margin_ps $hold_cell_setup_room_ps $hold_cell_rounds reroute_changed] hold cells inserted"
 check_placement -verbose
 puts "global_route: timing after repair"
 report_timing_summary

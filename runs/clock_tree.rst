@@ -472,3 +472,29 @@ half behind a copy of the driver and each driver at its half's centre, brought t
 to 16.7 ps on the same estimate (trial on run pass8's tree database). Commit 9dee2dd
 does that on the tree builder's output, before any balance; run pass9's tree cut 158
 leaves.
+
+One cut was not always enough. On run pass9 the six clock pins over 60 ps at TT (up to
+104.2 ps) all hang on ``clkbuf_1_1__f__060300_``, a leaf that still drove 5 sequencer
+registers over 32 by 34 um on the tree database, beside two copies of the cut on the
+same input net. Commit 11a03a8 repeats the cut, up to four rounds, on any register
+leaf of two registers or more that is still wider than 40 um, and warns if one is left.
+Run alone on run pass9's placed database, the tree stage cut 166, 73, 21 and 15 leaves
+in its four rounds (275 in all, against pass9's 158) and left none wider; setup +5.50 ps
+and hold +9.49 ps after the stage's repair, against +8.95 and -17.23 ps on pass9's tree
+(flow's own view, placement parasitics, both corners).
+
+Leaves without a load
+---------------------
+
+Moving the island's registers to a leaf of their own left one video leaf,
+``clkbuf_leaf_17_clk_regs``, without a load on run pass9. It and the buffers above it
+kept switching, and the power breakdown, which gives a clock buffer to the video pipe
+only if every pin below it is the video pipe's, counted the branch above that leaf with
+the standard cells: 102.1 uW in idle (``u_video`` row of the idle breakdown,
+runs/pass9.rst). Commit 11a03a8 removes every clock buffer whose output drives no pin,
+repeating upwards, after the island step and again after the macro pins are joined.
+On run pass9's placed database the tree stage removed two::
+
+    cts: clkbuf_leaf_17_clk_regs removed, its net clknet_leaf_17_clk_regs has no load
+    cts: clkrep_57 removed, its net clkrepnet_57 has no load
+    cts: 2 clock buffers without a load removed
