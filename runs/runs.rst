@@ -151,3 +151,17 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - 0 router violations after nine rounds; routing, drc and lvs PASS
      - 12,879 in sign-off's cell area
      - ``pass9.rst``
+   * - pass10a
+     - 11a03a8 (clean clone)
+     - global route; stopped in the detailed route
+     - -10.66 (flow, global-route parasitics)
+     - -70.45
+     - -12.38 (flow, global-route parasitics)
+     - 0
+     - not routed
+     - 21,250 in the flow's design area, macros included
+     - this table: the tree stage cut 275 wide leaves in four rounds and removed the two
+       clock buffers without a load; the global route took 4,081 s (pass9 11,206 s); its
+       hold repair ended at +15.35 ps in its own view, so the new hold-cell step, which ran
+       before the last slew repair, inserted none, and that repair's buffers left hold at
+       -12.38 ps; the step moved after it in 50c708f

@@ -64,6 +64,14 @@ whose texts were brought to the run's figures after it. A `make signoff` from a 
 checkout of this commit, which takes about six hours, has not been run; it is the one
 step of the release that is still open.
 
+Since that record, commits 11a03a8 and 50c708f changed the tree stage (wide leaves cut
+until none is wider than 40 um, clock buffers without a load removed) and the global
+route (delay cells for the hold endpoints that repair leaves short, `flow/hold_cells.tcl`),
+for the two open `signoff` items. No run of them has reached sign-off yet, so every
+figure in this README is still run pass9's. A first try of commit 11a03a8 (run pass10a,
+`runs/runs.rst`) was stopped in the detailed route, since its hold step ran before
+the last slew repair and found nothing to do.
+
 The hand-off views were written by `make views FINAL_DIR=` from run pass9's final files
 and passed the views check (37 of 37) and the model comparison on all 1,474 arcs at each
 corner (`runs/views.rst`). The figures of `doc/integration.rst` come from run pass9.
