@@ -280,7 +280,8 @@ holds four output channels of one sink.
        names the work that stays with two sinks: 192 cycles of decimation on each
        output frame, from the single port of each history, and every frame's load,
        history writes, items and packet tail.
-     - power ratios on the final netlist of the next layout, not yet run
+     - power ratios on the final netlists of runs pass9 (two sinks 51.6%) and pass10
+       (45.3% of 936.0 uW), both above the projection's 43% and the limit's 35%
        (``signoff/pending``, ``power_ratios``)
    * - DR-26
      - A ``COEF`` write for sinks 4 and 5 arrives during a frame's downmix. The

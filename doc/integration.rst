@@ -9,9 +9,9 @@ clocks and resets, and passes a 208-bit video bus through in three cycles. What 
 ports carry is specified in the Devonport-AUD interface specification. This document
 gives what the chip needs to place, connect, time and power the block.
 
-The figures below come from run pass9, the layout of release 1.0, whose final files the
-views were written from. The block is not signed off, and the items that are still open
-are listed at the end.
+The figures below come from run pass10, the layout of release 1.0, whose final files the
+views were written from. Sign-off passed on it (SIGNOFF PASS); the one requirement that
+is still open, the standard-cell power ratios, is listed at the end.
 
 Hand-off views
 --------------
@@ -144,7 +144,7 @@ check, so the chip needs no relation between the two clocks.
 
 Each clock port drives the block's own tree. The port budgets count from the mean clock
 arrival at all registers of the clock, which sign-off measured from the clock port with a
-``BUFx4_ASAP7_75t_R`` driving it (run pass9):
+``BUFx4_ASAP7_75t_R`` driving it (run pass10):
 
 .. list-table::
    :header-rows: 1
@@ -154,18 +154,18 @@ arrival at all registers of the clock, which sign-off measured from the clock po
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 528.2
-     - 396.8
-     - 323.6
+     - 537.7
+     - 403.8
+     - 329.6
    * - ``reg_clk``
-     - 139.3
-     - 101.7
-     - 81.5
+     - 143.1
+     - 104.1
+     - 83.1
 
 The chip's registers that talk to the block must be clocked at about the same time as
 the block's registers, that is with the chip's tree up to the ``clk`` pin plus this
-mean, to get the budgets below. The block holds its port registers within 24.6 ps of
-that mean at SS, 33.2 ps at TT and 40.8 ps at FF (44.45 ps allowed). The timing models carry the same relation in their
+mean, to get the budgets below. The block holds its port registers within 28.5 ps of
+that mean at SS, 28.8 ps at TT and 35.5 ps at FF (44.45 ps allowed). The timing models carry the same relation in their
 arcs, which count from the clock pin, and list the block's shortest and longest clock
 tree paths as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
@@ -245,11 +245,9 @@ input and 5 fF on every output.
      - 4,000, bounded to 10,000
      - 2,500, bounded to 5,000
 
-On run pass9 the block meets every budget for setup at every corner in both modes. At FF
-one input misses hold: ``tx5_ready`` reaches ``u_sched5.tx_last`` 4.19 ps short (three
-endpoints, 6.4 ps in all), because that register's clock stands after the mean at FF
-and the path is three cells long; the chip can cover it with 5 ps of hold margin on
-``tx5_ready`` until the block closes it.
+On run pass10 the block meets every budget for setup and hold at every corner in both
+modes. The least hold slack at FF is 1.54 ps (run pass9 missed hold there by 4.19 ps, from
+``tx5_ready``).
 
 Timing models
 -------------
@@ -262,7 +260,7 @@ clock pin and include the block's own tree, with extracted parasitics, and neith
 derates nor clock uncertainty. The chip applies its own. ``scan_en`` and ``scan_mode``
 have no arc, since the mode holds them at 0.
 
-.. list-table:: Clock tree paths of the models, shortest and longest, rise and fall (run pass9)
+.. list-table:: Clock tree paths of the models, shortest and longest, rise and fall (run pass10)
    :header-rows: 1
 
    * - Clock
@@ -270,19 +268,19 @@ have no arc, since the mode holds them at 0.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 470 to 642
-     - 351 to 480
-     - 275 to 401
+     - 480 to 642
+     - 352 to 497
+     - 276 to 416
    * - ``reg_clk``
-     - 107 to 136
-     - 81 to 98
-     - 66 to 77
+     - 109 to 136
+     - 82 to 98
+     - 67 to 77
 
 The late file of each corner holds the longest
 clock-to-output and the early file the shortest. A minimum analysis at the chip must read the early file, because a
 clock-to-output arc has one value and the longest path would hide a hold miss. On run
-pass9 the largest table entries of the two differ by up to 37 ps at SS (``scan_out[3]``),
-28 ps at TT and 23 ps at FF (``scan_out[14]``).
+pass10 the largest table entries of the two differ by up to 37 ps at SS
+(``tx6_data[27]``), 25 ps at TT (``tx6_data[39]``) and 21 ps at FF (``scan_out[14]``).
 The clock-to-output tables are the block's own paths at each load of the table, since
 OpenROAD's model leaves out the wire between a port's driver and its pin. The run
 record of the views compares every arc with the block's own timing at its corner.
@@ -313,7 +311,7 @@ functional operation both must be 0, ``scan_in`` is then ignored and ``scan_out`
 no defined value. Mode ``shift`` times both clocks at 5 ns (200 MHz) with ``scan_en`` and
 ``scan_mode`` at 1.
 
-.. list-table:: Chains on run pass9
+.. list-table:: Chains on run pass10
    :header-rows: 1
 
    * - Chains
@@ -338,9 +336,8 @@ no defined value. Mode ``shift`` times both clocks at 5 ns (200 MHz) with ``scan
      - in phase
 
 The first stage of each reset synchronizer is on no chain. The chains were found and
-shifted in the netlist of run pass9 by the project's scan shift check (17,760 bits, no
-mismatch). Mode ``shift`` meets setup at every corner; its hold carries the same 4.19 ps
-miss at FF as mode ``func`` (see open items).
+shifted in the netlist of run pass10 by the project's scan shift check (17,760 bits, no
+mismatch). Mode ``shift`` meets setup and hold at every corner.
 
 Power
 -----
@@ -370,10 +367,10 @@ one feed point on M9 at each. The chip must place a bump of the right rail over 
 them. The ``VSS`` straps at x 214.66 and y 164.66 were not fed.
 
 Full load (eight channels at 192 kHz, every sink at eight channels and 4:1) drew
-22.66 mW at TT on run pass9, 17.63 mW of it in the SRAM macros at the specification's
-fixed figures. At 0.7 V that is 32.4 mA on each rail, or 2.7 mA a bump.
+22.62 mW at TT on run pass10, 17.63 mW of it in the SRAM macros at the specification's
+fixed figures. At 0.7 V that is 32.3 mA on each rail, or 2.7 mA a bump.
 
-.. list-table:: Static IR drop from the bumps, run pass9
+.. list-table:: Static IR drop from the bumps, run pass10
    :header-rows: 1
 
    * - Rail
@@ -381,8 +378,8 @@ fixed figures. At 0.7 V that is 32.4 mA on each rail, or 2.7 mA a bump.
      - At 1.25 times full load
      - Worst point
    * - ``VDD``
-     - 12.8 mV (1.82%)
-     - 2.28%
+     - 12.7 mV (1.82%)
+     - 2.27%
      - ``u_fifo`` macro (6.34, 148.18 um)
    * - ``VSS``
      - 12.0 mV (1.72%)
@@ -391,8 +388,8 @@ fixed figures. At 0.7 V that is 32.4 mA on each rail, or 2.7 mA a bump.
 
 Static drop scales with current, so the figure at 1.25 times full load is 1.25 times the
 measured one. The specification allows 3% per rail at 1.25 times full load for the chip
-and block together. The block uses at most 2.28% of it from its bumps down, which leaves
-0.72% for the package, the bumps and the chip grid above them.
+and block together. The block uses at most 2.27% of it from its bumps down, which leaves
+0.73% for the package, the bumps and the chip grid above them.
 
 SRAM macros
 -----------
@@ -412,24 +409,16 @@ for them, and sign-off judges them by their LEF pins.
 Open items
 ----------
 
-The block is not signed off. These items of sign-off stay open on run pass9, the
-layout of release 1.0, each with its figure.
+Sign-off passed on run pass10, the layout of release 1.0 (SIGNOFF PASS in both modes at
+every corner). One requirement of the specification that the sign-off does not measure
+stays open, with its figure:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on run pass9
-   * - hold
-     - 4.19 ps short at FF in both modes on three endpoints, ``tx5_ready`` to
-       ``u_sched5.tx_last`` (see Port timing budgets); setup met at every corner
-   * - clock-pin slew
-     - up to 104.2 ps at TT on 6 of 14,914 clock pins (60 allowed), all on one sequencer
-       leaf, ``clkbuf_1_1__f__060300_``; the port registers are within the 44.45 ps
-       at every corner
+     - Figure on run pass10
    * - standard-cell power ratios
-     - idle 29.0% and two sinks 51.6% of 1,057.1 uW (15% and 35% allowed)
+     - idle 19.8% and two sinks 45.3% of 936.0 uW (15% and 35% allowed)
 
-Slew and load, routing, DRC, LVS and static IR pass. Until the open items close, the
-views are for floorplanning, grid planning and early timing of the chip, and the timing
-models will change with the repairs.
+The power ratios concern the block's own power budget and change none of the views.

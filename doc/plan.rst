@@ -522,7 +522,11 @@ The tree builder leaves some leaves of the register-level gates wider than its 2
 clusters, with the driver at one edge (run pass8: 14 sequencer registers over 32 by
 21 um, 69.3 ps of clock-pin slew at TT once routed). Every leaf of registers that spans
 more than 40 um in width and height together is cut in two across its longer side,
-each half behind its own driver at its centre (158 leaves on run pass9's tree).
+each half behind its own driver at its centre, and the cut repeats until no leaf of two
+registers or more is wider (158 leaves in one round on run pass9's tree, which left one
+leaf of five registers over 32 by 34 um and 104.2 ps at TT; 275 in four rounds on run
+pass10's, with clock pins at most 54.8 ps at TT once routed). A clock buffer that drives
+no pin is removed, and so on upwards.
 
 Every picosecond between neighbouring scan flops on different branches
 costs hold buffers on the shift paths, and the sequencer branch, whose 5,050 registers
@@ -1175,7 +1179,13 @@ at 51.6% and idle at 29.0%: leakage fell to 50.6 uW in idle, but the clock buffe
 switch in idle rose from 92.5 to 216.4 uW, in the shared trunk and its delay chain
 (206.5 uW, of which 102.1 uW in 17 buffers of the video branch, which the power script
 counts with the standard cells because one video leaf was left without a load when the
-island's registers moved off it; Ninth pass run record, Power).
+island's registers moved off it; Ninth pass run record, Power). Run pass10 removes clock
+buffers without a load at the tree stage, and measured full load at 936.0 uW, idle at
+19.8% (185.6 uW) and two sinks at 45.3% (424.4 uW). Idle is now the shared trunk with the
+always-on island's leaf and delay stages (66.1 uW), the input branch's chain above its
+gate (21.6 uW), leakage (49.5 uW) and the island's and register port's flops (25.2 uW).
+The chain cannot move below the input gate, since the gate's enable has only 23.5 ps of
+setup slack at SS with the chain above it (Tenth pass run record, Power).
 
 The video pipe is the video team's. It consists of the three register stages of
 ``u_video``, the clock buffers and inverters whose whole fanout is video flops, and

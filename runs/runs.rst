@@ -165,3 +165,15 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
        hold repair ended at +15.35 ps in its own view, so the new hold-cell step, which ran
        before the last slew repair, inserted none, and that repair's buffers left hold at
        -12.38 ps; the step moved after it in 50c708f
+   * - pass10
+     - 50c708f (clean clone, empty build folder) through the ECO stage; sign-off with
+       ``signoff/pending`` of b775561
+     - GDS, views and a full ``make signoff``; SIGNOFF PASS (28 passed); power ratios
+       FAIL
+     - +5.12 (sign-off, SS, func); -35.09 routed before the ECO stage
+     - 0
+     - +1.54 (sign-off, FF)
+     - 0
+     - 0 router violations after nine rounds; routing, drc and lvs PASS
+     - 12,923 in sign-off's cell area
+     - ``pass10.rst``

@@ -271,3 +271,23 @@ to 401 ps at FF for ``clk``. The largest table entries of the late and the early
 differ by up to 37 ps at SS (``scan_out[3]``), 28 ps at TT and 23 ps at FF
 (``scan_out[14]``), a comparison of the two files' largest values per output (a
 scratch script, not committed).
+
+Run pass10
+----------
+
+``make views`` in run pass10's clone, after its ``make signoff``, wrote every view from
+the final files of release 1.0's layout (1,753 s in its steps)::
+
+    views check: 37 checks, 0 failed
+    model compare build/flow/views/devonport_aud_ss.lib: 1474 arcs, 0 failed
+    model compare build/flow/views/devonport_aud_tt.lib: 1474 arcs, 0 failed
+    model compare build/flow/views/devonport_aud_ff.lib: 1474 arcs, 0 failed
+    views-check-selftest: the check failed as it should
+    views-check-selftest: the comparison failed as it should
+
+The models' clock tree paths run from 480 to 642 ps at SS, 352 to 497 ps at TT and 276
+to 416 ps at FF for ``clk``, and from 109 to 136, 82 to 98 and 67 to 77 ps for
+``reg_clk``. The largest table entries of the late and the early files differ by up to
+37 ps at SS (``tx6_data[27]``), 25 ps at TT (``tx6_data[39]``) and 21 ps at FF
+(``scan_out[14]``), over the 786 outputs, a comparison of the two files' largest values
+per output (a scratch script, not committed).

@@ -8,7 +8,7 @@ with a lower rate ceiling, and hands each transmit link finished sample packets 
 corrected channel status and BCH parity. A 208-bit video bus crosses the block in
 exactly three register stages.
 
-![routed layout of run pass9, cells coloured by unit](runs/pass9_small.png)
+![routed layout of run pass10, cells coloured by unit](runs/pass10_small.png)
 
 The specification is in `doc/`: `interface.rst` (ports, packets, registers, arithmetic,
 resets), `plan.rst` (units, memories, frame schedule and budget cases, clocking,
@@ -16,65 +16,57 @@ floorplan, budgets) and `design_review.rst` (review findings and the runs that c
 them). `integration.rst` gives the chip team the hand-off views, pins, clocks, budgets
 and grid. Run records are in `runs/`.
 
-| Target | Specification | Measured on run pass9 | Source |
+| Target | Specification | Measured on run pass10 | Source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with OCV | 889 ps | met in `func` and `shift` at SS, TT and FF (+0.57 ps at SS; -31.65 ps on the routed wires before the ECO stage) | `signoff` slack |
-| hold at FF | met | **missed** by 4.19 ps at FF in both modes (3 of 30,811 endpoints, 6.4 ps in all, `tx5_ready` to `u_sched5.tx_last`); met at SS and TT | `signoff` slack |
-| scan shift at 200 MHz | met | met in `shift` at every corner for setup; hold as above | `signoff` slack |
-| port registers within 5% of the period of the mean | 44 ps | 24.6 ps at SS, 33.2 ps at TT, 40.8 ps at FF, none of 1,078 over (run pass8 52.3 ps at SS) | `signoff` clocks |
-| clock-pin slew at TT | 60 ps | **missed**: 104.2 ps on 6 of 14,914 pins, all on one sequencer leaf (run pass8 69.3 ps on 5) | `signoff` clocks |
-| slew and load | Liberty and SDC limits | none over at any corner (run pass8: 23 pins at SS) | `signoff` electrical |
+| core clock at SS, 0.63 V, 100 C with OCV | 889 ps | met in `func` and `shift` at SS, TT and FF (+5.12 ps at SS, +117.6 at TT, +172.7 at FF; -35.09 ps on the routed wires before the ECO stage) | `signoff` slack |
+| hold at FF | met | met in both modes at every corner (+1.54 ps at FF, +12.8 at TT, +25.9 at SS; run pass9 -4.19 ps at FF) | `signoff` slack |
+| scan shift at 200 MHz | met | met in `shift` at every corner (setup +1,177.6 ps at SS; hold as above) | `signoff` slack |
+| port registers within 5% of the period of the mean | 44 ps | 28.5 ps at SS, 28.8 ps at TT, 35.5 ps at FF, none of 1,078 over (run pass9 24.6, 33.2 and 40.8 ps) | `signoff` clocks |
+| clock-pin slew at TT | 60 ps | 54.8 ps, none of 14,914 pins over (run pass9 104.2 ps on 6) | `signoff` clocks |
+| slew and load | Liberty and SDC limits | none over at any corner | `signoff` electrical |
 | comparison with the RTL, equivalence, constraints, exceptions, SDC, crossings, gate-level simulation, macros, grid, placement, corners, parasitics | signoff checks | PASS | `signoff` |
-| routing | no marker | 0 violations after the detailed route (45,001 to 0 in nine rounds); routing check PASS | detailed route and `signoff` routing |
-| DRC | no error class beyond a stock block's | 0 judged markers (54,694 in the rules that stock blocks break) | `signoff` drc |
+| routing | no marker | 0 violations after the detailed route (43,860 to 0 in nine rounds); routing check PASS | detailed route and `signoff` routing |
+| DRC | no error class beyond a stock block's | 0 judged markers (54,149 in the rules that stock blocks break) | `signoff` drc |
 | LVS | clean | PASS (metal and vias traced to the cells' pins; the kit has no LVS deck) | `signoff` lvs |
-| static IR drop | at most 3% at 1.25 times full load (2.4% locked) | 1.82% (12.8 mV) on `VDD` and 1.72% on `VSS` at 22.66 mW full-load power | `signoff` power and ir |
+| static IR drop | at most 3% at 1.25 times full load (2.4% locked) | 1.82% (12.7 mV) at 22.62 mW full-load power | `signoff` power and ir |
 | die area | 35,950 to 36,700 um2 (locked) | 36,317 um2 | `signoff` goals |
-| starting utilization | 53% | 53.0% for the synthesis at RTL freeze; 54.4% for run pass9's synthesis in the same outline | floorplan check |
-| SLVT share | at most 35% of cells | 0.38% on the final netlist (run pass8 3.98%) | `power/power_ratios.sh` |
-| standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load, video pipe left out | full load 1,057.1 uW; idle 306.1 uW (29.0%) and two sinks 545.7 uW (51.6%), **missed** (run pass8 969.6 uW, 24.7% and 58.6%) | `power/power_ratios.sh` on the final netlist with extracted parasitics; `runs/pass9.rst` |
+| starting utilization | 53% | 53.0% for the synthesis at RTL freeze; 54.4% for the current synthesis in the same outline | floorplan check |
+| SLVT share | at most 35% of cells | 0.34% on the final netlist | `power/power_ratios.sh` |
+| standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load, video pipe left out | full load 936.0 uW; idle 185.6 uW (19.8%) and two sinks 424.4 uW (45.3%), **missed** (run pass9 1,057.1 uW, 29.0% and 51.6%) | `power/power_ratios.sh` on the final netlist with extracted parasitics; `runs/pass10.rst` |
 | frame latency | at most 1,300 cycles | 1,145 cycles, the largest over all bench runs, the figure that `signoff`'s goal judges (`bench_max_frame_latency_cycles`, PASS); the full-load run alone reaches 458 (`bench_frame_latency_cycles`, the figure kept in `runs/signoff.csv`) | `signoff` goals |
 | bench on RTL | every run passes | 16 of 16 items, every run passing; gate-level simulation PASS (24 of 24 items) | `signoff` bench and gatesim |
 | coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `signoff` coverage |
-| mutants | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 of control (95%), the same four survivors as run pass8 | `signoff` mutants |
+| mutants | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 of control (95%), the same four survivors as runs pass8 and pass9 | `signoff` mutants |
 | clock gate timing | the plan's gate timing table | every rule holds in every bench run | `make gating` in `make signoff` |
-| cell count | planned 48,000 (check allows 96,000) | 66,887 after synthesis; size check PASS | `signoff` size |
+| cell count | planned 48,000 (check allows 96,000) | 66,887 after synthesis, 83,614 placed; size check PASS | `signoff` size |
 | scan chains | 16 chains flush | 16 of 16, no mismatch | `checks/scan_shift.sh` in `make signoff` |
 | no unknown control output after reset | four-state simulation | none unknown | `checks/four_state.sh` in `make signoff` |
 | macros enabled only on access, none in idle | assertion in the top | holds in every bench run | `signoff` bench |
 
 ## Release 1.0
 
-Release 1.0 is this commit's layout, run pass9 (`runs/pass9.rst`), and it is **not
-signed off**: `signoff` gave **SIGNOFF OPEN, 26 checks passed and none failed**. Open are
-`slack` (hold 4.19 ps short at FF on one input path) and `clocks` (clock-pin slew
-104.2 ps at TT on one leaf), and of the project's own checks the power ratios (idle
-29.0%, two sinks 51.6%); the other steps of `make signoff` passed, and `electrical`
-passed for the first time. Each miss is listed in `signoff/pending` with its figure,
-cause and the attempts made. `signoff run --release`
-was not run, since it needs every check passed.
+Release 1.0 is run pass10's layout (`runs/pass10.rst`), and `signoff` signs it off:
+**SIGNOFF PASS, 28 checks passed**, none failed or open, in both modes at every corner.
+Of the project's own checks in `make signoff`, the scan shift, four-state, gating and
+floorplan checks pass, and the power ratios **fail** (idle 19.8%, two sinks 45.3% of
+full load, against 15% and 35%), so `make signoff` ends with an error on that step
+alone. The miss is listed in `signoff/pending` with its figure, cause and the attempts
+made. `signoff run signoff/devonport_aud.toml --release`, run on the same build
+afterwards, applied the release bars and gave **SIGNOFF PASS, 29 passed** (the `record`
+check compares the figures with `runs/signoff.csv`).
 
-Run pass9 was `make route` on a clean clone of commit 9dee2dd, then `make signoff
-SIGNOFF_ARGS=--record` in that clone brought to commit cba5cb9, whose scripts before the
-ECO stage are those of 9dee2dd, so the stage stamps, which hash every input, kept every
-stage up to the detailed route as it stood. This commit has cba5cb9's scripts for every
-stage; it adds only documents, `runs/signoff.csv` and `signoff/pending`, whose three
-rows, for the same items, were in that clone's working tree when the run started and
-whose texts were brought to the run's figures after it. A `make signoff` from a clean
-checkout of this commit, which takes about six hours, has not been run; it is the one
-step of the release that is still open.
+Run pass10 was `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 50c708f
+with an empty build folder, from synthesis to the verdict in one command. While the
+finish stage ran, the clone was brought to commit b775561, which changes only
+`signoff/pending` (the `slack` and `clocks` rows out, after the ECO stage's own figures)
+and documents, so that the sign-off step read that list; every flow script is
+50c708f's. This commit has the same scripts and adds documents, `runs/signoff.csv`
+(the run's `--record` output) and the power row of `signoff/pending` brought to the
+run's figures.
 
-Since that record, commits 11a03a8 and 50c708f changed the tree stage (wide leaves cut
-until none is wider than 40 um, clock buffers without a load removed) and the global
-route (delay cells for the hold endpoints that repair leaves short, `flow/hold_cells.tcl`),
-for the two open `signoff` items. No run of them has reached sign-off yet, so every
-figure in this README is still run pass9's. A first try of commit 11a03a8 (run pass10a,
-`runs/runs.rst`) was stopped in the detailed route, since its hold step ran before
-the last slew repair and found nothing to do.
-
-The hand-off views were written by `make views FINAL_DIR=` from run pass9's final files
-and passed the views check (37 of 37) and the model comparison on all 1,474 arcs at each
-corner (`runs/views.rst`). The figures of `doc/integration.rst` come from run pass9.
+The hand-off views were written by `make views` from run pass10's final files and passed
+the views check (37 of 37) and the model comparison on all 1,474 arcs at each corner
+(`runs/views.rst`). The figures of `doc/integration.rst` come from run pass10.
 
 ## Status and history
 
@@ -108,6 +100,17 @@ because the tree stage left one video leaf without a load once the always-on isl
 registers moved off it (`runs/pass9.rst`, Power). Every attempt to route ECO
 changes among the old wires blew up (about two million violations in the first round,
 three tries on runs pass7 and pass8), which is why the ECO stage makes only swaps.
+
+Run pass10 (`runs/pass10.rst`) repeats the tree stage's cut of wide leaves until none
+spans more than 40 um, removes clock buffers that drive no pin (the leaf that pass9 had
+left without a load, with the video branch above it), and gives the hold endpoints that
+the global route's repairs leave short a delay cell of their own, ahead of the pin of
+their path that has most setup slack (`flow/hold_cells.tcl`). It closed both open
+`signoff` items: hold at FF from -4.19 to +1.54 ps, clock-pin slew at TT from 104.2 to
+54.8 ps. Idle fell to 19.8% and two sinks to 45.3% of 936.0 uW. What idle power is left
+is the shared trunk with the always-on island, the input branch's delay chain, which
+must stay above the input gate for the gate's enable timing, leakage and the island's
+flops (`runs/pass10.rst`, Power).
 
 Four
 mutants survive that no port-level check can catch (state that a reset of the specified
@@ -155,7 +158,7 @@ targets:
 | `make picture` | layout picture of `build/flow/6_final.odb` as it stands, in `6_final.png` (900 x 700) and `6_final_small.png` (450 wide) beside it, with macros, cells coloured by unit, the clock tree, repair and hold buffers, the video band and its stages, pins and the M6 wires. It runs no flow stage and fails when the database is missing. `PICTURE_DB=` names another database, for example a placed one, and the pictures take its file name |
 | `make picture-gds` | the GDS view of M2 to M7 through klayout, in `build/flow/6_final_gds.png` (builds the GDS first) |
 | `make views` | hand-off views in `build/flow/views` (`doc/integration.rst`): database, GDS, abstract LEF, late and early timing models at SS, TT and FF, netlists with and without taps and fill, SPEF, the SDC of each mode at each corner and the pin order, then the views check and its self-test; `FINAL_DIR=folder` takes the final files of a finished run as they stand |
-| `make signoff` | everything to the GDS, then side by side `signoff run` in full (both modes, IR from the bumps), the power ratios on the final netlist with extracted parasitics, the scan shift and four-state simulations, the gating simulation and the floorplan check, each step's log in `build/signoff_steps`; a summary in `build/signoff_summary.txt`, failing if any step failed. `ECO=0` finishes without the ECO stage; `SIGNOFF_ARGS=--record` has `signoff` write `runs/signoff.csv` (the committed file is that output of run pass9) |
+| `make signoff` | everything to the GDS, then side by side `signoff run` in full (both modes, IR from the bumps), the power ratios on the final netlist with extracted parasitics, the scan shift and four-state simulations, the gating simulation and the floorplan check, each step's log in `build/signoff_steps`; a summary in `build/signoff_summary.txt`, failing if any step failed. `ECO=0` finishes without the ECO stage; `SIGNOFF_ARGS=--record` has `signoff` write `runs/signoff.csv` (the committed file is that output of run pass10) |
 | `make bench`, `mutants`, `coverage`, `early` | the `signoff` checks above, each with its own output folder under `build/signoff` |
 | `power/power_ratios.sh [DATABASE]` | the three power ratios and the SLVT share from gate-level activity |
 | `checks/scan_shift.sh [DATABASE]` | a shift through all sixteen scan chains of a database's netlist |
