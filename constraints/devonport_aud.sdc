@@ -51,8 +51,21 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
+# the macros have one typical view, which every corner reads, so their delays take the corner's own speed as
+# well as the 10% of a typical-only view: the factor is the kit's own regular-threshold flop (DFFHQNx1, clock
+# to QN) against its typical corner over the whole Liberty table, at most 1.59 at SS and at least 0.67 at FF;
+# sign-off loads one corner at a time and names its role, while the flow loads the slow and fast corners
+# together, where the late factor is the slow corner's and the early one the fast corner's
+set macro_cells [get_lib_cells {*/fakeram* */fakeregfile*}]
+set macro_speed {slow {1.59 1.0} typical {1.0 1.0} fast {1.0 0.67}}
+if {[info exists ::env(SIGNOFF_ROLE)] && [dict exists $macro_speed $::env(SIGNOFF_ROLE)]} {
+  lassign [dict get $macro_speed $::env(SIGNOFF_ROLE)] macro_late macro_early
+} else {
+  set macro_late [lindex [dict get $macro_speed slow] 0]
+  set macro_early [lindex [dict get $macro_speed fast] 1]
+}
+set_timing_derate -early -cell_delay [expr {0.90 * $macro_early}] $macro_cells
+set_timing_derate -late -cell_delay [expr {1.10 * $macro_late}] $macro_cells
 
 # port groups
 set rx_inputs [get_ports {rx_data[*] rx_valid rx_last}]

@@ -279,7 +279,7 @@ MAC unit
 Every history word and the coefficient word are registered beside their macro in the
 cycle after the read. The wires from those registers to the units, with the 8:1 history
 select or the 2:1 select of the coefficient lane, have the next cycle to themselves, and
-the macro access (218 ps, 240 ps with the 10% derate) never shares a cycle with a
+the macro access (218 ps in the typical view, 381 ps with the derate at SS) never shares a cycle with a
 crossing of the MAC channel. The input stage holds each term's control, sample and tap
 index for that cycle, so a term's result is written nine cycles after its issue (issue,
 unit control, input, operand, pre-add, two multiply stages, accumulate, round).
@@ -433,13 +433,21 @@ Clock tree
 ~~~~~~~~~~
 
 The ``clk`` port stands on the west edge at y = 104.5 um, level with the video band, in
-a core of 213 x 163 um. A ``BUFx16f`` at the pin drives the trunk, which has three loads:
-the ungated tree of the video and always-on registers, the input gate and the engine
-gate. The tree builder places every clock gate at the centre of the loads on its own
-output net, whatever position it is given, so each branch starts where its registers
-are. The trunk therefore runs east along the band to the engine gate, about 100 um from
-the pin, and north-east to the input gate, about 35 um away, while the video tree
-spans the band from the west edge to the east edge.
+a core of 213 x 163 um. A buffer at the pin drives the trunk, which has four loads: the
+video branch's chain, the always-on island's leaf with its delay stages, the engine
+gate and the input gate's chain. The tree builder places every clock gate at the centre
+of the loads on its own output net, whatever position it is given, so each branch
+starts where its registers are. Left there, the trunk ran east along the band to the
+engine gate, about 100 um from the pin, and its buffers up to the engine and input
+gates drew 26.9 uW of the 185.6 uW of idle on run pass10's final netlist, with every
+gate closed. The flow therefore moves the engine gate beside the pin's buffer after
+the tree is built, so that the long wire to the engine tree lies below the gate and
+stops in idle. The engine gate's enable comes from always-on registers
+(``engine_on_q`` and the request synchronizer), which stand beside the pin, and it is
+sampled at the gate's own edge as before, so the gate timing above is unchanged. The
+input gate keeps its place, because its enable comes from ``rx_valid`` with the port's
+external delay, and its chain keeps the gate as late as the input registers allow. The
+chain is fed from the pin's buffer directly, and its stages stand beside the gate.
 
 .. list-table:: Gate positions from the tree builder (Clock tree trials, trial t14)
    :header-rows: 1
@@ -532,20 +540,45 @@ Every picosecond between neighbouring scan flops on different branches
 costs hold buffers on the shift paths, and the sequencer branch, whose 5,050 registers
 span 87 ps at SS, sets that cost.
 
-The chains above every gate (on the video and always-on branch and above the input
-gate) toggle in every cycle, idle included, so they are built of ``BUFx2`` (19 to
-24 ps a stage at SS) rather than of the tree builder's largest buffer. The always-on
-registers carry no port budget, but they stand near the mean as well, on a leaf of
-their own: the flow cuts them from the video tree, whose trunk would otherwise toggle
-for them in every cycle, and feeds their leaf from the port's buffer, with delay stages
-of its own up to the mean, so that the video branch's chain serves the video pipe
-alone. Those stages are ``HB4xp67``, about two and a half times a ``BUFx2``'s delay for
-about the same switched energy, since the island carries no port budget that would need
-finer steps. The four buffers
-above the branch gates take the smallest clock buffer that keeps their nets within the
-slew limit, since the tree builder makes them its largest. The enables of the root and second-level gates stay met
-with the gates at the centres of their loads. In trial t14 the engine gate's enable
-has 81 ps of slack at SS, the sequencer gate's 301 ps and the input gate's 50 ps.
+The chains above every gate (on the video branch, on the always-on island's leaf and
+above the input gate) toggle in every cycle, idle included, so they are built of
+``BUFx2`` (19 to 24 ps a stage at SS) rather than of the tree builder's largest buffer.
+A chain of ``HB4xp67`` above the input gate, about two and a half times a ``BUFx2``'s
+delay for the same switched energy, was tried on the tree of run pass10 (Clock-tree
+power trials, trial r11a). Its coarse steps left the input registers 62 ps before the mean
+after the branch balance, the timing repair then sized three of its stages up to
+``BUFx4``, and the input gate's enable ended at -95 ps of setup, so the input chain
+stays ``BUFx2``.
+
+The always-on registers (the reset synchronizer, the two enable registers of the top,
+the request synchronizer and the late flags of the register file) carry no port budget
+of their own, but the reset synchronizer's first stage takes ``rst_n`` and counts among
+the registers that the port balance holds to the mean. They therefore stand at the
+mean as well, on a leaf of their own: the flow cuts them from the video tree, whose
+trunk would otherwise toggle for them in every cycle, and feeds their leaf from the
+port's buffer, with ``HB4xp67`` delay stages of its own up to the mean, so that the
+video branch's chain serves the video pipe alone. Left early, without stages (trial
+r11b), the island stood 430 ps before the mean at SS and the port balance put its port
+registers behind 14 ``BUFx4`` stages, 37 uW in idle at the tree stage against 8 uW for
+the seven ``HB4xp67``. The placer spreads the island's registers over 23 by 60 um, where
+their logic is, and their leaf then needs a ``BUFx8``. They switch only on a reset, a
+change of an enable, a register request or a late flag, so the flow gathers them at
+their centre before it builds their leaf, which then takes a ``BUFx4``.
+
+The buffers above the branch gates take the smallest clock buffer that keeps their
+nets within the slew limit, since the tree builder makes them its largest. The enables
+of the second-level gates stay met with the gates at the centres of their loads. In
+trial t14 the sequencer gate's enable had 301 ps of slack at SS and the input gate's
+50 ps.
+
+The trees below the 306 register-level gates hold about 2,000 of the tree's
+low-threshold buffers, which leaked 19.5 uW of the 49.5 uW of idle leakage on run
+pass10's final netlist. Every binding gate enable lies above them (the branch gates'
+enables and the register-level gates' own), and a register-level gate's registers
+shift with its tree, so each of these buffers takes the regular threshold where its
+net stays within the clock slew limit less 5 ps at SS. The port balance, which may
+make a buffer above late port registers one flavour faster, then starts from the
+regular threshold there.
 
 The clock-pin slew limit is 60 ps at TT, and the tree is built for 55 ps at SS. Clock
 wires are estimated on M5 (``set_wire_rc -clock``), leaf clusters are at most 20 um
@@ -1098,8 +1131,36 @@ derate.
      - 4,000
      - 5,678
 
-A path from a macro's read pins gets the access, 218 ps at the typical view and 240 ps
-with the 10% derate, out of the 811 ps. The history and coefficient reads, which cross
+The macros have only a typical view, which every corner reads, so their cell delays are
+derated by the corner's own speed as well as by the 10% of a typical-only view. The
+speed is that of the kit's regular-threshold flop (``DFFHQNx1``, clock to output) against
+its typical corner over its whole Liberty table, at most 1.59 at SS and at least 0.67 at
+FF. The late derate is therefore 1.75 at SS and 1.10 elsewhere, and the early derate 0.60
+at FF and 0.90 elsewhere. Sign-off loads one corner at a time and names its role, and
+the flow, which loads SS and FF together, takes the SS late and the FF early figure.
+
+.. list-table:: Macro access (218 ps in the typical view)
+   :header-rows: 1
+
+   * - Corner
+     - Late (ps)
+     - Early (ps)
+   * - SS
+     - 381
+     - 196
+   * - TT
+     - 240
+     - 196
+   * - FF
+     - 240
+     - 131
+
+A path from a macro's read pins gets the late access out of the 811 ps. On run pass10's
+final database the new derates leave every corner's worst path where it was. The paths
+launched by a macro, the packet buffer's reads into the schedulers, lose 141.5 ps of
+setup at SS (+343.3 to +201.9 ps) and 64.7 ps of hold at FF (+141.9 to +77.1 ps). The
+worst macro paths run into macro inputs, whose checks the cell derate does not change
+(+16.7 ps of setup at SS). The history and coefficient reads, which cross
 the MAC channel to the units, are therefore registered beside their macros (see MAC
 unit), and each crossing wire starts from a flop with the whole budget less
 clock-to-output and setup. The configuration fields that leave the register file end in

@@ -41,6 +41,8 @@ proc read_timing_views {} {
 # sequential libraries without that condition, the arcs that sign-off times
 proc load_final {corner} {
   global lib_dir vt_flavours macro_masters
+  # the SDC sets the macros' derate by the corner's role, as sign-off names it
+  set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
   foreach vt $vt_flavours {
     foreach lib [flavour_libs $vt $corner] {
       if {[string match *_SEQ_* $lib]} {

@@ -69,6 +69,113 @@ $root setLocation [[$block getCoreArea] xMin] [$pin yMin]
 $root setPlacementStatus PLACED
 detailed_placement
 
+# the instances from a clock pin up to the port, and the port
+proc clock_path {inst {pin CLK}} {
+  set path {}
+  set net [[$inst findITerm $pin] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return [list $path ""]
+    }
+    set upper [$driver getInst]
+    lappend path $upper
+    set input [expr {[string match ICG* [[$upper getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$upper findITerm $input] getNet]
+  }
+  return [list $path [[lindex [$net getBTerms] 0] getName]]
+}
+
+
+# clock buffers without a load
+# the island's registers were the only load of one video leaf (clkbuf_leaf_17_clk_regs on run pass9), which
+# kept that leaf and the video-branch buffers above it switching in every cycle for nothing, 102.1 uW in idle
+# on pass9's final netlist (runs/pass9.rst); a clock buffer whose output drives no pin goes, and so on upwards
+proc remove_unloaded_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while 1 {
+    set found {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match HB* $master]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] == 0} {
+        lappend found [list $inst $net]
+      }
+    }
+    if {[llength $found] == 0} {
+      break
+    }
+    foreach item $found {
+      lassign $item inst net
+      utl::report "cts: [$inst getName] removed, its net [$net getName] has no load"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  estimate_parasitics -placement
+  return $removed
+}
+# root gates
+# the tree builder puts each branch gate at the centre of the loads on its output, so the trunk ran from the
+# port's buffer 60 um east to clkbuf_0_clk and on to the engine gate about 100 um from the pin, and the input
+# gate's chain started at clkbuf_0_clk and ran back west to the gate: on run pass10's final netlist the trunk's
+# buffers up to the gates (clkbuf_0_clk, clkbuf_1_1__f_clk, clkbuf_1_0__f_clk) drew 26.9 uW of 185.6 in idle,
+# with every gate closed (runs/pass10.rst)
+# the engine gate takes its enable from always-on registers (engine_on_q and the request synchronizer), so it
+# stands beside the port's buffer and is fed by it directly; the wire to its old place then lies below it and
+# is closed in idle, and the long-wire step below repeats it
+# the input gate's enable comes from the rx_valid port, with its external delay, so the gate keeps its place
+# and the chain that sets its arrival stays above it; the chain's first stage is fed from the port's buffer
+# directly and its stages stand beside the gate, so that no trunk wire runs east and back
+set engine_gate [$block findInst u_cg_engine.u_icg]
+set engine_gate_from [lindex [$engine_gate getLocation] 0]
+[$engine_gate findITerm CLK] disconnect
+[$engine_gate findITerm CLK] connect $trunk
+lassign [$root getLocation] root_x root_y
+$engine_gate setLocation [expr {$root_x + [um $root_gate_offset_um]}] $root_y
+$engine_gate setPlacementStatus PLACED
+
+# the stages above the input gate that serve it alone, from the gate upwards
+set input_gate [$block findInst u_cg_input.u_icg]
+lassign [clock_path $input_gate] input_path
+set input_chain {}
+foreach upper $input_path {
+  if {$upper eq $root} {
+    break
+  }
+  set loads [lmap iterm [[[$upper findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]
+  if {[llength $loads] != 1} {
+    break
+  }
+  lappend input_chain $upper
+}
+if {[llength $input_chain] == 0} {
+  error "cts: no buffer above u_cg_input.u_icg serves it alone"
+}
+set chain_top [lindex $input_chain end]
+[$chain_top findITerm A] disconnect
+[$chain_top findITerm A] connect $trunk
+set gate_box [$input_gate getBBox]
+set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
+set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
+foreach stage $input_chain {
+  $stage setLocation $gate_x $gate_y
+  $stage setPlacementStatus PLACED
+}
+utl::report "cts: u_cg_engine.u_icg moved from x [format %.1f [to_um $engine_gate_from]] um to the port's buffer,\
+ [llength $input_chain] stages above u_cg_input.u_icg fed from it and moved beside the gate"
+utl::report "cts: [remove_unloaded_clock_buffers] clock buffers without a load removed after the root gates"
+detailed_placement
+
 # wide leaves
 # the tree builder leaves some leaves of the register-level gates wider than its clusters, with the driver at
 # one edge: on run pass8, clkbuf_3_0_0__060207_ drove 14 sequencer registers spread over 32 by 21 um from their
@@ -168,26 +275,70 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# the instances from a clock pin up to the port, and the port
-proc clock_path {inst {pin CLK}} {
-  set path {}
-  set net [[$inst findITerm $pin] getNet]
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      return [list $path ""]
-    }
-    set upper [$driver getInst]
-    lappend path $upper
-    set input [expr {[string match ICG* [[$upper getMaster] getName]] ? "CLK" : "A"}]
-    set net [[$upper findITerm $input] getNet]
-  }
-  return [list $path [[lindex [$net getBTerms] 0] getName]]
-}
-
 proc pin_arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
+
+# nets of the tree below a net, through clock buffers and, if asked, through gates
+proc tree_nets {net {through_gates 0}} {
+  set nets {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    lappend nets $current
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {$through_gates && [string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc net_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+# register-level trees in regular threshold
+# the trees below the 306 register-level gates hold about 2,000 of the tree's low-threshold buffers, which leaked
+# 19.5 uW of the 49.5 uW of idle leakage on run pass10's final netlist (runs/pass10.rst); those buffers lie below
+# every gate enable that binds, and a flavour swap keeps the footprint, so each takes the regular threshold
+# where its net stays within the slew limit less a margin for the routed wires
+set register_tree_buffers {}
+foreach inst $gates {
+  if {[string match *u_cg_* [$inst getName]]} {
+    continue
+  }
+  foreach net [lrange [tree_nets [[$inst findITerm GCLK] getNet]] 1 end] {
+    set driver [[net_driver $net] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match BUF*_ASAP7_75t_L $master]} {
+      $driver swapMaster [[ord::get_db] findMaster [string map {_75t_L _75t_R} $master]]
+      lappend register_tree_buffers [list $driver $master $net]
+    }
+  }
+}
+set kept 0
+foreach item $register_tree_buffers {
+  lassign $item driver master net
+  if {[net_slew $net] > $clock_slew_limit_ps - $register_tree_slew_margin_ps} {
+    $driver swapMaster [[ord::get_db] findMaster $master]
+    incr kept
+  }
+}
+utl::report "cts: [expr {[llength $register_tree_buffers] - $kept}] buffers below register-level gates take the regular threshold, $kept kept for slew"
 
 # register gates over the slew limit
 # a few register-level gates drive their subtree's first buffer from far off, 73 ps at SS from an ICGx1
@@ -218,29 +369,6 @@ foreach inst [$block getInsts] {
   }
 }
 estimate_parasitics -placement
-
-# nets of the tree below a net, through clock buffers and, if asked, through gates
-proc tree_nets {net {through_gates 0}} {
-  set nets {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending current]
-    lappend nets $current
-    foreach iterm [$current getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[string match BUF* $master]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      } elseif {$through_gates && [string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend pending [[$inst findITerm GCLK] getNet]
-      }
-    }
-  }
-  return $nets
-}
 
 # long clock wires
 # the tree builder ends some upper nets of the scattered engine registers in wires of 100 um and more, with
@@ -330,15 +458,6 @@ utl::report "cts: $repeaters repeaters on long clock nets"
 # makes them its largest buffer (each of the four BUFx16f drew about 10 uW in idle, a delay stage 1.5 uW,
 # runs/power_tree.rst); each takes the smallest clock buffer, not larger than its own, that keeps every pin of
 # its net within the clock slew limit at SS
-proc net_slew {net} {
-  set worst 0
-  foreach iterm [$net getITerms] {
-    set pin [get_pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
-    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  }
-  return $worst
-}
-
 proc smallest_clock_buffer {inst} {
   global clock_buffer_cells clock_slew_limit_ps
   set original [[$inst getMaster] getName]
@@ -514,6 +633,14 @@ set target [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]
 lassign [instance_centre $island] island_x island_y
 set source [$block findInst clkbuf_port]
 set island_before [mean_arrival $island]
+# the island's registers lie where their logic put them, over 23 by 60 um on run pass10 (x 2.3 to 25.1 um, y
+# 56.2 to 116.4 um), and their leaf, a BUFx8 over that wire, drew 18.4 uW in idle; they switch only on a
+# reset, an enable's change, a register request or a late flag, so their data wires cost little when the
+# registers gather at their centre, and the leaf's wire shrinks to the cluster
+foreach inst $island {
+  $inst setLocation $island_x $island_y
+  $inst setPlacementStatus PLACED
+}
 set island_net [odb::dbNet_create $block clk_island]
 $island_net setSigType CLOCK
 foreach inst $island {
@@ -557,43 +684,6 @@ while {$target - [mean_arrival $island] > $step / 2} {
 utl::report [format "cts: %d island registers on a leaf of their own from %s, %d delay stages, leaf %s, %.1f ps against the mean %.1f (%.1f before)" \
   [llength $island] [$source getName] $stages $island_leaf_master [mean_arrival $island] $target $island_before]
 
-# clock buffers without a load
-# the island's registers were the only load of one video leaf (clkbuf_leaf_17_clk_regs on run pass9), which
-# kept that leaf and the video-branch buffers above it switching in every cycle for nothing, 102.1 uW in idle
-# on pass9's final netlist (runs/pass9.rst); a clock buffer whose output drives no pin goes, and so on upwards
-proc remove_unloaded_clock_buffers {} {
-  set block [ord::get_db_block]
-  set removed 0
-  while 1 {
-    set found {}
-    foreach inst [$block getInsts] {
-      set master [[$inst getMaster] getName]
-      if {![string match BUF* $master] && ![string match HB* $master]} {
-        continue
-      }
-      set net [[$inst findITerm Y] getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
-        continue
-      }
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $loads] == 0} {
-        lappend found [list $inst $net]
-      }
-    }
-    if {[llength $found] == 0} {
-      break
-    }
-    foreach item $found {
-      lassign $item inst net
-      utl::report "cts: [$inst getName] removed, its net [$net getName] has no load"
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr removed
-    }
-  }
-  estimate_parasitics -placement
-  return $removed
-}
 utl::report "cts: [remove_unloaded_clock_buffers] clock buffers without a load removed"
 
 source flow/port_balance.tcl

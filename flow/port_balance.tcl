@@ -188,7 +188,7 @@ for {set round 0} {$round < $port_balance_rounds} {incr round} {
   set swaps {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match BUF*_ASAP7_75t_L $master]} {
+    if {![string match BUF*_ASAP7_75t_L $master] && ![string match BUF*_ASAP7_75t_R $master]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
@@ -199,7 +199,7 @@ for {set round 0} {$round < $port_balance_rounds} {incr round} {
     if {[llength $below] == 0 || [llength [lmap sink $below {expr {[dict exists $late [$sink getName]] ? [continue] : 1}}]] > 0} {
       continue
     }
-    lappend swaps [list $inst [string map {_75t_L _75t_SL} $master]]
+    lappend swaps [list $inst [string map {_75t_R _75t_L _75t_L _75t_SL} $master]]
   }
   if {[llength $swaps] == 0} {
     break

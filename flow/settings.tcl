@@ -119,9 +119,13 @@ set clock_cluster_diameter_um 20
 set clock_leaf_span_um 40
 set branch_gate_cell ICGx4_ASAP7_75t_L
 set clock_slew_limit_ps 55
+# below the register-level gates a regular-threshold buffer stays this far inside the limit
+set register_tree_slew_margin_ps 5
 set clock_repeater_cell BUFx12f_ASAP7_75t_L
 set clock_repeater_distance_um 40
 set delay_chain_cell BUFx2_ASAP7_75t_L
+# the engine gate stands this far east of the port's buffer
+set root_gate_offset_um 3.0
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 # the always-on island's leaf, about 20 registers over 50 um, and its delay stages (about 55 ps at SS)
 set island_leaf_cell BUFx8_ASAP7_75t_L
