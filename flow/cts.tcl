@@ -494,6 +494,18 @@ detailed_placement
 estimate_parasitics -placement
 utl::report "cts: [llength $root_buffers] buffers above the branch gates, [llength $resized] made smaller: [join $resized {, }]"
 
+# a delay stage out of its chain, its loads on its input net
+proc remove_stage {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
 # branch balance
 # the chains overshoot, which puts the port registers of the branches that they pad late against the mean;
 # the registers are grouped by the gate nearest them, and a chain stage goes wherever every group that it
@@ -560,15 +572,7 @@ for {set round 0} {$round < 2} {incr round} {
     foreach group [dict keys [dict get $users $name]] {
       dict set budget $group [expr {[dict get $budget $group] - $step}]
     }
-    set buffer [$block findInst $name]
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    odb::dbInst_destroy $buffer
-    foreach iterm [$output getITerms] {
-      $iterm disconnect
-      $iterm connect $input
-    }
-    odb::dbNet_destroy $output
+    remove_stage [$block findInst $name]
     incr removed
   }
   estimate_parasitics -placement
@@ -581,6 +585,44 @@ foreach group {video island u_cg_input.u_icg u_cg_engine.u_icg} {
   set values [dict get $arrivals $group]
   utl::report [format "cts: %s group %+.1f ps from the mean" $group [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]]
 }
+
+# input chain in slow stages
+# the input gate's chain toggles in every cycle, and its twelve BUFx2 stages drew 21.6 uW in idle on run
+# pass10's final netlist; an HB4xp67 takes about 70 ps at SS for about a BUFx2's switched energy, against 21 ps,
+# so once the balance has set the chain its stages become HB4xp67 from the top, and BUFx2 stages come out
+# while the gate stands later than before by more than half a BUFx2 stage; a chain of HB4xp67 balanced by
+# stage removal alone left the input registers 62 ps early (trial r11a, runs/power_tree.rst)
+proc input_chain_stages {} {
+  lassign [clock_path [[ord::get_db_block] findInst u_cg_input.u_icg]] path
+  return [lmap upper $path {expr {[string match delaybuf_* [$upper getName]] ? $upper : [continue]}}]
+}
+
+set input_target [pin_arrival u_cg_input.u_icg/CLK]
+while 1 {
+  set small [lmap stage [input_chain_stages] {expr {[[$stage getMaster] getName] eq $delay_chain_cell ? $stage : [continue]}}]
+  if {[llength $small] < 4} {
+    break
+  }
+  [lindex $small end] swapMaster [[ord::get_db] findMaster $island_delay_cell]
+  estimate_parasitics -placement
+  while 1 {
+    set small [lmap stage [input_chain_stages] {expr {[[$stage getMaster] getName] eq $delay_chain_cell ? $stage : [continue]}}]
+    if {[llength $small] == 0} {
+      break
+    }
+    set stage [lindex $small 0]
+    set step [expr {[pin_arrival [plain_name $stage]/Y] - [pin_arrival [plain_name $stage]/A]}]
+    if {[pin_arrival u_cg_input.u_icg/CLK] - $input_target <= $step / 2} {
+      break
+    }
+    remove_stage $stage
+    estimate_parasitics -placement
+  }
+}
+set stages [input_chain_stages]
+set slow [llength [lmap stage $stages {expr {[[$stage getMaster] getName] eq $island_delay_cell ? 1 : [continue]}}]]
+utl::report [format "cts: input chain of %d %s and %d %s, gate at %.1f ps against %.1f" $slow $island_delay_cell \
+  [expr {[llength $stages] - $slow}] $delay_chain_cell [pin_arrival u_cg_input.u_icg/CLK] $input_target]
 
 # always-on island
 # the registers outside every gate and outside the video pipe (the island: reset synchronizer, enable

@@ -72,7 +72,29 @@ set chains {}
 dict for {root flops} $domains {
   lassign [dict get $scan_clock_chains $root] first last
   set count [expr {$last - $first + 1}]
-  set ordered [serpentine $flops $band]
+  # a video register's output switches with the pixels in every workload, and on run pass10 the scan inputs
+  # that video registers drove in the serpentine, with their hold buffers, drew 10.6 uW in every workload, idle
+  # included, mostly into u_sched3 and u_sched7; the video registers therefore form one run of their own,
+  # set into the other registers' serpentine before the register nearest its last one, which is then the only
+  # scan input outside the pipe that a video register drives
+  set video [serpentine [lmap inst $flops {expr {[string match u_video.* [$inst getName]] ? $inst : [continue]}}] $band]
+  set ordered [serpentine [lmap inst $flops {expr {[string match u_video.* [$inst getName]] ? [continue] : $inst}}] $band]
+  if {[llength $video]} {
+    lassign [inst_centre [lindex $video end]] last_x last_y
+    set nearest 0
+    set best ""
+    set position 0
+    foreach inst $ordered {
+      lassign [inst_centre $inst] x y
+      set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $position
+      }
+      incr position
+    }
+    set ordered [concat [lrange $ordered 0 [expr {$nearest - 1}]] $video [lrange $ordered $nearest end]]
+  }
   set total [llength $ordered]
   for {set index 0} {$index < $count} {incr index} {
     set start [expr {($total * $index) / $count}]
