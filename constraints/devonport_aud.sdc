@@ -66,6 +66,18 @@ if {[info exists ::env(SIGNOFF_ROLE)] && [dict exists $macro_speed $::env(SIGNOF
 }
 set_timing_derate -early -cell_delay [expr {0.90 * $macro_early}] $macro_cells
 set_timing_derate -late -cell_delay [expr {1.10 * $macro_late}] $macro_cells
+# the view's setup and hold times take the corner's speed too, as the kit's flop's do (DFFHQNx1 setup 10.2 to
+# 20.6 ps from TT to SS at one table entry); a fast corner's checks stay at the view's, which bounds them
+set macro_check {slow 1.59 typical 1.0 fast 1.0}
+if {[info exists ::env(SIGNOFF_ROLE)] && [dict exists $macro_check $::env(SIGNOFF_ROLE)]} {
+  set macro_check_late [dict get $macro_check $::env(SIGNOFF_ROLE)]
+  set macro_check_early $macro_check_late
+} else {
+  set macro_check_late [dict get $macro_check slow]
+  set macro_check_early [dict get $macro_check fast]
+}
+set_timing_derate -late -cell_check $macro_check_late $macro_cells
+set_timing_derate -early -cell_check $macro_check_early $macro_cells
 
 # port groups
 set rx_inputs [get_ports {rx_data[*] rx_valid rx_last}]

@@ -443,8 +443,10 @@ gates drew 26.9 uW of the 185.6 uW of idle on run pass10's final netlist, with e
 gate closed. The flow therefore moves the engine gate beside the pin's buffer after
 the tree is built, so that the long wire to the engine tree lies below the gate and
 stops in idle. The engine gate's enable comes from always-on registers
-(``engine_on_q`` and the request synchronizer), which stand beside the pin, and it is
-sampled at the gate's own edge as before, so the gate timing above is unchanged. The
+(``engine_on_q`` and the request synchronizer), which are clocked at the mean, about
+500 ps after the gate at SS, so the enable has about 376 ps for one gate and the wire to
+the pin (+27.9 ps of setup at SS on the tree of trial r11c, +28.3 ps on release 1.0's).
+It is sampled at the gate's own edge as before, so the gate timing above is unchanged. The
 input gate keeps its place, because its enable comes from ``rx_valid`` with the port's
 external delay, and its chain keeps the gate as late as the input registers allow. The
 chain is fed from the pin's buffer directly, and its stages stand beside the gate.

@@ -316,18 +316,27 @@ proc net_slew {net} {
 # 19.5 uW of the 49.5 uW of idle leakage on run pass10's final netlist (runs/pass10.rst); those buffers lie below
 # every gate enable that binds, and a flavour swap keeps the footprint, so each takes the regular threshold
 # where its net stays within the slew limit less a margin for the routed wires
-set register_tree_buffers {}
-foreach inst $gates {
-  if {[string match *u_cg_* [$inst getName]]} {
-    continue
-  }
-  foreach net [lrange [tree_nets [[$inst findITerm GCLK] getNet]] 1 end] {
-    set driver [[net_driver $net] getInst]
-    set master [[$driver getMaster] getName]
-    if {[string match BUF*_ASAP7_75t_L $master]} {
-      $driver swapMaster [[ord::get_db] findMaster [string map {_75t_L _75t_R} $master]]
-      lappend register_tree_buffers [list $driver $master $net]
+# each buffer of a tree below a register-level gate, with its output net
+proc register_tree_buffers {gates} {
+  set buffers {}
+  foreach inst $gates {
+    if {[string match *u_cg_* [$inst getName]]} {
+      continue
     }
+    foreach net [lrange [tree_nets [[$inst findITerm GCLK] getNet]] 1 end] {
+      lappend buffers [list [[net_driver $net] getInst] $net]
+    }
+  }
+  return $buffers
+}
+
+set register_tree_buffers {}
+foreach item [register_tree_buffers $gates] {
+  lassign $item driver net
+  set master [[$driver getMaster] getName]
+  if {[string match BUF*_ASAP7_75t_L $master]} {
+    $driver swapMaster [[ord::get_db] findMaster [string map {_75t_L _75t_R} $master]]
+    lappend register_tree_buffers [list $driver $master $net]
   }
 }
 set kept 0
@@ -728,6 +737,22 @@ utl::report [format "cts: %d island registers on a leaf of their own from %s, %d
 
 utl::report "cts: [remove_unloaded_clock_buffers] clock buffers without a load removed"
 
+# port buffer with the island's stages
+# the port's buffer took its size before the island's stages hung on it, which left its net at 59.8 ps at SS on
+# trial r11c
+set port_buffer [$block findInst clkbuf_port]
+set trunk_net [[$port_buffer findITerm Y] getNet]
+foreach cell $clock_buffer_cells {
+  if {[net_slew $trunk_net] <= $clock_slew_limit_ps} {
+    break
+  }
+  $port_buffer swapMaster [[ord::get_db] findMaster $cell]
+  estimate_parasitics -placement
+}
+utl::report [format "cts: clkbuf_port %s, its net at %.1f ps" [[$port_buffer getMaster] getName] [net_slew $trunk_net]]
+detailed_placement
+estimate_parasitics -placement
+
 source flow/port_balance.tcl
 
 # macro clock pins on the register tree
@@ -837,6 +862,20 @@ foreach item $macro_clocks {
   utl::report [format "cts: %s at %.1f ps, mean %.1f" $name [pin_arrival $name] $mean]
 }
 utl::report "cts: [remove_unloaded_clock_buffers] clock buffers without a load removed after the macro pins"
+# register-level trees after the last edit
+# the steps after the swap lengthen some of its nets (17 over 55 ps at SS at the end of the stage on trial
+# r11e), so every regular-threshold buffer below a register-level gate is checked once more
+set restored 0
+foreach item [register_tree_buffers $gates] {
+  lassign $item driver net
+  set master [[$driver getMaster] getName]
+  if {[string match BUF*_ASAP7_75t_R $master] && [net_slew $net] > $clock_slew_limit_ps - $register_tree_slew_margin_ps} {
+    $driver swapMaster [[ord::get_db] findMaster [string map {_75t_R _75t_L} $master]]
+    incr restored
+  }
+}
+utl::report "cts: $restored buffers below register-level gates back to low threshold for slew"
+
 puts "cts: timing before repair"
 report_worst_slack -max
 report_worst_slack -min
