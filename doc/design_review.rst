@@ -4,13 +4,15 @@ Devonport-AUD design review
 The plan was reviewed against the requirements by working concrete cases through it.
 Each row gives the failing case, its severity, the fix, and the bench run or flow run
 that covers it, or "open" where that run is still to be named. The fixes of DR-1 to
-DR-16 and DR-18 to DR-31 are in the specification, and that of DR-17 is proposed. DR-1
+DR-16 and DR-18 to DR-35 are in the specification or the flow, that of DR-17 is
+proposed, and DR-36 is open. DR-1
 to DR-9 come from the first review of the plan, DR-10 to DR-14 from the second, DR-15 and
 DR-16 from the timing reports of the layout runs, DR-17 to DR-24 from the review of the
 architecture change that followed them (macro rows against the core's edges, registered
 history and coefficient reads, configuration copies and the gate timing table), and
 DR-25 to DR-31 from the review of the downmix over enabled sinks, whose coefficient word
-holds four output channels of one sink.
+holds four output channels of one sink, and DR-32 to DR-37 from the review of release
+1.1's clock-tree and constraint changes for power.
 
 .. list-table::
    :header-rows: 1
@@ -355,6 +357,68 @@ holds four output channels of one sink.
      - Any pair of sinks now costs the same, and sinks 0 and 5 are kept so that the runs
        compare. The README describes the downmix as it now stands.
      - none beyond the documents
+
+   * - DR-32
+     - The corner's speed scaled the macros' delays but not their setup and hold
+       checks, which the typical view gives at 50 ps. On the tree of trial r11e the
+       packet buffer's ``addr_in[0]`` had +11.6 ps of setup at SS, and about -18 ps with
+       the kit flop's 1.59 on its setup time as well.
+     - high
+     - The SDC derates the macros' checks by the slow corner's speed at SS (1.59, early
+       and late), and keeps the view's checks at TT and FF. The flow's repairs see the
+       slow factor on setup checks. The packet-buffer address paths then read -15.5 ps
+       before repair on that tree.
+     - run pass11: sign-off setup at SS on the macro inputs
+   * - DR-33
+     - The regular-threshold swap below the register-level gates judged each net's slew
+       once, before the later steps of the tree stage. At the end of the stage 17 of the
+       swapped nets were over 55 ps at SS, the worst 70.0 ps.
+     - medium
+     - Every regular-threshold buffer below a register-level gate is checked again after
+       the last edit of the tree, and goes back to low threshold where its net is over
+       50 ps at SS.
+     - run pass11: tree-stage log and sign-off clock-pin slew
+   * - DR-34
+     - The swap widens the clock spread inside the register-gated branches at FF (unit 2
+       from 21.5 to 34.1 ps) and raises the hold endpoints before repair from 3,468 to
+       3,937 on the tree stage's databases, a cost that the leakage figure leaves out.
+     - medium
+     - The run record counts hold buffers and leakage by class on the final netlist,
+       before and after the swap.
+     - run pass11: power and hold-buffer counts by class
+   * - DR-35
+     - The port's buffer took its size before the island's stages hung on it, and the
+       trunk ended at 59.8 ps at SS against the flow's 55 ps.
+     - low
+     - The port's buffer is sized again once the island's leaf stands.
+     - run pass11: tree-stage log
+   * - DR-36
+     - The island's delay stages scale with the corner unlike the rest of the tree (its
+       arrival at FF is 0.55 of SS, the mean's 0.59), and the reset synchronizer's first
+       stage, a port register through ``rst_n``, stood at -34.0 ps from the mean at FF
+       on the tree of trial r11d, 10 ps inside the limit; the flow reports port
+       registers at SS only.
+     - low
+     - Open. The figure is read at FF from sign-off's port-register check on each run.
+     - run pass11: sign-off clocks check at every corner
+   * - DR-37
+     - Wording. The plan placed the engine gate's enable registers beside the pin,
+       while they are clocked at the mean, about 500 ps after the gate.
+     - low
+     - The plan gives the enable's budget (about 376 ps) and its slack at SS on the
+       tree of trial r11c (+27.9 ps) and of release 1.0 (+28.3 ps).
+     - none beyond the documents
+
+Reviewed with no fault found on the tree-stage databases of trials r11c and r11e: the
+engine gate's enable (+27.9 and +28.3 ps of setup at SS, +326 and +315 ps of hold at FF)
+and its open and close cycles, which stay those of the gate timing table because the
+gate samples ``engine_on_q || req_seen`` at the edge after the enable register loads;
+the input gate's enable (+46.7 and +62.6 ps at SS against +23.5 ps on release 1.0's
+tree); the island's crossings (at least +10.2 ps of setup at SS and +12.3 ps of hold at
+FF); the port registers (-16.0 to +28.2 ps at SS and -25.1 to +26.3 ps at FF); scan
+shift hold at FF after the tree stage's repair (at least +4.5 ps); and the clock pins of
+the regular-threshold leaves (at most 44.1 ps at SS).
+
 
 Reviewed with no fault found: the history read-pin, escape channel, MAC channel, video
 band and band crosswise counts (they agree with the kit's pitches, the straps and the

@@ -1138,8 +1138,11 @@ derated by the corner's own speed as well as by the 10% of a typical-only view. 
 speed is that of the kit's regular-threshold flop (``DFFHQNx1``, clock to output) against
 its typical corner over its whole Liberty table, at most 1.59 at SS and at least 0.67 at
 FF. The late derate is therefore 1.75 at SS and 1.10 elsewhere, and the early derate 0.60
-at FF and 0.90 elsewhere. Sign-off loads one corner at a time and names its role, and
-the flow, which loads SS and FF together, takes the SS late and the FF early figure.
+at FF and 0.90 elsewhere. The view's setup and hold times (50 ps at the address and data
+pins) take the slow corner's 1.59 at SS, as the kit's flop's setup does (10.2 to 20.6 ps
+from TT to SS at one entry of its table), and stay at the view's figure at TT and FF,
+which bounds a faster corner. Sign-off loads one corner at a time and names its role,
+and the flow, which loads SS and FF together, takes the SS late and the FF early figure.
 
 .. list-table:: Macro access (218 ps in the typical view)
    :header-rows: 1
@@ -1158,11 +1161,12 @@ the flow, which loads SS and FF together, takes the SS late and the FF early fig
      - 131
 
 A path from a macro's read pins gets the late access out of the 811 ps. On run pass10's
-final database the new derates leave every corner's worst path where it was. The paths
-launched by a macro, the packet buffer's reads into the schedulers, lose 141.5 ps of
-setup at SS (+343.3 to +201.9 ps) and 64.7 ps of hold at FF (+141.9 to +77.1 ps). The
-worst macro paths run into macro inputs, whose checks the cell derate does not change
-(+16.7 ps of setup at SS). The history and coefficient reads, which cross
+final database the derated delays leave every corner's worst path where it was. The
+paths launched by a macro, the packet buffer's reads into the schedulers, lose 141.5 ps
+of setup at SS (+343.3 to +201.9 ps) and 64.7 ps of hold at FF (+141.9 to +77.1 ps). The
+worst macro paths run into macro inputs (+16.7 ps of setup at SS on run pass10), and the
+derated setup time takes about 30 ps from them (the packet buffer's address at -15.5 ps
+before repair on the tree of trial r11e), which the flow's repairs recover. The history and coefficient reads, which cross
 the MAC channel to the units, are therefore registered beside their macros (see MAC
 unit), and each crossing wire starts from a flop with the whole budget less
 clock-to-output and setup. The configuration fields that leave the register file end in

@@ -289,3 +289,14 @@ proc worst_slack {kind} {
   }
   return [expr {$worst eq "" ? 0.0 : $worst}]
 }
+
+# the tree stage's delay stages are held against the timing repairs, whose flavour swaps took the input gate's
+# four HB4xp67 stages to SL and its branch 60 ps earlier on trial r11f, and whose sizing made three of them
+# BUFx4 on trial r11a
+proc hold_clock_stages {flag} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(island_|port_)?delaybuf_} [$inst getName]]} {
+      $inst setDoNotTouch $flag
+    }
+  }
+}

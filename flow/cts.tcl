@@ -884,9 +884,11 @@ report_worst_slack -min
 report_checks -path_delay max -to [get_pins -quiet {*u_cg_*/ENA}] -format end -group_path_count 20
 
 # timing at the slow and fast corners
+hold_clock_stages 1
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
+hold_clock_stages 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -55,6 +55,7 @@ report_tns
 # with margins for the routed wires: on run pass7, whose repair here had none, the routed wires put 3,243 pins
 # over the slew limit at SS, 2,068 of them within 16% of it (mostly x1 flop outputs and the scan inputs that
 # they drive)
+hold_clock_stages 1
 repair_design -slew_margin $grt_slew_margin_percent -cap_margin $grt_cap_margin_percent -verbose
 reroute_changed
 repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns $repair_tns_percent -max_iterations $grt_repair_iterations -verbose
@@ -75,6 +76,7 @@ set hold_cell_margin_ps 5
 set hold_cell_setup_room_ps 50
 set hold_cell_rounds 3
 utl::report "global_route: [insert_hold_cells $hold_cell $hold_cell_margin_ps $hold_cell_setup_room_ps $hold_cell_rounds reroute_changed] hold cells inserted"
+hold_clock_stages 0
 check_placement -verbose
 puts "global_route: timing after repair"
 report_timing_summary
