@@ -875,6 +875,7 @@ foreach item [register_tree_buffers $gates] {
   }
 }
 utl::report "cts: $restored buffers below register-level gates back to low threshold for slew"
+estimate_parasitics -placement
 
 puts "cts: timing before repair"
 report_worst_slack -max
@@ -885,6 +886,7 @@ report_checks -path_delay max -to [get_pins -quiet {*u_cg_*/ENA}] -format end -g
 
 # timing at the slow and fast corners
 hold_clock_stages 1
+estimate_parasitics -placement
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
