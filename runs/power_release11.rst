@@ -228,3 +228,46 @@ others the macro derates per corner, and r11g also the macros' derated checks.
      - 14.6%
      - 41.6%
      - -14.15, +9.94
+   * - r11g
+     - r11f with the tree's delay stages held against the repairs, the port's buffer
+       sized again after the island's stages and the macros' checks derated (the flow
+       of run pass11)
+     - 784.9
+     - 326.9
+     - 114.6
+     - 14.6%
+     - 41.7%
+     - +3.96, +5.07
+
+Moving the engine gate beside the pin's buffer (r11c against r11d) takes the trunk's
+buffers up to the engine gate out of idle, and the long wire that they drove now lies
+below the gate (the idle root 28.1 to 22.8 uW here). The enable keeps its slack, since
+the gate's clock comes about 92 ps earlier and the wire on the enable about 96 ps
+shorter (+27.9 ps at SS against +28.3 ps on release 1.0's tree). Gathering the island's
+14 registers at their centre lets their leaf be a ``BUFx4`` (3.4 uW in idle here against
+8.1 uW for the ``BUFx8``).
+
+Left early, without stages (r11b), the island stood 430 ps before the mean at SS. The
+reset synchronizer's first stage takes ``rst_n`` and is among the registers that the
+port balance holds to the mean, which therefore put the island's leaf behind 14
+``BUFx4`` stages of its own, 37 uW in idle against 8 uW for the seven ``HB4xp67``, and the
+island keeps its stages.
+
+The input gate's chain in ``HB4xp67`` set by the branch balance alone (r11a) overshot:
+the balance measures a stage by its own delay and the coarse stages left the input
+registers 62 ps before the mean. The timing repair then sized three of the stages up to
+``BUFx4`` and gave them SL, and the input gate's enable ended at -95 ps. In r11f the
+balance sets a ``BUFx2`` chain first, and the flow then swaps its stages to ``HB4xp67``
+from the top, taking out ``BUFx2`` stages while the gate stands more than half a stage
+later than before: 14 ``BUFx2`` became 4 ``HB4xp67`` and one ``BUFx2``, with the gate at
+379.0 ps against 373.1 ps at SS. The repair's flavour swaps then took the four stages to
+SL and the input branch about 60 ps earlier, which left the extractor's registers 77 ps
+before where r11e had them and setup at -14.15 ps. The flow now marks every delay stage
+of the tree as not to be touched while the tree and global-route stages repair timing
+(r11g).
+
+Regular-threshold buffers below the 306 register-level gates (r11e against r11c) took
+idle leakage from 56.6 to 40.0 uW and raised the hold endpoints before the tree stage's
+repair from 3,468 to 3,937 (design review DR-34). Two sinks barely move in any trial:
+the changes save in every workload alike, and the engine and sequencer branches, whose
+cost with two sinks is half of full load's, are untouched.

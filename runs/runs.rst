@@ -177,3 +177,14 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - 0 router violations after nine rounds; routing, drc and lvs PASS
      - 12,923 in sign-off's cell area
      - ``pass10.rst``
+   * - r11a to r11g
+     - 287abdf to cca35a7 (working copies), on run pass10's placement
+     - clock tree (power trials)
+     - -99.9 to +5.58 at the end of the tree stage; +3.96 for r11g
+     - 0 for r11g
+     - -10.72 to +9.94; +5.07 for r11g
+     - not routed
+     - not routed
+     - not recorded
+     - ``power_release11.rst``: idle 17.9% on release 1.0's tree to 14.6% on r11g at
+       the tree stage, two sinks 43.8% to 41.7%
