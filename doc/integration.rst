@@ -9,9 +9,10 @@ clocks and resets, and passes a 208-bit video bus through in three cycles. What 
 ports carry is specified in the Devonport-AUD interface specification. This document
 gives what the chip needs to place, connect, time and power the block.
 
-The figures below come from run pass10, the layout of release 1.0, whose final files the
-views were written from. Sign-off passed on it (SIGNOFF PASS); the one requirement that
-is still open, the standard-cell power ratios, is listed at the end.
+The figures below come from run pass11, the layout of release 1.1, whose final files the
+views were written from. Sign-off did not pass on it (SIGNOFF FAIL), because one scan
+input is over the slew limit. That pin and the two-sink power ratio, which is still
+open, are listed at the end.
 
 Hand-off views
 --------------
@@ -52,8 +53,9 @@ running the flow again.
        layer and centre as routed
 
 ASAP7 has one set of extraction rules, so the block has one SPEF, which sign-off read at
-all three corners. The constraints differ between corners only in the register that
-each port budget counts from (the one nearest the mean clock arrival at that corner).
+all three corners. The constraints differ between corners in the register that each
+port budget counts from (the one nearest the mean clock arrival at that corner) and in
+the derates of the SRAM macros (see SRAM macros).
 Times are in ps and capacitances in fF, the units of the ASAP7 libraries. The source of
 every mode is ``constraints/devonport_aud.sdc``, which needs the sign-off command's clock
 arrival procedures and so is not handed over as it stands. The check that
@@ -142,9 +144,16 @@ check, so the chip needs no relation between the two clocks.
      - 5 ns
      - 27 ps, 8 ps
 
-Each clock port drives the block's own tree. The port budgets count from the mean clock
-arrival at all registers of the clock, which sign-off measured from the clock port with a
-``BUFx4_ASAP7_75t_R`` driving it (run pass10):
+Each clock port drives the block's own tree. ``clk`` enters one buffer beside its pin
+(``clkbuf_port``, a ``BUFx8_ASAP7_75t_SL`` on run pass11), which drives the engine's
+clock gate beside it, the input gate's delay chain, the video pipe's branch and the
+always-on registers' leaf. The ``clk`` pin of the models is 1.01 fF at SS, 1.07 fF at TT
+and 1.17 fF at FF (0.70 to 0.78 fF on run pass10). In release 1.0 that buffer was a
+``BUFx4_ASAP7_75t_SL`` and the engine gate stood about 100 um into the block, so the
+clock tree paths of the models differ from release 1.0's.
+
+The port budgets count from the mean clock arrival at all registers of the clock, which
+sign-off measured from the clock port with a ``BUFx4_ASAP7_75t_R`` driving it (run pass11):
 
 .. list-table::
    :header-rows: 1
@@ -154,20 +163,21 @@ arrival at all registers of the clock, which sign-off measured from the clock po
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 537.7
-     - 403.8
-     - 329.6
+     - 507.1
+     - 380.8
+     - 311.4
    * - ``reg_clk``
-     - 143.1
-     - 104.1
-     - 83.1
+     - 148.6
+     - 107.3
+     - 84.9
 
 The chip's registers that talk to the block must be clocked at about the same time as
 the block's registers, that is with the chip's tree up to the ``clk`` pin plus this
-mean, to get the budgets below. The block holds its port registers within 28.5 ps of
-that mean at SS, 28.8 ps at TT and 35.5 ps at FF (44.45 ps allowed). The timing models carry the same relation in their
-arcs, which count from the clock pin, and list the block's shortest and longest clock
-tree paths as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+mean, to get the budgets below. On run pass11 the block holds its port registers within
+32.4 ps of that mean at SS, 20.0 ps at TT and 26.6 ps at FF (44.45 ps allowed). The
+timing models carry the same relation in their arcs, which count from the clock pin, and
+list the block's shortest and longest clock tree paths as ``min_clock_tree_path`` and
+``max_clock_tree_path``.
 
 Resets
 ------
@@ -245,9 +255,8 @@ input and 5 fF on every output.
      - 4,000, bounded to 10,000
      - 2,500, bounded to 5,000
 
-On run pass10 the block meets every budget for setup and hold at every corner in both
-modes. The least hold slack at FF is 1.54 ps (run pass9 missed hold there by 4.19 ps, from
-``tx5_ready``).
+On run pass11 the block meets every budget for setup and hold at every corner in both
+modes. The least hold slack of the block at FF is 7.50 ps (1.54 ps on run pass10).
 
 Timing models
 -------------
@@ -260,7 +269,7 @@ clock pin and include the block's own tree, with extracted parasitics, and neith
 derates nor clock uncertainty. The chip applies its own. ``scan_en`` and ``scan_mode``
 have no arc, since the mode holds them at 0.
 
-.. list-table:: Clock tree paths of the models, shortest and longest, rise and fall (run pass10)
+.. list-table:: Clock tree paths of the models, shortest and longest, rise and fall (run pass11)
    :header-rows: 1
 
    * - Clock
@@ -268,19 +277,19 @@ have no arc, since the mode holds them at 0.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 480 to 642
-     - 352 to 497
-     - 276 to 416
+     - 422 to 631
+     - 319 to 490
+     - 264 to 415
    * - ``reg_clk``
-     - 109 to 136
-     - 82 to 98
-     - 67 to 77
+     - 114 to 142
+     - 87 to 102
+     - 71 to 80
 
 The late file of each corner holds the longest
 clock-to-output and the early file the shortest. A minimum analysis at the chip must read the early file, because a
 clock-to-output arc has one value and the longest path would hide a hold miss. On run
-pass10 the largest table entries of the two differ by up to 37 ps at SS
-(``tx6_data[27]``), 25 ps at TT (``tx6_data[39]``) and 21 ps at FF (``scan_out[14]``).
+pass11 the largest table entries of the two differ by up to 46 ps at SS
+(``scan_out[6]``), 29 ps at TT (``scan_out[6]``) and 21 ps at FF (``scan_out[14]``).
 The clock-to-output tables are the block's own paths at each load of the table, since
 OpenROAD's model leaves out the wire between a port's driver and its pin. The run
 record of the views compares every arc with the block's own timing at its corner.
@@ -311,7 +320,7 @@ functional operation both must be 0, ``scan_in`` is then ignored and ``scan_out`
 no defined value. Mode ``shift`` times both clocks at 5 ns (200 MHz) with ``scan_en`` and
 ``scan_mode`` at 1.
 
-.. list-table:: Chains on run pass10
+.. list-table:: Chains on run pass11
    :header-rows: 1
 
    * - Chains
@@ -322,11 +331,7 @@ no defined value. Mode ``shift`` times both clocks at 5 ns (200 MHz) with ``scan
      - ``clk``
      - 988
      - in phase
-   * - 1, 3, 5, 7, 9, 11, 13
-     - ``clk``
-     - 989
-     - inverted
-   * - 14
+   * - 1, 3, 5, 7, 9, 11, 13, 14
      - ``clk``
      - 989
      - inverted
@@ -336,8 +341,13 @@ no defined value. Mode ``shift`` times both clocks at 5 ns (200 MHz) with ``scan
      - in phase
 
 The first stage of each reset synchronizer is on no chain. The chains were found and
-shifted in the netlist of run pass10 by the project's scan shift check (17,760 bits, no
+shifted in the netlist of run pass11 by the project's scan shift check (17,760 bits, no
 mismatch). Mode ``shift`` meets setup and hold at every corner.
+
+Release 1.1 stitches the 624 video registers as one run. On run pass11 they are flops
+340 to 963 of chain 14, counted from ``scan_in[14]``, where run pass10 had them in twelve
+runs on chains 0, 5, 7, 9 and 14. The chain order therefore differs from release 1.0's,
+and scan patterns must be generated from release 1.1's netlist.
 
 Power
 -----
@@ -367,10 +377,10 @@ one feed point on M9 at each. The chip must place a bump of the right rail over 
 them. The ``VSS`` straps at x 214.66 and y 164.66 were not fed.
 
 Full load (eight channels at 192 kHz, every sink at eight channels and 4:1) drew
-22.62 mW at TT on run pass10, 17.63 mW of it in the SRAM macros at the specification's
-fixed figures. At 0.7 V that is 32.3 mA on each rail, or 2.7 mA a bump.
+22.50 mW at TT on run pass11, 17.63 mW of it in the SRAM macros at the specification's
+fixed figures. At 0.7 V that is 32.1 mA on each rail, or 2.7 mA a bump.
 
-.. list-table:: Static IR drop from the bumps, run pass10
+.. list-table:: Static IR drop from the bumps, run pass11
    :header-rows: 1
 
    * - Rail
@@ -397,28 +407,60 @@ SRAM macros
 The block holds eleven macros of the kit: ``fakeregfile_128x64`` (the sample FIFO),
 ``fakeram_256x64`` (the coefficient memory and the eight histories) and
 ``fakeram7_64x256`` (the packet buffer). Each has only a typical timing view
-(0.7 V, 25 C), which the block's timing uses at every corner with a 10% cell derate, so
-every figure that rests on one is an estimate. That covers every internal path into or
-out of a macro (the history reads into the MAC units, the coefficient, FIFO and packet
-buffer reads, and the writes into all of them), the macros' clock pins on the register
-tree and the hold buffers at their inputs, and the IR drop, which counts each macro at
-the specification's fixed power. The port arcs of the models do not rest on them (see
+(0.7 V, 25 C), which the block's timing uses at every corner, so every figure that
+rests on one is an estimate. That covers every internal path into or out of a macro
+(the history reads into the MAC units, the coefficient, FIFO and packet buffer reads,
+and the writes into all of them), the macros' clock pins on the register tree and the
+hold buffers at their inputs, and the IR drop, which counts each macro at the
+specification's fixed power. The port arcs of the models do not rest on them (see
 Timing models). The GDS holds the macros as empty cells, since the kit has no layout
 for them, and sign-off judges them by their LEF pins.
+
+Since release 1.1 the constraints derate the macros by 10% for the typical-only view
+and by the corner's own speed, which is that of the kit's regular-threshold flop
+(``DFFHQNx1``) against its typical corner, at most 1.59 at SS and at least 0.67 at FF.
+The delay derates below are the products of the two (1.10 times 1.59 late at SS, 0.90
+times 0.67 early at FF). Release 1.0 derated their delays by the 10% alone and left
+their setup and hold checks as the view gives them.
+
+.. list-table:: Derates of the SRAM macros in the constraints
+   :header-rows: 1
+
+   * - Corner
+     - Delay, late
+     - Delay, early
+     - Setup and hold checks
+   * - SS
+     - 1.749
+     - 0.90
+     - 1.59
+   * - TT
+     - 1.10
+     - 0.90
+     - 1.00
+   * - FF
+     - 1.10
+     - 0.603
+     - 1.00
+
+A chip that times the block flat, from its netlist and parasitics, must give the
+macros the same derates.
 
 Open items
 ----------
 
-Sign-off passed on run pass10, the layout of release 1.0 (SIGNOFF PASS in both modes at
-every corner). One requirement of the specification that the sign-off does not measure
-stays open, with its figure:
+Sign-off did not pass on run pass11, the layout of release 1.1 (SIGNOFF FAIL, 27 checks
+passed, ``electrical`` failed). Its slew check failed at one pin, at every corner in both
+modes, and one requirement of the specification that the sign-off does not measure
+stays open. Both concern the block alone and change none of the views.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on run pass10
+     - Figure on run pass11
+   * - slew (sign-off check)
+     - 363.2 ps at SS, 359.0 ps at TT and 357.3 ps at FF on the scan input (``SI``) of
+       ``u_sequencer.g_bank[0].g_channel[3].downmix_value[6]`` (320 ps allowed)
    * - standard-cell power ratios
-     - idle 19.8% and two sinks 45.3% of 936.0 uW (15% and 35% allowed)
-
-The power ratios concern the block's own power budget and change none of the views.
+     - two sinks 40.9% of 867.9 uW (35% allowed); idle 13.2% now meets its 15%

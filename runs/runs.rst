@@ -188,3 +188,14 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - not recorded
      - ``power_release11.rst``: idle 17.9% on release 1.0's tree to 14.6% on r11g at
        the tree stage, two sinks 43.8% to 41.7%
+   * - pass11
+     - cca35a7 (clean clone, empty build folder)
+     - GDS, views and a full ``make signoff``; SIGNOFF FAIL (27 passed, electrical
+       failed on one scan input's slew); power ratios FAIL on two sinks
+     - +4.98 (sign-off, SS, func); -71.09 routed before the ECO stage
+     - 0
+     - +7.50 (sign-off, FF)
+     - 0
+     - 0 router violations after ten rounds; routing, drc and lvs PASS
+     - 13,046 in sign-off's cell area
+     - ``pass11.rst``

@@ -291,3 +291,24 @@ to 416 ps at FF for ``clk``, and from 109 to 136, 82 to 98 and 67 to 77 ps for
 37 ps at SS (``tx6_data[27]``), 25 ps at TT (``tx6_data[39]``) and 21 ps at FF
 (``scan_out[14]``), over the 786 outputs, a comparison of the two files' largest values
 per output (a scratch script, not committed).
+
+Run pass11
+----------
+
+``make views`` in run pass11's clone wrote every view from the final files of release
+1.1's layout, beside its ``make signoff``::
+
+    views check: 37 checks, 0 failed
+    model compare build/flow/views/devonport_aud_ss.lib: 1474 arcs, 0 failed
+    model compare build/flow/views/devonport_aud_tt.lib: 1474 arcs, 0 failed
+    model compare build/flow/views/devonport_aud_ff.lib: 1474 arcs, 0 failed
+
+The self-tests failed as they should (3 of 37 checks, and 1,470 of 1,474 arcs of the SS
+model against the block at FF). The step times were not recorded. The models' clock tree
+paths run from 422 to 631 ps at SS, 319 to 490 ps at TT and 264 to 415 ps at FF for
+``clk``, and from 114 to 142, 87 to 102 and 71 to 80 ps for ``reg_clk``. The largest
+table entries of the late and the early files differ by up to 46 ps at SS and 29 ps at
+TT (``scan_out[6]``) and 21 ps at FF (``scan_out[14]``), over the 786 outputs, by the
+same comparison as on run pass10. The constraints carry the macro derates of release
+1.1 (``-cell_delay -late 1.7490`` and ``-cell_check`` 1.5900 at SS, ``-cell_delay -early
+0.6030`` at FF).

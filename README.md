@@ -112,18 +112,18 @@ is the shared trunk with the always-on island, the input branch's delay chain, w
 must stay above the input gate for the gate's enable timing, leakage and the island's
 flops (`runs/pass10.rst`, Power).
 
-The flow at this commit carries the changes for release 1.1, which aims the power ratios
-at the specification on the bench of release 1.0 (`runs/power_release11.rst`): the
-engine gate stands beside the clock pin's buffer with the long wire to its tree below
-it, the input gate's delay chain is fed from the pin's buffer beside its gate and built
-of `HB4xp67` stages once balanced, the always-on island's registers are gathered under
-a smaller leaf, the buffers below the register-level gates take the regular threshold
-where their slew allows, the scan stitch keeps the video registers in one run, and the
-SDC derates the macros by each corner's speed (review DR-32 to DR-37). On release 1.0's
-placement, at the tree stage, they took idle from 17.9% to 14.6% and two sinks from
-43.8% to 41.7% of full load (placement parasitics, which read the clock wires low).
-Run pass11, the layout of these changes, is not recorded yet, so every figure in the
-table above is still run pass10's, and release 1.0 stays the signed-off layout.
+The flow at this commit carries the changes for release 1.1 (`runs/power_release11.rst`):
+the engine gate beside the clock pin's buffer, the input gate's chain in `HB4xp67`
+stages, the island gathered, regular-threshold buffers below the register-level gates,
+the video registers in one scan run, and macro derates per corner (review DR-32 to
+DR-37). Run pass11 (`runs/pass11.rst`), `make signoff` on a clean clone of commit
+cca35a7, brought idle to **13.2%** (114.2 of 867.9 uW, met) and two sinks to 40.9%
+(missed), but `signoff` gave **SIGNOFF FAIL, 27 passed, electrical failed**: one scan
+input (`u_sequencer.g_bank[0].g_channel[3].downmix_value[6]/SI`) has 363 ps of slew at
+SS against 320 ps. Release 1.1 is therefore not made; release 1.0 (run pass10) stays the
+signed-off layout, and the table above gives its figures. The two-sink ratio is limited
+by the engine and sequencer branches, which stay open for fixed work in every frame
+and for serial decimation on the single-port histories (`runs/power_release11.rst`).
 
 Four
 mutants survive that no port-level check can catch (state that a reset of the specified
