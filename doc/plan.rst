@@ -341,7 +341,17 @@ Clocks, resets and gating
        change of its enable, reset
      - assembler lane n, ``u_schedN``
 
-Register-level gates below these are inferred in synthesis. ``rx_valid`` is synchronous
+Register-level gates below these are inferred in synthesis, one for each enable that
+at least four flops share. A flop whose synchronous reset or clear overrides its enable
+(``if (!rst_sync_n) q <= 0; else if (load) q <= d;``) has a next state that the enable
+alone does not hold, so synthesis first recasts it with the reset folded into the
+enable: it loads on ``load`` or reset, and takes the reset value whenever reset is
+active. The next state is the same in every cycle, and such flops then take
+register-level gates like the rest, open during reset. On release 1.1's final netlist
+846 flops hung on the sequencer and engine branches with no register-level gate, 574 of
+them for that reason, and with two sinks they and the 264 buffers that reach them above
+the register-level gates drew 105.8 uW of the 240.4 uW that two sinks draw above idle.
+``rx_valid`` is synchronous
 to ``clk`` and drives the input gate's enable directly, and a busy flag holds the gate
 open from the first accepted beat until the packet's last FIFO write and descriptor
 update, so the last subpacket of a data island is never left waiting. The sequencer's

@@ -18,6 +18,9 @@ set eco_clock_slew_ps 56
 set eco_recover_from_ps 25
 set eco_recover_keep_ps 15
 set eco_recover_slew_fraction 0.85
+# the slew swaps aim this far inside the kit's 320 ps limit: sign-off's extraction read the worst data pin of run
+# pass13 at 319.96 ps where this stage's own found none over 320
+set eco_slew_target_ps 312
 load_stage 5_2_route.odb
 set ::clock_tree_built 1
 read_constraints
@@ -444,6 +447,7 @@ proc setup_by_clock {rounds} {
 set setup_swaps [swap_flavours setup 12 $eco_swap_paths]
 set setup_clock_swaps [expr {[worst_slack max] < 0 ? [setup_by_clock 6] : 0}]
 utl::report "eco: $setup_clock_swaps clock buffers swapped for setup; setup [format %.2f [worst_slack max]] ps, hold [format %.2f [worst_slack min]] ps"
+set_max_transition $eco_slew_target_ps [current_design]
 set slew_swaps [swap_slew_drivers 4]
 utl::report "eco: [llength [slew_violators]] pins over the slew limit after the swaps"
 set hold_swaps [expr {[worst_slack min] < 0 ? [swap_flavours hold 6 $eco_swap_paths] : 0}]
@@ -621,6 +625,10 @@ if {$setup_after < 0} {
   incr setup_swaps [swap_flavours setup 4 $eco_swap_paths]
 }
 utl::report "eco: $recovered cells one flavour slower for leakage; setup [format %.2f [worst_slack max]] ps, hold [format %.2f [worst_slack min]] ps"
+
+# the hold swaps take no heed of slew, so the slew swaps run once more at the end
+incr slew_swaps [swap_slew_drivers 2]
+utl::report "eco: [llength [slew_violators]] pins over $eco_slew_target_ps ps of slew at the end; setup [format %.2f [worst_slack max]] ps, hold [format %.2f [worst_slack min]] ps"
 
 # clock pins: the largest slew at SS and the port registers' spread, for the record
 set clock_slew_worst 0.0

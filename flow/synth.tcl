@@ -68,6 +68,26 @@ techmap
 opt -fast -keepdc
 hierarchy -check
 
+# reset folded into the enable
+# clockgate gates only flops whose enable holds their whole next state, so a flop whose synchronous reset
+# overrides its enable ($_SDFFE_) kept its clock on every edge of its branch. Each is recast with the reset
+# folded into the enable ($_SDFFCE_, enabled on enable or reset), which gives the same next state in every
+# cycle, so that it takes a register gate like the rest; opt_clean joins the copies of each new enable
+set flop_types {
+  $_DFF_P_ $_DFFE_PP_ $_DFFE_PN_ $_SDFF_PN0_ $_SDFF_PN1_ $_SDFF_PP0_ $_SDFF_PP1_
+  $_SDFFCE_PN0P_ $_SDFFCE_PN1P_ $_SDFFCE_PP0P_ $_SDFFCE_PP1P_
+  $_SDFFCE_PN0N_ $_SDFFCE_PN1N_ $_SDFFCE_PP0N_ $_SDFFCE_PP1N_
+}
+set legalize_args {}
+foreach type $flop_types {
+  lappend legalize_args -cell $type 01
+}
+yosys stat
+dfflegalize {*}$legalize_args
+opt_merge -share_all {t:$_OR_} {t:$_ORNOT_} {t:$_AND_} {t:$_ANDNOT_} {t:$_NOT_} {t:$_NOR_} {t:$_NAND_}
+opt_clean
+yosys stat
+
 # register clock gates
 # the test enable is tied low here and joined to scan_en when the flops are swapped for scan flops
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
