@@ -4,15 +4,16 @@ Devonport-AUD design review
 The plan was reviewed against the requirements by working concrete cases through it.
 Each row gives the failing case, its severity, the fix, and the bench run or flow run
 that covers it, or "open" where that run is still to be named. The fixes of DR-1 to
-DR-16 and DR-18 to DR-35 are in the specification or the flow, that of DR-17 is
-proposed, and DR-36 is open. DR-1
+DR-16 and DR-18 to DR-35 and DR-38 to DR-40 are in the specification or the flow, that
+of DR-17 is proposed, and DR-36 is open. DR-1
 to DR-9 come from the first review of the plan, DR-10 to DR-14 from the second, DR-15 and
 DR-16 from the timing reports of the layout runs, DR-17 to DR-24 from the review of the
 architecture change that followed them (macro rows against the core's edges, registered
 history and coefficient reads, configuration copies and the gate timing table), and
 DR-25 to DR-31 from the review of the downmix over enabled sinks, whose coefficient word
-holds four output channels of one sink, and DR-32 to DR-37 from the review of release
-1.1's clock-tree and constraint changes for power.
+holds four output channels of one sink, DR-32 to DR-37 from the review of release
+1.1's clock-tree and constraint changes for power, and DR-38 to DR-40 from the review of
+the reset folded into the enable in synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -408,6 +409,46 @@ holds four output channels of one sink, and DR-32 to DR-37 from the review of re
      - The plan gives the enable's budget (about 376 ps) and its slack at SS on the
        tree of trial r11c (+27.9 ps) and of release 1.0 (+28.3 ps).
      - none beyond the documents
+   * - DR-38
+     - The change's first record said that the 574 flops of the sequencer and engine
+       branches whose reset overrides their enable take register-level gates. On the
+       tree of trial r14a 279 of them do (engine 104 of 302, sequencer 175 of 272), and
+       507 of all 860 recast flops; the rest share their enable with fewer than four.
+     - low
+     - The record and the commit give the counts of the netlist.
+     - trial r14a, ``runs/power_two_sinks.rst``
+   * - DR-39
+     - Port registers move with the new gates. At SS on the tree of trial r14a the
+       ``clk`` port registers lie from -16.0 to +40.0 ps of the mean
+       (``decimation_value[23]``, under a gate that was there before; release 1.1's
+       tree -22.4 to +26.1 ps), 4.45 ps inside the limit. The ``reg_clk`` mean moved
+       from 165.8 to 177.5 ps, since ``reg_rdata[31:0]`` now stand behind a gate, and
+       its port registers lie from -28.1 to +16.6 ps.
+     - medium
+     - The ECO stage holds the port registers within 30 ps of the mean on the routed
+       wires; sign-off's clocks check judges them at every corner.
+     - run pass14: sign-off clocks check
+   * - DR-40
+     - Enables that now take the reset start at the reset synchronizer and cross its
+       buffer tree: the worst on the tree of trial r14a
+       (``u_assembler.g_lane[3].count``'s gate) has +22.8 ps of setup at SS, the worst
+       new gate +14.3 ps (``u_sequencer.job_tap``, a clear); release 1.1's tree had its
+       worst register-gate enable at +5.5 ps.
+     - low
+     - None needed: the repairs time these enables as any other path.
+     - run pass14: sign-off setup at SS
+
+Reviewed with no fault found on the tree-stage database of trial r14a against release
+1.1's: next-state models of both synthesized netlists, with every gate's enable or test
+enable on each flop's clock path folded into its next state, are equivalent for all
+14,914 flops, the macro inputs and the outputs (ABC ``cec``; a copy with one gate taken
+out fails it), which covers each recast flop with its enable and reset at 0 and 1; the
+reset values under ``rst_n`` and ``reg_rst_n`` for recast flops, one of them with an
+active-low enable, by SAT; every new gate's test enable traced to ``scan_en``; the new
+gates' enable hold at FF (at least +58.9 ps); and the tree's size (2,628 clock buffers
+against 2,631) and hold buffers added by the tree stage (3,870 against 4,165). Clock-pin
+slew on placement parasitics (78.0 ps against 73.6 ps) is over the limit on both trees
+and is judged after the ECO stage.
 
 Reviewed with no fault found on the tree-stage databases of trials r11c and r11e: the
 engine gate's enable (+27.9 and +28.3 ps of setup at SS, +326 and +315 ps of hold at FF)

@@ -220,3 +220,13 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - 0 router violations after ten rounds; routing, drc and lvs PASS
      - 13,046 in sign-off's cell area
      - ``pass13.rst``
+   * - r14a
+     - b909540 (from synthesis)
+     - tree stage and power on its database (then continued as run pass14)
+     - +1.03 (flow, SS, after the tree stage's repair)
+     - 0
+     - +10.39 (flow, FF)
+     - not reached
+     - not reached
+     - not recorded
+     - ``power_two_sinks.rst``

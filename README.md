@@ -64,9 +64,11 @@ detailed route, the ECO stage, finish, GDS and the sign-off steps. A clean `make
 signoff` of this commit, from an empty build folder, runs those stages again; that has
 not been run for this commit, and the expectation that it gives run pass13's layout
 rests on the flow repeating exactly at its pinned thread counts (run pass11 repeated run
-pass10's figures to the hundredth of a uW). This commit has
+pass10's figures to the hundredth of a uW). Release 1.1's commit, a605dbe, has
 the same flow scripts as 3d6561f and adds documents, `runs/signoff.csv` (the run's
 `--record` output) and `signoff/pending` brought to the run (the `electrical` row out).
+Later commits change the flow (below, "After release 1.1"); the table above and this
+section stay those of release 1.1 until a run of the later flow is signed off.
 
 What changed from release 1.0 (`runs/power_release11.rst`, `runs/pass11.rst` to
 `runs/pass13.rst`, design review DR-32 to DR-37):
@@ -113,6 +115,27 @@ The hand-off views were written by `make views` from run pass13's final files an
 the views check (37 of 37) and the model comparison on all 1,474 arcs at each corner,
 and the self-tests failed as they should (`runs/views.rst`). The figures of
 `doc/integration.rst` come from run pass13.
+
+## After release 1.1
+
+`runs/power_two_sinks.rst` breaks the two-sink miss down further: the sequencer gate is
+open for 15,680 cycles of the two-sink window against 31,520 at full load, since each
+sink's decimation runs one job after another on its single-port history (196 cycles an
+output frame against 289) and about 41 cycles of every frame's work do not depend on the
+sinks (`tools/open_cycles.sh`); the buffers above the register-level gates of the
+sequencer and engine branches and the flops that they clock without a gate draw 105.8 uW
+with two sinks, 50.8% of their 208.1 uW at full load (`tools/branch_trees.py` on run
+pass13). With idle at 13.2%, two sinks reach 35% only if everything above idle follows
+the sinks almost exactly (34.87% if all of it did); without those branch items in any
+cycle but the downmix's the ratio would still be 36.0%, so no fix of the branches alone
+meets it.
+
+The flow now folds a synchronous reset that overrides an enable into the enable in
+synthesis, so that 507 of the 860 such flops take register-level gates, and the ECO
+stage aims its slew swaps at 312 ps and runs them again after the hold swaps (design
+review DR-38 to DR-40). On the tree stage, against run pass13's tree, two sinks fell from
+41.12% to 40.49% and idle from 13.78% to 13.35% (placement parasitics; trial r14a).
+Run pass14 takes this flow through layout and sign-off; it has no record yet.
 
 ## Release 1.0
 
