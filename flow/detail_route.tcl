@@ -133,10 +133,107 @@ proc lift_guides {net} {
   }
 }
 
+# weak drivers
+# the lift is not enough where one cell drives a far load: run pass14 lifted _007485_, an SDFHx1 at 448 ps on
+# the global route's parasitics whose AND2 load stood 2 um away and whose scan-input load 48 um away, and
+# sign-off read 320.39 ps at the far pin once routed, 0.39 over the limit, with the flop already at its fastest
+# flavour. A net at buffer_slew_ps or more gets a buffer beside its driver for its loads farther than
+# buffer_far_um; the new net takes a copy of the old one's guides, lifted, and both nets take guides at the
+# buffer's gcell; legalization moves only the new buffers
+set buffer_slew_ps 300
+set buffer_far_um 20
+set buffer_cell BUFx4_ASAP7_75t_R
+proc pin_stack {net corners} {
+  add_guide $net M1 M2 {*}$corners 1
+  foreach {lower upper} {M2 M3 M3 M4 M4 M5 M5 M6 M6 M7 M7 M6} {
+    add_guide $net $lower $upper {*}$corners
+  }
+}
+proc copy_guides {from to} {
+  foreach guide [$from getGuides] {
+    set box [$guide getBox]
+    add_guide $to [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]
+  }
+}
+proc buffer_far_loads {candidates} {
+  global buffer_far_um buffer_cell
+  set block [ord::get_db_block]
+  set inserted {}
+  if {[llength $candidates] == 0} {
+    return {}
+  }
+  # insert_buffer places its cell through the legalizer, which a session that has not yet legalized does not
+  # hold (signal 8 in Opendp::pointOffMacro); on a legal placement this moves nothing
+  detailed_placement -max_displacement {20 20}
+  foreach candidate $candidates {
+    lassign $candidate net sta_net
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set far {}
+    foreach pin [get_pins -quiet -of_objects $sta_net] {
+      if {[get_property $pin direction] eq "input"} {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] lx ly
+        if {abs($lx - $dx) + abs($ly - $dy) > [um $buffer_far_um]} {
+          lappend far $pin
+        }
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set index [llength $inserted]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $far -location [list [to_um $dx] [to_um $dy]] \
+      -buffer_name slewbuf_$index -net_name slewbuf_net_$index
+    # the new net and buffer, found from a far load, since insert_buffer may make the names unique
+    set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $far 0]]]
+    set buffer [[net_driver $new_net] getInst]
+    lappend inserted [list $net $new_net $buffer [pin_gcell $driver] [llength $far]]
+  }
+  if {[llength $inserted] == 0} {
+    return {}
+  }
+  # the new buffers stand on the driver, so legalization moves them and, on a legal placement, nothing else
+  detailed_placement -max_displacement {20 20}
+  foreach item $inserted {
+    lassign $item old new buffer driver_gcell far_count
+    set gcell [pin_gcell [$buffer findITerm A]]
+    copy_guides $old $new
+    lift_guides $new
+    # a span from the driver's gcell to the buffer's on the lower layers, for both nets
+    lassign $driver_gcell ax0 ay0 ax1 ay1
+    lassign $gcell bx0 by0 bx1 by1
+    set span [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+    foreach net [list $old $new] {
+      pin_stack $net $gcell
+      foreach {layer via} {M1 M2 M2 M3 M3 M2} {
+        add_guide $net $layer $via {*}$span
+      }
+    }
+    lassign [$buffer getLocation] x y
+    utl::report [format "route: %s gets %s at %.2f %.2f for %d loads over %s um from its driver" \
+      [$old getName] [$buffer getName] [to_um $x] [to_um $y] $far_count $buffer_far_um]
+  }
+  set names {}
+  foreach item $inserted {
+    lappend names [[lindex $item 0] getName]
+  }
+  return $names
+}
+
 # the estimate's slew threshold, in ps
 set resistive_slew_ps 260
 estimate_parasitics -global_routing
-set lifted 0
+set lift_nets {}
+set buffer_nets {}
 foreach sta_net [get_nets *] {
   set net [sta::sta_to_db_net $sta_net]
   if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getName] in $detoured || [llength [$net getGuides]] == 0} {
@@ -147,11 +244,24 @@ foreach sta_net [get_nets *] {
     set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   }
   if {$worst >= $resistive_slew_ps} {
-    lift_guides $net
-    incr lifted
-    utl::report [format "route: %s (%d pins) up to M6 and M7, %.1f ps of slew on the global route's parasitics" \
-      [$net getName] [llength [$net getITerms]] $worst]
+    lappend lift_nets [list $net $worst]
   }
+  if {$worst >= $buffer_slew_ps && [llength [$net getBTerms]] == 0} {
+    lappend buffer_nets [list $net $sta_net]
+  }
+}
+set buffered [buffer_far_loads $buffer_nets]
+utl::report "route: [llength $buffered] nets over $buffer_slew_ps ps on the global route's parasitics given a buffer for their far loads"
+set lifted 0
+foreach item $lift_nets {
+  lassign $item net worst
+  if {[$net getName] in $buffered} {
+    continue
+  }
+  lift_guides $net
+  incr lifted
+  utl::report [format "route: %s (%d pins) up to M6 and M7, %.1f ps of slew on the global route's parasitics" \
+    [$net getName] [llength [$net getITerms]] $worst]
 }
 utl::report "route: $lifted nets over $resistive_slew_ps ps on the global route's parasitics taken up to M6 and M7"
 
