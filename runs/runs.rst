@@ -230,3 +230,14 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - not reached
      - not recorded
      - ``power_two_sinks.rst``
+   * - pass14
+     - b909540 (from an empty build folder)
+     - GDS and a full ``make signoff``; SIGNOFF FAIL (27 passed, electrical failed on one
+       scan input at 320.39 ps of slew); power ratios FAIL on two sinks (40.67%)
+     - +2.31 (sign-off, SS, func); -65.41 routed before the ECO stage
+     - 0
+     - +6.72 (sign-off, FF)
+     - 0 after the global route's extra rounds
+     - 0 router violations after eight rounds; routing, drc and lvs PASS
+     - 12,874 in sign-off's cell area
+     - ``pass14.rst``

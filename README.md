@@ -135,7 +135,16 @@ synthesis, so that 507 of the 860 such flops take register-level gates, and the 
 stage aims its slew swaps at 312 ps and runs them again after the hold swaps (design
 review DR-38 to DR-40). On the tree stage, against run pass13's tree, two sinks fell from
 41.12% to 40.49% and idle from 13.78% to 13.35% (placement parasitics; trial r14a).
-Run pass14 takes this flow through layout and sign-off; it has no record yet.
+Run pass14 (`runs/pass14.rst`, commit b909540 from an empty build folder) took it
+through layout: **SIGNOFF FAIL, 27 passed, electrical failed** on one scan input at
+320.39 ps of slew at SS (an `SDFHx1` scan link over 48 um that the detailed-route stage
+had only lifted to M6 and M7), with setup +2.31 ps and hold +6.72 ps. Its final netlist
+draws 850.2 uW at full load, 345.8 uW with two sinks (40.67%, against 40.90% for release
+1.1) and 112.1 uW in idle (13.18%): the flops saved 12.4 uW with two sinks, and the
+routed clock buffers and leakage gave some of it back. The detailed-route stage now
+gives a net that reads 300 ps or more on the global route's parasitics a buffer beside
+its driver for its far loads (commit 0d6ea8f); run pass15 repeats run pass14 from the
+detailed route with it and has no record yet.
 
 ## Release 1.0
 
