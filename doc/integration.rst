@@ -9,7 +9,7 @@ clocks and resets, and passes a 208-bit video bus through in three cycles. What 
 ports carry is specified in the Devonport-AUD interface specification. This document
 gives what the chip needs to place, connect, time and power the block.
 
-The figures below come from run pass13, the layout of release 1.1, whose final files the
+The figures below come from run pass15, the layout of release 1.2, whose final files the
 views were written from. Sign-off passed on it (SIGNOFF PASS, 28 checks passed). The
 two-sink power ratio, which sign-off does not measure, is still open and is listed at
 the end.
@@ -145,15 +145,15 @@ check, so the chip needs no relation between the two clocks.
      - 27 ps, 8 ps
 
 Each clock port drives the block's own tree. ``clk`` enters one buffer beside its pin
-(``clkbuf_port``, a ``BUFx8_ASAP7_75t_SL`` on run pass13), which drives the engine's
+(``clkbuf_port``, a ``BUFx8_ASAP7_75t_SL`` on run pass15), which drives the engine's
 clock gate beside it, the input gate's delay chain, the video pipe's branch and the
-always-on registers' leaf. On run pass13 the ``clk`` pin of the models is 1.01 fF at SS,
+always-on registers' leaf. On run pass15 the ``clk`` pin of the models is 1.01 fF at SS,
 1.07 fF at TT and 1.17 fF at FF (0.70 to 0.78 fF on run pass10). In release 1.0 that
 buffer was a ``BUFx4_ASAP7_75t_SL`` and the engine gate stood about 100 um into the
 block, so the clock tree paths of the models differ from release 1.0's.
 
 The port budgets count from the mean clock arrival at all registers of the clock, which
-sign-off measured from the clock port with a ``BUFx4_ASAP7_75t_R`` driving it (run pass13):
+sign-off measured from the clock port with a ``BUFx4_ASAP7_75t_R`` driving it (run pass15):
 
 .. list-table::
    :header-rows: 1
@@ -163,18 +163,18 @@ sign-off measured from the clock port with a ``BUFx4_ASAP7_75t_R`` driving it (r
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 506.4
-     - 380.2
-     - 310.9
+     - 499.3
+     - 375.6
+     - 307.5
    * - ``reg_clk``
-     - 148.6
-     - 107.3
-     - 84.9
+     - 163.7
+     - 116.4
+     - 90.5
 
 The chip's registers that talk to the block must be clocked at about the same time as
 the block's registers, that is with the chip's tree up to the ``clk`` pin plus this
-mean, to get the budgets below. On run pass13 the block holds its port registers within
-31.2 ps of that mean at SS, 20.6 ps at TT and 26.0 ps at FF (44.45 ps allowed). The
+mean, to get the budgets below. On run pass15 the block holds its port registers within
+27.3 ps of that mean at SS, 25.4 ps at TT and 26.9 ps at FF (44.45 ps allowed). The
 timing models carry the same relation in their arcs, which count from the clock pin, and
 list the block's shortest and longest clock tree paths as ``min_clock_tree_path`` and
 ``max_clock_tree_path``.
@@ -255,10 +255,10 @@ input and 5 fF on every output.
      - 4,000, bounded to 10,000
      - 2,500, bounded to 5,000
 
-On run pass13 the block meets every budget for setup and hold at every corner in both
-modes. At FF the least hold slack of a port path is 7.1 ps, from ``tx0_ready`` (7.50 ps
-on run pass11, on the same path), and the least of the block is 4.50 ps, on a scan
-input inside it.
+On run pass15 the block meets every budget for setup and hold at every corner in both
+modes. At FF the least hold slack of a port path is 11.1 ps, from ``tx5_ready`` (7.1 ps
+on run pass13, from ``tx0_ready``), and the least of the block is 7.69 ps, between two
+registers inside it (4.50 ps on run pass13).
 
 Timing models
 -------------
@@ -271,7 +271,7 @@ clock pin and include the block's own tree, with extracted parasitics, and neith
 derates nor clock uncertainty. The chip applies its own. ``scan_en`` and ``scan_mode``
 have no arc, since the mode holds them at 0.
 
-.. list-table:: Clock tree paths of the models, shortest and longest, rise and fall (run pass13)
+.. list-table:: Clock tree paths of the models, shortest and longest, rise and fall (run pass15)
    :header-rows: 1
 
    * - Clock
@@ -279,19 +279,19 @@ have no arc, since the mode holds them at 0.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 422 to 631
-     - 319 to 489
-     - 263 to 415
+     - 426 to 641
+     - 321 to 437
+     - 262 to 363
    * - ``reg_clk``
-     - 114 to 142
-     - 87 to 102
-     - 71 to 80
+     - 110 to 164
+     - 83 to 118
+     - 68 to 93
 
 The late file of each corner holds the longest
 clock-to-output and the early file the shortest. A minimum analysis at the chip must read the early file, because a
 clock-to-output arc has one value and the longest path would hide a hold miss. On run
-pass13 the largest table entries of the two differ by up to 46 ps at SS
-(``scan_out[6]``), 29 ps at TT (``scan_out[6]``) and 21 ps at FF (``scan_out[14]``).
+pass15 the largest table entries of the two differ by up to 43 ps at SS, 28 ps at TT and
+21 ps at FF, each on ``scan_out[12]``.
 The clock-to-output tables are the block's own paths at each load of the table, since
 OpenROAD's model leaves out the wire between a port's driver and its pin. The run
 record of the views compares every arc with the block's own timing at its corner.
@@ -322,7 +322,7 @@ functional operation both must be 0, ``scan_in`` is then ignored and ``scan_out`
 no defined value. Mode ``shift`` times both clocks at 5 ns (200 MHz) with ``scan_en`` and
 ``scan_mode`` at 1.
 
-.. list-table:: Chains on run pass13
+.. list-table:: Chains on run pass15
    :header-rows: 1
 
    * - Chains
@@ -343,13 +343,14 @@ no defined value. Mode ``shift`` times both clocks at 5 ns (200 MHz) with ``scan
      - in phase
 
 The first stage of each reset synchronizer is on no chain. The chains were found and
-shifted in the netlist of run pass13 by the project's scan shift check (17,760 bits, no
+shifted in the netlist of run pass15 by the project's scan shift check (17,760 bits, no
 mismatch). Mode ``shift`` meets setup and hold at every corner.
 
-Release 1.1 stitches the 624 video registers as one run. On run pass13 they are flops
-340 to 963 of chain 14, counted from ``scan_in[14]``, where run pass10 had them in twelve
-runs on chains 0, 5, 7, 9 and 14. The chain order therefore differs from release 1.0's,
-and scan patterns must be generated from release 1.1's netlist.
+Since release 1.1 the 624 video registers are stitched as one run. On run pass15 they
+are flops 351 to 974 of chain 14, counted from ``scan_in[14]`` (340 to 963 on run pass13,
+the layout of release 1.1). Run pass10, the layout of release 1.0, had them in twelve
+runs on chains 0, 5, 7, 9 and 14. The chain order therefore differs from that of
+releases 1.0 and 1.1, and scan patterns must be generated from release 1.2's netlist.
 
 Power
 -----
@@ -379,10 +380,10 @@ one feed point on M9 at each. The chip must place a bump of the right rail over 
 them. The ``VSS`` straps at x 214.66 and y 164.66 were not fed.
 
 Full load (eight channels at 192 kHz, every sink at eight channels and 4:1) drew
-22.52 mW at TT on run pass13, 17.63 mW of it in the SRAM macros at the specification's
+22.54 mW at TT on run pass15, 17.63 mW of it in the SRAM macros at the specification's
 fixed figures. At 0.7 V that is 32.2 mA on each rail, or 2.7 mA a bump.
 
-.. list-table:: Static IR drop from the bumps, run pass13
+.. list-table:: Static IR drop from the bumps, run pass15
    :header-rows: 1
 
    * - Rail
@@ -391,7 +392,7 @@ fixed figures. At 0.7 V that is 32.2 mA on each rail, or 2.7 mA a bump.
      - Worst point
    * - ``VDD``
      - 12.7 mV (1.82%)
-     - 2.27%
+     - 2.28%
      - ``u_fifo`` macro (6.34, 148.18 um)
    * - ``VSS``
      - 12.0 mV (1.72%)
@@ -400,8 +401,8 @@ fixed figures. At 0.7 V that is 32.2 mA on each rail, or 2.7 mA a bump.
 
 Static drop scales with current, so the figure at 1.25 times full load is 1.25 times the
 measured one. The specification allows 3% per rail at 1.25 times full load for the chip
-and block together. The block uses at most 2.27% of it from its bumps down, which leaves
-0.73% for the package, the bumps and the chip grid above them.
+and block together. The block uses at most 2.28% of it from its bumps down, which leaves
+0.72% for the package, the bumps and the chip grid above them.
 
 SRAM macros
 -----------
@@ -425,7 +426,7 @@ The delay derates below are the products of the two (1.10 times 1.59 late at SS,
 times 0.67 early at FF). Release 1.0 derated their delays by the 10% alone and left
 their setup and hold checks as the view gives them.
 
-.. list-table:: Derates of the SRAM macros in the constraints (run pass13)
+.. list-table:: Derates of the SRAM macros in the constraints (run pass15)
    :header-rows: 1
 
    * - Corner
@@ -451,17 +452,18 @@ macros the same derates.
 Open items
 ----------
 
-Sign-off passed on run pass13, the layout of release 1.1 (SIGNOFF PASS, 28 checks
+Sign-off passed on run pass15, the layout of release 1.2 (SIGNOFF PASS, 28 checks
 passed, in both modes at every corner). The scan input that failed the slew check on
-run pass11 is now within the limit. The worst slew of the block is 319.96 ps at SS, on
-the scan input (``SI``) of ``u_mac_array.g_unit[1].u_unit.partial_carry[18]``, against
-320 ps allowed. One requirement of the specification that the sign-off does not measure
-stays open. It concerns the block's own power budget and changes none of the views.
+run pass11 is now within the limit. The worst slew of the block is 309.13 ps at SS, on
+the scan input (``SI``) of ``u_mac_array.g_unit[2].u_unit.partial_decimate``, against
+320 ps allowed (319.96 ps on run pass13). One requirement of the specification that the
+sign-off does not measure stays open. It concerns the block's own power budget and
+changes none of the views.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on run pass13
+     - Figure on run pass15
    * - standard-cell power ratios
-     - two sinks 40.9% of 866.8 uW (35% allowed), idle 13.2% (15% allowed, met)
+     - two sinks 40.7% of 850.6 uW (35% allowed), idle 13.2% (15% allowed, met)

@@ -241,3 +241,14 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - 0 router violations after eight rounds; routing, drc and lvs PASS
      - 12,874 in sign-off's cell area
      - ``pass14.rst``
+   * - pass15
+     - 0d6ea8f (clone with run pass14's stages up to the global route)
+     - GDS, views and a full ``make signoff``; SIGNOFF PASS (28 passed); power ratios
+       FAIL on two sinks (release 1.2)
+     - +2.98 (sign-off, SS, func); -71.69 routed before the ECO stage
+     - 0
+     - +7.69 (sign-off, FF)
+     - 0 (pass14's global route)
+     - 0 router violations after 13 rounds; routing, drc and lvs PASS
+     - 12,875 in sign-off's cell area
+     - ``pass15.rst``

@@ -348,3 +348,38 @@ both modes carry the same macro derates as on run pass11: ``-cell_delay -late 1.
 ``-cell_delay -early 0.9000`` and ``-cell_check`` 1.5900 at SS, ``-cell_delay`` 1.1000
 late and 0.9000 early at TT, and ``-cell_delay`` 1.1000 late and 0.6030 early at FF,
 with no ``-cell_check`` derate at TT or FF.
+
+Run pass15
+----------
+
+``make views`` in run pass15's clone at commit 0d6ea8f, after its ``make signoff`` and
+``make picture``, wrote every view from the final files of release 1.2's layout in
+``build/flow``. The database and GDS are the ones that sign-off judged on that run
+(sha256 71ca6190 and 01738df0, as its report lists them)::
+
+    views check: 37 checks, 0 failed
+    model compare build/flow/views/devonport_aud_ss.lib: 1474 arcs, 0 failed
+    model compare build/flow/views/devonport_aud_tt.lib: 1474 arcs, 0 failed
+    model compare build/flow/views/devonport_aud_ff.lib: 1474 arcs, 0 failed
+    views-check-selftest: the check failed as it should
+    views-check-selftest: the comparison failed as it should
+
+The self-tests failed on 3 of 37 checks and on 1,468 of 1,474 arcs of the SS model
+against the block at FF. Each model differs from the block by at most 0.15 ps on a
+clock-to-output arc (``tx2_data[19]`` at SS) and 0.01 ps on setup and hold. The openroad
+sessions ran on 4 threads and took 18 s for the abstract, 393 to 434 s for a timing model
+and 53 to 60 s for the constraints of a mode and corner. The abstract, the pin table and
+the pin order are the same files as on run pass13, byte for byte.
+
+The models' clock tree paths run from 426 to 641 ps at SS, 321 to 437 ps at TT and 262
+to 363 ps at FF for ``clk``, and from 110 to 164, 83 to 118 and 68 to 93 ps for
+``reg_clk``. Run pass15 took its clock tree from run pass14, which built every stage
+from synthesis again, so these differ from run pass13's (422 to 631, 319 to 489 and 263
+to 415 ps for ``clk``, 114 to 142, 87 to 102 and 71 to 80 ps for ``reg_clk``). The
+largest table entries of the late and the early files differ by up to 43 ps at SS,
+28 ps at TT and 21 ps at FF, each on ``scan_out[12]``, over the 786 outputs, by the same
+comparison as on run pass10 (a scratch script, not committed). The constraints of both
+modes carry the same macro derates as on run pass13: ``-cell_delay -late 1.7490``,
+``-cell_delay -early 0.9000`` and ``-cell_check`` 1.5900 at SS, ``-cell_delay`` 1.1000
+late and 0.9000 early at TT, and ``-cell_delay`` 1.1000 late and 0.6030 early at FF,
+with no ``-cell_check`` derate at TT or FF.

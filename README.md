@@ -8,7 +8,7 @@ with a lower rate ceiling, and hands each transmit link finished sample packets 
 corrected channel status and BCH parity. A 208-bit video bus crosses the block in
 exactly three register stages.
 
-![routed layout of run pass13, cells coloured by unit](runs/pass13_small.png)
+![routed layout of run pass15, cells coloured by unit](runs/pass15_small.png)
 
 The specification is in `doc/`: `interface.rst` (ports, packets, registers, arithmetic,
 resets), `plan.rst` (units, memories, frame schedule and budget cases, clocking,
@@ -16,44 +16,114 @@ floorplan, budgets) and `design_review.rst` (review findings and the runs that c
 them). `integration.rst` gives the chip team the hand-off views, pins, clocks, budgets
 and grid. Run records are in `runs/`.
 
-| Target | Specification | Measured on run pass13 (release 1.1) | Source |
+| Target | Specification | Measured on run pass15 (release 1.2) | Source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with OCV | 889 ps | met in `func` and `shift` at SS, TT and FF (+6.16 ps at SS, +122.3 at TT, +185.0 at FF; -67.22 ps on the routed wires before the ECO stage; release 1.0 +5.12 ps at SS) | `signoff` slack |
-| hold at FF | met | met in both modes at every corner (+4.50 ps at FF, +12.2 at TT, +8.3 at SS; release 1.0 +1.54 ps at FF) | `signoff` slack |
-| scan shift at 200 MHz | met | met in `shift` at every corner (setup +1,212.7 ps at SS; hold as above) | `signoff` slack |
-| port registers within 5% of the period of the mean | 44 ps | 31.2 ps at SS, 20.6 ps at TT, 26.0 ps at FF, none of 1,078 over (release 1.0 28.5, 28.8 and 35.5 ps) | `signoff` clocks |
-| clock-pin slew at TT | 60 ps | 47.1 ps, none of 14,914 pins over (release 1.0 54.8 ps) | `signoff` clocks |
-| slew and load | Liberty and SDC limits | none over at any corner; the worst slew is 319.96 ps at SS on one scan input, 0.04 ps inside the limit (`u_mac_array.g_unit[1].u_unit.partial_carry[18]/SI`) | `signoff` electrical |
+| core clock at SS, 0.63 V, 100 C with OCV | 889 ps | met in `func` and `shift` at SS, TT and FF (+2.98 ps at SS, +125.2 at TT, +183.4 at FF; -71.69 ps on the routed wires before the ECO stage; release 1.1 +6.16 ps, release 1.0 +5.12 ps at SS) | `signoff` slack |
+| hold at FF | met | met in both modes at every corner (+7.69 ps at FF, +15.4 at TT, +27.9 at SS; release 1.1 +4.50 ps, release 1.0 +1.54 ps at FF) | `signoff` slack |
+| scan shift at 200 MHz | met | met in `shift` at every corner (setup +1,219.9 ps at SS; hold as above) | `signoff` slack |
+| port registers within 5% of the period of the mean | 44 ps | 27.3 ps at SS, 25.4 ps at TT, 26.9 ps at FF, none of 1,075 on `clk` over (release 1.1 31.2, 20.6 and 26.0 ps) | `signoff` clocks |
+| clock-pin slew at TT | 60 ps | 56.4 ps, none of 14,914 pins over (release 1.1 47.1 ps) | `signoff` clocks |
+| slew and load | Liberty and SDC limits | none over at any corner; the worst slew is 309.1 ps at SS on one scan input (`u_mac_array.g_unit[2].u_unit.partial_decimate/SI`; release 1.1 319.96 ps) | `signoff` electrical |
 | comparison with the RTL, equivalence, constraints, exceptions, SDC, crossings, gate-level simulation, macros, grid, placement, corners, parasitics | signoff checks | PASS | `signoff` |
-| routing | no marker | 0 violations after the detailed route (46,563 to 0 in ten rounds); routing check PASS | detailed route and `signoff` routing |
-| DRC | no error class beyond a stock block's | 0 judged markers (54,844 in the rules that stock blocks break) | `signoff` drc |
+| routing | no marker | 0 violations after the detailed route (42,378 to 0 in 13 rounds); routing check PASS | detailed route and `signoff` routing |
+| DRC | no error class beyond a stock block's | 0 judged markers (52,634 in the rules that stock blocks break) | `signoff` drc |
 | LVS | clean | PASS (metal and vias traced to the cells' pins; the kit has no LVS deck) | `signoff` lvs |
-| static IR drop | at most 3% at 1.25 times full load (2.4% locked) | 1.82% (12.7 mV) at 22.52 mW full-load power | `signoff` power and ir |
+| static IR drop | at most 3% at 1.25 times full load (2.4% locked) | 1.82% (12.7 mV) at 22.54 mW full-load power | `signoff` power and ir |
 | die area | 35,950 to 36,700 um2 (locked) | 36,317 um2 | `signoff` goals |
-| starting utilization | 53% | 53.0% for the synthesis at RTL freeze; 54.4% for the current synthesis in the same outline | floorplan check |
-| SLVT share | at most 35% of cells | 0.39% on the final netlist | `power/power_ratios.sh` |
-| standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load, video pipe left out | full load 866.8 uW; idle 114.1 uW (13.2%, met); two sinks 354.5 uW (40.9%), **missed** (release 1.0: 936.0 uW, 19.8% and 45.3%) | `power/power_ratios.sh` on the final netlist with extracted parasitics; `runs/pass13.rst` |
+| starting utilization | 53% | 53.0% for the synthesis at RTL freeze; 54.3% for the current synthesis in the same outline | floorplan check |
+| SLVT share | at most 35% of cells | 0.46% on the final netlist | `power/power_ratios.sh` |
+| standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load, video pipe left out | full load 850.6 uW; idle 112.2 uW (13.2%, met); two sinks 346.0 uW (40.7%), **missed** (release 1.1: 866.8 uW, 13.2% and 40.9%; release 1.0: 936.0 uW, 19.8% and 45.3%) | `power/power_ratios.sh` on the final netlist with extracted parasitics; `runs/pass15.rst` |
 | frame latency | at most 1,300 cycles | 1,145 cycles, the largest over all bench runs, the figure that `signoff`'s goal judges (`bench_max_frame_latency_cycles`, PASS); the full-load run alone reaches 458 (`bench_frame_latency_cycles`, the figure kept in `runs/signoff.csv`) | `signoff` goals |
 | bench on RTL | every run passes | 16 of 16 items, every run passing; gate-level simulation PASS (24 of 24 items) | `signoff` bench and gatesim |
 | coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `signoff` coverage |
 | mutants | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 of control (95%), the same four survivors as releases before | `signoff` mutants |
 | clock gate timing | the plan's gate timing table | every rule holds in every bench run | `make gating` in `make signoff` |
-| cell count | planned 48,000 (check allows 96,000) | 66,887 after synthesis; 59,651 in `signoff`'s count (buffers and ties aside); size check PASS | `signoff` size |
+| cell count | planned 48,000 (check allows 96,000) | 66,395 after synthesis in `signoff`'s count; 59,415 in its count with buffers and ties aside; size check PASS | `signoff` size |
 | scan chains | 16 chains flush | 16 of 16, 14,912 scan flops on them, no mismatch in 17,760 bits | `checks/scan_shift.sh` in `make signoff` |
 | no unknown control output after reset | four-state simulation | none unknown | `checks/four_state.sh` in `make signoff` |
 | macros enabled only on access, none in idle | assertion in the top | holds in every bench run | `signoff` bench |
 
+## Release 1.2
+
+Release 1.2 is run pass15's layout (`runs/pass15.rst`), and `signoff` signs it off:
+**SIGNOFF PASS, 28 checks passed**, none failed or open, in both modes at every corner.
+Of the project's own checks in `make signoff`, the scan shift, four-state, gating and
+floorplan checks pass, and the power ratios **fail** on two sinks alone (40.68% of full
+load against 35%; idle 13.19% meets its 15%), so `make signoff` ends with an error on
+that step alone. The miss is listed in `signoff/pending` with its figure, what is left and
+what limits it. `signoff run signoff/devonport_aud.toml --release` runs on the same build with
+`signoff/pending` as committed here; its result is not yet recorded (`runs/pass15.rst`,
+Release bars).
+
+Run pass15 was `make signoff SIGNOFF_ARGS=--record` in a clone of commit 0d6ea8f whose
+build folder was a copy of run pass14's (`runs/pass14.rst`, commit b909540 from an empty
+build folder): the stage stamps kept run pass14's stages from synthesis to the global
+route, whose inputs 0d6ea8f does not change, and make ran the detailed route and every
+stage after it. A clean `make signoff` of this commit from an empty build folder has not
+been run; the expectation that it gives run pass15's layout rests on the flow repeating
+exactly at its pinned thread counts. This commit has the flow scripts of 0d6ea8f and adds
+documents, `runs/signoff.csv` (the run's `--record` output) and `signoff/pending`
+brought to the run.
+
+What changed from release 1.1 (`runs/power_two_sinks.rst`, `runs/pass14.rst`,
+`runs/pass15.rst`, design review DR-38 to DR-40):
+
+- synthesis: a flop whose synchronous reset overrides its enable is recast with the
+  reset folded into the enable, which gives the same next state, so that 507 of the 860
+  such flops take register-level gates (375 clock gates in all, against 323);
+- ECO stage: the slew swaps aim at 312 ps, 8 ps inside the kit's limit, and run once more
+  after the hold swaps;
+- detailed-route stage: a net that reads 300 ps or more on the global route's
+  parasitics gets a buffer beside its driver for its loads over 20 um away (4 nets; run
+  pass14, without it, failed sign-off on one of them at 320.39 ps).
+
+| Workload (uW) | Clock buffers | Clock gates | Flops | Logic | Leakage | Total |
+|---|---|---|---|---|---|---|
+| idle, release 1.1 (pass13) | 52.0 | 0.9 | 25.2 | 1.9 | 34.1 | 114.1 (13.16%) |
+| idle, release 1.2 (pass15) | 52.3 | 0.9 | 21.2 | 2.1 | 35.6 | 112.2 (13.19%) |
+| two sinks, release 1.1 | 165.0 | 4.6 | 91.1 | 62.0 | 31.8 | 354.5 (40.90%) |
+| two sinks, release 1.2 | 166.4 | 4.9 | 78.7 | 62.5 | 33.5 | 346.0 (40.68%) |
+| full load, release 1.1 | 343.6 | 11.4 | 234.9 | 247.5 | 29.5 | 866.8 |
+| full load, release 1.2 | 348.4 | 12.2 | 215.1 | 243.6 | 31.2 | 850.6 |
+
+Standard cells only, video pipe left out, on each run's final netlist with extracted
+parasitics (`power/power_ratios.sh`). The new register gates saved 12.4 uW of flop power
+with two sinks, 19.8 uW at full load and 4.0 uW in idle; the routed clock buffers and the
+leakage gave 1 to 6 uW of it back, so two sinks fell by 0.22 points and idle stayed where
+it was, since full load fell too. Two sinks meet 35% when 346.03 - y <= 0.35
+(850.55 - z): 48.3 uW are left above the line, and a saving that full load shares in
+full must reach 74.4 uW. Two sinks draw 233.9 uW above idle: clock buffers 114.1, flops
+57.5, logic 60.4 and clock gates 4.0 uW.
+
+What limits them (`runs/power_two_sinks.rst`): the sequencer gate is open for 15,680
+cycles of the two-sink window against 31,520 at full load, since each sink's decimation
+runs one job after another on its single-port history (196 cycles an output frame
+against 289) and about 41 cycles of every frame's work do not depend on the sinks
+(`tools/open_cycles.sh`); the buffers above the register-level gates of the sequencer
+and engine branches and the flops that they clock without a gate drew 105.8 uW with two
+sinks on release 1.1, 50.8% of their 208.1 uW at full load (`tools/branch_trees.py`).
+With idle at 13.2% of full load, two sinks reach 35% only if everything above idle
+follows the sinks almost exactly (34.87% if all of it did); without those branch items in
+any cycle but the downmix's the ratio would still be 36.0%, and moving the sequencer and
+unit gates to the root, so that the engine gate stays shut during decimation, would give
+at best 39.9% (computed from release 1.1's netlist, not tried). The history memories are
+the specification's single-port 256 x 64 macros, one per sink.
+
+The hand-off views were written by `make views` from run pass15's final files and passed
+the views check (37 of 37) and the model comparison on all 1,474 arcs at each corner,
+and the self-tests failed as they should (`runs/views.rst`). The figures of
+`doc/integration.rst` come from run pass15.
+
 ## Release 1.1
 
-Release 1.1 is run pass13's layout (`runs/pass13.rst`), and `signoff` signs it off:
+Release 1.1 was run pass13's layout (`runs/pass13.rst`), which `signoff` signed off:
 **SIGNOFF PASS, 28 checks passed**, none failed or open, in both modes at every corner.
 Of the project's own checks in `make signoff`, the scan shift, four-state, gating and
 floorplan checks pass, and the power ratios **fail** on two sinks alone (40.9% of full
 load against 35%; idle 13.2% now meets its 15%), so `make signoff` ends with an error on
-that step alone. The miss is listed in `signoff/pending` with its figure, what is left and
-what limits it.
+that step alone, with the miss listed in `signoff/pending` at its commit.
 `signoff run signoff/devonport_aud.toml --release`, run on the same build afterwards
-with `signoff/pending` as committed here, applied the release bars and gave **SIGNOFF
+with `signoff/pending` as committed at a605dbe, applied the release bars and gave **SIGNOFF
 PASS, 29 passed** (the `record` check compares the figures with `runs/signoff.csv`).
 
 Run pass13 was `make signoff SIGNOFF_ARGS=--record` in a clone of commit 3d6561f whose
@@ -61,14 +131,13 @@ build folder was a copy of run pass11's (through run pass12's): the stage stamps
 hold the hashes of each stage's inputs, kept run pass11's stages from synthesis to the
 global route, whose inputs had not changed since commit cca35a7, and make ran the
 detailed route, the ECO stage, finish, GDS and the sign-off steps. A clean `make
-signoff` of this commit, from an empty build folder, runs those stages again; that has
-not been run for this commit, and the expectation that it gives run pass13's layout
+signoff` of commit a605dbe, from an empty build folder, runs those stages again; that has
+not been run for that commit, and the expectation that it gives run pass13's layout
 rests on the flow repeating exactly at its pinned thread counts (run pass11 repeated run
 pass10's figures to the hundredth of a uW). Release 1.1's commit, a605dbe, has
 the same flow scripts as 3d6561f and adds documents, `runs/signoff.csv` (the run's
 `--record` output) and `signoff/pending` brought to the run (the `electrical` row out).
-Later commits change the flow (below, "After release 1.1"); the table above and this
-section stay those of release 1.1 until a run of the later flow is signed off.
+Release 1.2 (above) followed it.
 
 What changed from release 1.0 (`runs/power_release11.rst`, `runs/pass11.rst` to
 `runs/pass13.rst`, design review DR-32 to DR-37):
@@ -109,42 +178,11 @@ single-port histories; their clock buffers alone draw 90.1 uW with two sinks (be
 `u_cg_seq` 51.0, below `u_cg_engine` 39.1). Lowering that needs RTL and architecture
 work (the sequencer's and units' gates at the root with registered enables, register
 gates for the flops whose synchronous reset overrides their enable, fewer fixed cycles a
-frame), which release 1.1 does not carry.
+frame), which release 1.1 does not carry; release 1.2 carries the register gates.
 
-The hand-off views were written by `make views` from run pass13's final files and passed
-the views check (37 of 37) and the model comparison on all 1,474 arcs at each corner,
-and the self-tests failed as they should (`runs/views.rst`). The figures of
-`doc/integration.rst` come from run pass13.
-
-## After release 1.1
-
-`runs/power_two_sinks.rst` breaks the two-sink miss down further: the sequencer gate is
-open for 15,680 cycles of the two-sink window against 31,520 at full load, since each
-sink's decimation runs one job after another on its single-port history (196 cycles an
-output frame against 289) and about 41 cycles of every frame's work do not depend on the
-sinks (`tools/open_cycles.sh`); the buffers above the register-level gates of the
-sequencer and engine branches and the flops that they clock without a gate draw 105.8 uW
-with two sinks, 50.8% of their 208.1 uW at full load (`tools/branch_trees.py` on run
-pass13). With idle at 13.2%, two sinks reach 35% only if everything above idle follows
-the sinks almost exactly (34.87% if all of it did); without those branch items in any
-cycle but the downmix's the ratio would still be 36.0%, so no fix of the branches alone
-meets it.
-
-The flow now folds a synchronous reset that overrides an enable into the enable in
-synthesis, so that 507 of the 860 such flops take register-level gates, and the ECO
-stage aims its slew swaps at 312 ps and runs them again after the hold swaps (design
-review DR-38 to DR-40). On the tree stage, against run pass13's tree, two sinks fell from
-41.12% to 40.49% and idle from 13.78% to 13.35% (placement parasitics; trial r14a).
-Run pass14 (`runs/pass14.rst`, commit b909540 from an empty build folder) took it
-through layout: **SIGNOFF FAIL, 27 passed, electrical failed** on one scan input at
-320.39 ps of slew at SS (an `SDFHx1` scan link over 48 um that the detailed-route stage
-had only lifted to M6 and M7), with setup +2.31 ps and hold +6.72 ps. Its final netlist
-draws 850.2 uW at full load, 345.8 uW with two sinks (40.67%, against 40.90% for release
-1.1) and 112.1 uW in idle (13.18%): the flops saved 12.4 uW with two sinks, and the
-routed clock buffers and leakage gave some of it back. The detailed-route stage now
-gives a net that reads 300 ps or more on the global route's parasitics a buffer beside
-its driver for its far loads (commit 0d6ea8f); run pass15 repeats run pass14 from the
-detailed route with it and has no record yet.
+Release 1.1's hand-off views were written by `make views` from run pass13's final files
+and passed the views check (37 of 37) and the model comparison on all 1,474 arcs at each
+corner.
 
 ## Release 1.0
 
@@ -197,7 +235,7 @@ is the shared trunk with the always-on island, the input branch's delay chain, w
 must stay above the input gate for the gate's enable timing, leakage and the island's
 flops (`runs/pass10.rst`, Power).
 
-The flow at this commit carries the changes for release 1.1 (`runs/power_release11.rst`):
+The flow of release 1.1 carries its changes (`runs/power_release11.rst`):
 the engine gate beside the clock pin's buffer, the input gate's chain in `HB4xp67`
 stages, the island gathered, regular-threshold buffers below the register-level gates,
 the video registers in one scan run, and macro derates per corner (review DR-32 to
