@@ -187,6 +187,7 @@ The self-tests failed as they should (``views.rst``).
 Release bars
 ------------
 
-``signoff run signoff/devonport_aud.toml -j 8 --release --out build/signoff_release`` runs
-on the same build, with ``signoff/pending`` as committed with this record; its result is
-not in this commit.
+``signoff run signoff/devonport_aud.toml -j 8 --release --out build/signoff_release`` on
+the same build, with ``signoff/pending`` as committed with this record::
+
+    SIGNOFF PASS devonport_aud: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -51,9 +51,9 @@ Of the project's own checks in `make signoff`, the scan shift, four-state, gatin
 floorplan checks pass, and the power ratios **fail** on two sinks alone (40.68% of full
 load against 35%; idle 13.19% meets its 15%), so `make signoff` ends with an error on
 that step alone. The miss is listed in `signoff/pending` with its figure, what is left and
-what limits it. `signoff run signoff/devonport_aud.toml --release` runs on the same build with
-`signoff/pending` as committed here; its result is not yet recorded (`runs/pass15.rst`,
-Release bars).
+what limits it. `signoff run signoff/devonport_aud.toml --release`, run on the same build afterwards
+with `signoff/pending` as committed here, applied the release bars and gave **SIGNOFF
+PASS, 29 passed** (the `record` check compares the figures with `runs/signoff.csv`).
 
 Run pass15 was `make signoff SIGNOFF_ARGS=--record` in a clone of commit 0d6ea8f whose
 build folder was a copy of run pass14's (`runs/pass14.rst`, commit b909540 from an empty
