@@ -1,6 +1,7 @@
 module aud_extractor (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        port_open,
   input  logic [63:0] rx_data,
   input  logic        rx_valid,
   input  logic        rx_last,
@@ -346,9 +347,10 @@ module aud_extractor (
     end
   end
 
-  // the port closes with the synchronized reset, an edge before that reset
-  // clears the logic behind it, so no beat is taken at the clearing edge
-  assign rx_ready = rx_ready_q & rst_sync_n;
+  // the port closes with the synchronizer's last stage, an edge before the
+  // synchronized reset clears the logic behind it, so no beat is taken at
+  // the clearing edge
+  assign rx_ready = rx_ready_q & port_open;
 
   // activity
   // rx_ready follows the free count while no beat is offered, so a change of

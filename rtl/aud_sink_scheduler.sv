@@ -4,6 +4,7 @@ module aud_sink_scheduler
   input  logic         clk,
   input  logic         clk_engine,
   input  logic         rst_sync_n,
+  input  logic         port_open,
   input  logic         sink_enable,
 
   output logic         ring_full,
@@ -175,9 +176,10 @@ module aud_sink_scheduler
     end
   end
 
-  // the port closes with the synchronized reset, an edge before that reset
-  // clears the scheduler, so the link takes no beat at the clearing edge
-  assign tx_valid = valid_q & rst_sync_n;
+  // the port closes with the synchronizer's last stage, an edge before the
+  // synchronized reset clears the scheduler, so the link takes no beat at the
+  // clearing edge
+  assign tx_valid = valid_q & port_open;
 
   assign active = !ring_empty | read_in_flight | packet_held | valid_q | (enable ^ enable_q);
 

@@ -62,20 +62,23 @@ module devonport_aud #(
 
   // resets
   logic rst_sync_n;
+  logic rst_port_n;
   logic reg_rst_sync_n;
 
   aud_reset_sync u_rst_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (rst_sync_n)
+    .rst_sync_n (rst_sync_n),
+    .rst_last_n (rst_port_n)
   );
 
   aud_reset_sync u_reg_rst_sync (
     .clk        (reg_clk),
     .rst_n      (reg_rst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (reg_rst_sync_n)
+    .rst_sync_n (reg_rst_sync_n),
+    .rst_last_n ()
   );
 
   // unit signals
@@ -309,6 +312,7 @@ module devonport_aud #(
   aud_extractor u_extractor (
     .clk                (clk_input),
     .rst_sync_n         (rst_sync_n),
+    .port_open          (rst_port_n),
     .rx_data            (rx_data),
     .rx_valid           (rx_valid),
     .rx_last            (rx_last),
@@ -598,6 +602,7 @@ module devonport_aud #(
     .clk          (clk_sink[0]),
     .clk_engine   (clk_engine),
     .rst_sync_n   (rst_sync_n),
+    .port_open    (rst_port_n),
     .sink_enable  (sink_config[0]),
     .ring_full    (ring_full[0]),
     .ring_wr_slot (ring_wr_slot[2:0]),
@@ -617,6 +622,7 @@ module devonport_aud #(
     .clk          (clk_sink[1]),
     .clk_engine   (clk_engine),
     .rst_sync_n   (rst_sync_n),
+    .port_open    (rst_port_n),
     .sink_enable  (sink_config[16]),
     .ring_full    (ring_full[1]),
     .ring_wr_slot (ring_wr_slot[5:3]),
@@ -636,6 +642,7 @@ module devonport_aud #(
     .clk          (clk_sink[2]),
     .clk_engine   (clk_engine),
     .rst_sync_n   (rst_sync_n),
+    .port_open    (rst_port_n),
     .sink_enable  (sink_config[32]),
     .ring_full    (ring_full[2]),
     .ring_wr_slot (ring_wr_slot[8:6]),
@@ -655,6 +662,7 @@ module devonport_aud #(
     .clk          (clk_sink[3]),
     .clk_engine   (clk_engine),
     .rst_sync_n   (rst_sync_n),
+    .port_open    (rst_port_n),
     .sink_enable  (sink_config[48]),
     .ring_full    (ring_full[3]),
     .ring_wr_slot (ring_wr_slot[11:9]),
@@ -674,6 +682,7 @@ module devonport_aud #(
     .clk          (clk_sink[4]),
     .clk_engine   (clk_engine),
     .rst_sync_n   (rst_sync_n),
+    .port_open    (rst_port_n),
     .sink_enable  (sink_config[64]),
     .ring_full    (ring_full[4]),
     .ring_wr_slot (ring_wr_slot[14:12]),
@@ -693,6 +702,7 @@ module devonport_aud #(
     .clk          (clk_sink[5]),
     .clk_engine   (clk_engine),
     .rst_sync_n   (rst_sync_n),
+    .port_open    (rst_port_n),
     .sink_enable  (sink_config[80]),
     .ring_full    (ring_full[5]),
     .ring_wr_slot (ring_wr_slot[17:15]),
@@ -712,6 +722,7 @@ module devonport_aud #(
     .clk          (clk_sink[6]),
     .clk_engine   (clk_engine),
     .rst_sync_n   (rst_sync_n),
+    .port_open    (rst_port_n),
     .sink_enable  (sink_config[96]),
     .ring_full    (ring_full[6]),
     .ring_wr_slot (ring_wr_slot[20:18]),
@@ -731,6 +742,7 @@ module devonport_aud #(
     .clk          (clk_sink[7]),
     .clk_engine   (clk_engine),
     .rst_sync_n   (rst_sync_n),
+    .port_open    (rst_port_n),
     .sink_enable  (sink_config[112]),
     .ring_full    (ring_full[7]),
     .ring_wr_slot (ring_wr_slot[23:21]),
