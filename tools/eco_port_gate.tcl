@@ -78,7 +78,8 @@ proc fail {message} {
   exit 1
 }
 
-set flop [$block findInst $eco_flop]
+# the database keeps the brackets of a name escaped
+set flop [$block findInst [string map {[ \\[ ] \\]} $eco_flop]]
 if {$flop eq "NULL"} {
   fail "no instance $eco_flop"
 }
