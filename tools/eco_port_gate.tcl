@@ -10,9 +10,9 @@
 #
 # For each port it walks back from the port through buffers to the gate, finds the gate input whose source is
 # the reset's root cell (the cell that the synchronizer's last flop reaches through buffers), and moves that
-# input to a buffer of its own on the flop's output. The root cell must be positive unate (AND, OR, AO, OA),
-# so outside scan mode it passes the flop's output unchanged; the new source keeps the input's polarity through
-# the buffers and inverters counted on the way. Buffers of the reset tree left without a load are removed.
+# input to a buffer or inverter of its own on the flop's output. The root cell must be unate in every input
+# (AND, OR, AO, OA pass the flop's output outside scan mode, NAND, NOR, AOI, OAI invert it); the new source
+# keeps the input's polarity through the root and the buffers and inverters counted on the way. Buffers of the reset tree left without a load are removed.
 # Signoff's equivalence and RTL checks judge the result; this script checks only that it found what it needs.
 
 source flow/common.tcl
@@ -145,19 +145,21 @@ foreach port $eco_ports {
     fail "$port: gate [$gate getName] ([master_of $gate]) has [llength $found] inputs from the reset's root, expected one"
   }
   lassign [lindex $found 0] pin root to_root to_gate
-  if {![regexp {^(AND|OR|AO|OA)[0-9]} [master_of $root]]} {
-    fail "$port: reset root [$root getName] is a [master_of $root], not positive unate"
+  if {[regexp {^(AND|OR|AO|OA)[0-9]} [master_of $root]]} {
+    set at_root 0
+  } elseif {[regexp {^(NAND|NOR|AOI|OAI)[0-9]} [master_of $root]]} {
+    set at_root 1
+  } else {
+    fail "$port: reset root [$root getName] is a [master_of $root], not unate in every input"
   }
   lappend roots [$root getName]
-  # outside scan mode the pin sees the flop's output with to_root + to_gate inversions
-  set inversions [expr {($to_root + $to_gate) % 2}]
+  # outside scan mode the pin sees the flop's output with to_root + at_root + to_gate inversions
+  set inversions [expr {($to_root + $at_root + $to_gate) % 2}]
   lappend moves [list $port $gate $pin $inversions]
   utl::report [format "eco_port_gate: %s gate %s (%s) pin %s from root %s (%s), %d inversions to the root, %d to the gate" \
     $port [$gate getName] [master_of $gate] [[$pin getMTerm] getName] [$root getName] [master_of $root] $to_root $to_gate]
 }
-if {[llength [lsort -unique $roots]] != 1} {
-  fail "the ports reach [llength [lsort -unique $roots]] reset roots: [lsort -unique $roots]"
-}
+utl::report "eco_port_gate: reset roots [lsort -unique $roots]"
 
 estimate_parasitics -global_routing
 puts "eco_port_gate: port paths before"
