@@ -222,13 +222,6 @@ detailed_placement -max_displacement {20 20}
 global_route -end_incremental -allow_congestion -congestion_iterations 10
 estimate_parasitics -global_routing
 
-# the new nets reach the north and south port gates across the die; repair them like the global-route stage
-repair_design -slew_margin $grt_slew_margin_percent -cap_margin $grt_cap_margin_percent -verbose
-global_route -start_incremental -allow_congestion
-detailed_placement -max_displacement {20 20}
-global_route -end_incremental -allow_congestion -congestion_iterations 10
-estimate_parasitics -global_routing
-
 puts "eco_port_gate: port paths after"
 set worst ""
 foreach port $eco_ports {
