@@ -10,7 +10,7 @@
 #
 # For each port it walks back from the port through buffers to the gate, finds the gate input whose source is
 # the reset's root cell (the cell that the synchronizer's last flop reaches through buffers), and moves that
-# input to a buffer or inverter of its own on the flop's output. The root cell must be unate in every input
+# input to one of two new drivers beside the flop, a buffer and an inverter. The root cell must be unate in every input
 # (AND, OR, AO, OA pass the flop's output outside scan mode, NAND, NOR, AOI, OAI invert it); the new source
 # keeps the input's polarity through the root and the buffers and inverters counted on the way. Buffers of the reset tree left without a load are removed.
 # Signoff's equivalence and RTL checks judge the result; this script checks only that it found what it needs.
@@ -26,6 +26,7 @@ set block [ord::get_db_block]
 
 set eco_ports {rx_ready tx0_valid tx1_valid tx2_valid tx3_valid tx4_valid tx5_valid tx6_valid tx7_valid}
 set eco_flop {u_rst_sync.sync_q[1]$_DFF_P_}
+set eco_flop_master SDFHx4_ASAP7_75t_R
 set eco_buffer BUFx4f_ASAP7_75t_SL
 set eco_inverter INVx3_ASAP7_75t_SL
 
@@ -168,31 +169,43 @@ foreach port $eco_ports {
 }
 
 # the edit, inside an incremental global route
+# The flop's output already drives the reset's roots, whose enable paths to the sink gates held 0.1 ps of setup
+# slack at SS on run pass16, so it takes one buffer and one inverter beside it and the flop goes from x1 to x4 to
+# carry them; each gate input goes to the buffer's net or the inverter's by its polarity, and the repair stage
+# (tools/eco_port_gate_repair.tcl, a session of its own) buffers the two nets across the die.
 global_route -start_incremental -allow_congestion
 set flop_net [$flop_output getNet]
 lassign [$flop getLocation] flop_x flop_y
-set emptied {}
-set index 0
-foreach move $moves {
-  lassign $move port gate pin inversions
-  set cell [expr {$inversions ? $eco_inverter : $eco_buffer}]
+set flop_master [[ord::get_db] findMaster $eco_flop_master]
+if {$flop_master eq "NULL"} {
+  fail "no master $eco_flop_master"
+}
+utl::report "eco_port_gate: $eco_flop from [master_of $flop] to $eco_flop_master"
+$flop swapMaster $flop_master
+set sources {}
+foreach {inverted cell} [list 0 $eco_buffer 1 $eco_inverter] {
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
     fail "no master $cell"
   }
-  set inst [odb::dbInst_create $block $master port_gate_buf_$index]
-  set net [odb::dbNet_create $block port_gate_n_$index]
+  set inst [odb::dbInst_create $block $master port_gate_drv_$inverted]
+  set net [odb::dbNet_create $block port_gate_net_$inverted]
   $net setSigType SIGNAL
   [$inst findITerm A] connect $flop_net
   [$inst findITerm Y] connect $net
+  $inst setLocation $flop_x $flop_y
+  $inst setPlacementStatus PLACED
+  dict set sources $inverted $net
+}
+set emptied {}
+foreach move $moves {
+  lassign $move port gate pin inversions
+  set net [dict get $sources $inversions]
   set old [$pin getNet]
   $pin disconnect
   $pin connect $net
-  $inst setLocation $flop_x $flop_y
-  $inst setPlacementStatus PLACED
   lappend emptied $old
-  utl::report "eco_port_gate: $port: [$gate getName]/[[$pin getMTerm] getName] from [$old getName] to [$net getName] ($cell)"
-  incr index
+  utl::report "eco_port_gate: $port: [$gate getName]/[[$pin getMTerm] getName] from [$old getName] to [$net getName]"
 }
 # reset-tree buffers left without a load
 set removed 0
@@ -222,20 +235,9 @@ detailed_placement -max_displacement {20 20}
 global_route -end_incremental -allow_congestion -congestion_iterations 10
 estimate_parasitics -global_routing
 
-puts "eco_port_gate: port paths after"
-set worst ""
-foreach port $eco_ports {
-  report_checks -path_delay max -to [get_ports $port] -format end
-  foreach path_end [find_timing_paths -path_delay max -to [get_ports $port]] {
-    set slack [get_property $path_end slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-}
-utl::report "eco_port_gate: worst port slack [format %.1f [expr {$worst * 1000}]] ps"
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 write_stage 5_1_grt.odb
+exec [info nameofexecutable] -no_init -exit tools/eco_port_gate_repair.tcl >@ stdout 2>@ stderr
