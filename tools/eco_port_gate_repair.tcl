@@ -44,12 +44,29 @@ estimate_parasitics -global_routing
 port_report "after the slew repair"
 
 global_route -start_incremental -allow_congestion
-repair_timing -setup -setup_margin $grt_setup_margin_ps -max_iterations 200 -verbose
+# buffers stay: a first try removed 15, among them the global-route stage's hold cells, and left tx6_ready to
+# u_sched6.tx_last at -23.4 ps of hold
+repair_timing -setup -setup_margin $grt_setup_margin_ps -max_iterations 200 -skip_buffer_removal -verbose
 detailed_placement -max_displacement {20 20}
 global_route -end_incremental -allow_congestion -congestion_iterations 10
 estimate_parasitics -global_routing
-hold_clock_stages 0
 port_report "after the setup repair"
+
+# hold cells for what is left short, as the global-route stage places them (flow/hold_cells.tcl), with each
+# round's cells legalized and routed inside an incremental global route
+source flow/hold_cells.tcl
+proc hold_cells_reroute {} {
+  detailed_placement -max_displacement {150 150}
+  global_route -end_incremental -allow_congestion -congestion_iterations 10
+  estimate_parasitics -global_routing
+  global_route -start_incremental -allow_congestion
+}
+global_route -start_incremental -allow_congestion
+utl::report "eco_port_gate: [insert_hold_cells HB1xp67_ASAP7_75t_R 5 50 3 hold_cells_reroute] hold cells inserted"
+global_route -end_incremental -allow_congestion -congestion_iterations 10
+estimate_parasitics -global_routing
+hold_clock_stages 0
+port_report "after the hold cells"
 report_checks -path_delay max -to [get_ports tx7_valid] -fields {cap slew fanout}
 check_placement -verbose
 write_stage 5_1_grt.odb
