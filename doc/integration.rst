@@ -6,7 +6,7 @@ with its signal pins on M4 and M5 at the die edge and its supplies on the chip g
 M8 and M9 straps. It runs on a 1.125 GHz core clock (``clk``) and a 100 MHz register
 clock (``reg_clk``), registers every input and output inside the block except the
 clocks and resets (``rx_ready`` and ``txN_valid`` leave their flops through a gate that
-the synchronized reset closes), and passes a 208-bit video bus through in three cycles. What the
+the last flop of the ``rst_n`` synchronizer closes), and passes a 208-bit video bus through in three cycles. What the
 ports carry is specified in the Devonport-AUD interface specification. This document
 gives what the chip needs to place, connect, time and power the block.
 
@@ -208,7 +208,8 @@ port does when one domain is reset alone is specified in the interface specifica
 section Resets, and the lengths are derived in the Devonport-AUD design plan, section
 Resets. The video pipe is never reset. The constraints bound each reset input to one
 period of its clock and give it no hold check. In mode ``shift`` (``scan_mode`` high) both
-resets bypass their synchronizers.
+resets bypass their synchronizers; the port gates take the synchronizer's last flop in
+every mode, so no path runs from ``rst_n`` to an output.
 
 Port timing budgets
 -------------------

@@ -11,8 +11,8 @@ Ports
 -----
 
 Every input and output is registered inside the block, except the clocks and resets, and
-``rx_ready`` and ``txN_valid`` leave their flops through a gate that the synchronized reset
-closes.
+``rx_ready`` and ``txN_valid`` leave their flops through a gate that the last flop of the
+``rst_n`` synchronizer closes.
 
 .. list-table::
    :header-rows: 1

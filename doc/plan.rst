@@ -609,8 +609,10 @@ other flops reset synchronously from the synchronizer's output, because ASAP7 sc
 have no asynchronous reset. ``scan_mode`` selects the raw reset in place of the
 synchronizer. Assertion and release each reach the synchronizer's output at the second
 edge of the domain's clock, and the flops behind it act on them at the third.
-``rx_ready`` and every ``txN_valid`` are gated by the synchronizer's output, so they close
-one edge before the logic behind them is cleared. ``reg_ack`` comes from a flop and
+``rx_ready`` and every ``txN_valid`` are gated by the synchronizer's last flop, which is its
+output outside scan mode, so they close one edge before the logic behind them is cleared;
+the gate bypasses the scan-mode selection, so that no mode has a path from ``rst_n`` to an
+output port. ``reg_ack`` comes from a flop and
 closes with that logic.
 
 The minimum ``rst_n`` length covers the register handshake. If the ``reg_clk`` side has

@@ -108,12 +108,12 @@ Static IR at full load, fed only at the 90 points under each rail's six bumps::
 Release 1.2 read 1.82% on ``VDD`` from a grid with one M8 strap a rail every 50 um and 24
 feed points per pair of rails. The dense M8 more than makes up for half the feed points.
 
-Passed in this run: lock, size, structure, design, placement, crossings (the reset
-crossing rule holds with the gate on the synchronizer's last stage), grid, bench (16 of
-16), equiv, coverage, lvs, rtl, parasitics, electrical, corners, power, macros, ir,
-exceptions and constrained. The checks still running when this record was written
-(clocks, drc, routing, mutants, gatesim, goals and the rest) were not read, so the
-run's verdict line is not given here; with slack failed it cannot be a pass.
+The run's verdict, read from its ``report.json`` after it finished: **SIGNOFF FAIL**,
+slack the one failed check. Passed: lock, design, bench (16 of 16), coverage, mutants,
+gatesim, size, equiv, rtl, structure, crossings (the reset crossing rule holds with the
+gate on the synchronizer's last stage), placement, macros, grid, routing, power, ir, drc,
+lvs, corners, parasitics, clocks, electrical, sdc, constrained, exceptions and goals; with
+nothing to judge (N/A): frozen, antenna, rebuilt, levels, faults and record.
 
 Project steps: scan shift (16 chains), four-state, gating and the floorplan check PASS;
 power ratios FAIL on two sinks alone::
