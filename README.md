@@ -50,8 +50,8 @@ The RTL and the chip grid have changed since release 1.2, and run pass16 laid th
 478d77b brought to b91507e (bench and documents only) before the sign-off steps
 (`runs/pass16.rst`). The table above is still release 1.2's layout, which stays the
 signed-off one. Run pass16 is **not signed off**: `signoff run` failed on
-slack, on output paths that the port gate added (below), and the checks that had not
-finished when this was written are listed in `runs/pass16.rst` as not read. Release 1.2
+slack alone, on output paths that the port gate added (below); every other check passed
+or had nothing to judge. Release 1.2
 (run pass15) is the last signed-off layout, and its RTL has the two port faults below.
 
 - A layout 1 packet whose frame starts the sink's channel status block sets `B` bit
@@ -85,8 +85,10 @@ The slack misses come from the form of the port fix. The gate takes the synchron
 reset, which in scan mode is `rst_n` itself, so in `shift` `rst_n` reaches `txN_valid`
 through logic alone and the shift budgets leave that path no time. In `func` the
 synchronizer's last flop drives the gates at the north and south edges across the die.
-The next layout should gate the ports with the synchronizer's last flop itself and
-bring that path inside the tx output budget.
+Since commit 95ffb34 the RTL gates the ports with the synchronizer's last flop itself, in
+every mode, so no mode has a path from `rst_n` to an output; no layout of that RTL is
+signed off yet. `tools/eco_port_gate.tcl` carries the change into run pass16's
+global-routed database as a functional ECO (outside the flow and CI).
 
 ## Release 1.2
 ## Release 1.2
