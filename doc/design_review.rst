@@ -4,7 +4,7 @@ Devonport-AUD design review
 The plan was reviewed against the requirements by working concrete cases through it.
 Each row gives the failing case, its severity, the fix, and the bench run or flow run
 that covers it, or "open" where that run is still to be named. The fixes of DR-1 to
-DR-16 and DR-18 to DR-35 and DR-38 to DR-40 are in the specification or the flow, that
+DR-16, DR-18 to DR-35 and DR-38 to DR-41 are in the specification or the flow, that
 of DR-17 is proposed, and DR-36 is open. DR-1
 to DR-9 come from the first review of the plan, DR-10 to DR-14 from the second, DR-15 and
 DR-16 from the timing reports of the layout runs, DR-17 to DR-24 from the review of the
@@ -12,8 +12,9 @@ architecture change that followed them (macro rows against the core's edges, reg
 history and coefficient reads, configuration copies and the gate timing table), and
 DR-25 to DR-31 from the review of the downmix over enabled sinks, whose coefficient word
 holds four output channels of one sink, DR-32 to DR-37 from the review of release
-1.1's clock-tree and constraint changes for power, and DR-38 to DR-40 from the review of
-the reset folded into the enable in synthesis.
+1.1's clock-tree and constraint changes for power, DR-38 to DR-40 from the review of
+the reset folded into the enable in synthesis, and DR-41 from the timing reports of run
+pass16.
 
 .. list-table::
    :header-rows: 1
@@ -437,6 +438,16 @@ the reset folded into the enable in synthesis.
      - low
      - None needed: the repairs time these enables as any other path.
      - run pass14: sign-off setup at SS
+   * - DR-41
+     - The port gates of ``rx_ready`` and ``txN_valid`` took ``rst_sync_n``, which in
+       scan mode is ``rst_n``. In ``shift`` that gave a path from ``rst_n`` to every
+       ``txN_valid`` through logic alone (-932.6 ps at SS on run pass16), and in
+       ``func`` the gates hung on the synchronized reset's tree, whose buffers carry
+       the whole block's reset (-14.3 ps at SS on ``tx4_valid``).
+     - high
+     - The gates take the synchronizer's last flop in every mode, on a net of their
+       own; the synchronized reset is unchanged.
+     - run pass16e: sign-off slack in ``func`` and ``shift``
 
 Reviewed with no fault found on the tree-stage database of trial r14a against release
 1.1's: next-state models of both synthesized netlists, with every gate's enable or test
