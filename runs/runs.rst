@@ -259,6 +259,6 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - -27 (func outputs)
      - +4.89 (ECO stage, FF)
      - 0
-     - 0 router violations after 8 rounds; lvs PASS
-     - not read
+     - 0 router violations after 8 rounds; routing, drc and lvs PASS
+     - 12,912 in sign-off's cell area
      - ``pass16.rst``
