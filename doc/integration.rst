@@ -10,12 +10,14 @@ the last flop of the ``rst_n`` synchronizer closes), and passes a 208-bit video 
 ports carry is specified in the Devonport-AUD interface specification. This document
 gives what the chip needs to place, connect, time and power the block.
 
-The figures below come from run pass15, the layout of release 1.2, whose final files the
-views were written from. Sign-off passed on it (SIGNOFF PASS, 28 checks passed). The
-two-sink power ratio, which sign-off does not measure, is still open and is listed at
-the end. The RTL and chip grid of this commit differ from release 1.2's (the port gates
-above, the layout 1 block-start bits and the bump array under Power), and no layout of
-them has been signed off yet.
+The figures below come from run pass16e, whose final files the views were written from.
+Run pass16e carries the RTL and chip grid of this commit, which differ from release
+1.2's (the port gates above, the layout 1 block-start bits and the bump array under
+Power). It is run pass16's layout with a functional ECO of the port gates (the gates of
+``rx_ready`` and ``txN_valid`` take the reset synchronizer's last flop), followed by a
+new detailed route, ECO stage and finish. Sign-off passed on it (SIGNOFF PASS, 28 checks
+passed). The two-sink power ratio, which sign-off does not measure, is still open and is
+listed at the end.
 
 Hand-off views
 --------------
@@ -148,15 +150,15 @@ check, so the chip needs no relation between the two clocks.
      - 27 ps, 8 ps
 
 Each clock port drives the block's own tree. ``clk`` enters one buffer beside its pin
-(``clkbuf_port``, a ``BUFx8_ASAP7_75t_SL`` on run pass15), which drives the engine's
+(``clkbuf_port``, a ``BUFx8_ASAP7_75t_SL`` on run pass16e), which drives the engine's
 clock gate beside it, the input gate's delay chain, the video pipe's branch and the
-always-on registers' leaf. On run pass15 the ``clk`` pin of the models is 1.01 fF at SS,
+always-on registers' leaf. On run pass16e the ``clk`` pin of the models is 1.01 fF at SS,
 1.07 fF at TT and 1.17 fF at FF (0.70 to 0.78 fF on run pass10). In release 1.0 that
 buffer was a ``BUFx4_ASAP7_75t_SL`` and the engine gate stood about 100 um into the
 block, so the clock tree paths of the models differ from release 1.0's.
 
 The port budgets count from the mean clock arrival at all registers of the clock, which
-sign-off measured from the clock port with a ``BUFx4_ASAP7_75t_R`` driving it (run pass15):
+sign-off measured from the clock port with a ``BUFx4_ASAP7_75t_R`` driving it (run pass16e):
 
 .. list-table::
    :header-rows: 1
@@ -166,18 +168,18 @@ sign-off measured from the clock port with a ``BUFx4_ASAP7_75t_R`` driving it (r
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 499.3
-     - 375.6
-     - 307.5
+     - 506.3
+     - 380.5
+     - 311.8
    * - ``reg_clk``
-     - 163.7
-     - 116.4
-     - 90.5
+     - 153.9
+     - 110.1
+     - 86.3
 
 The chip's registers that talk to the block must be clocked at about the same time as
 the block's registers, that is with the chip's tree up to the ``clk`` pin plus this
-mean, to get the budgets below. On run pass15 the block holds its port registers within
-27.3 ps of that mean at SS, 25.4 ps at TT and 26.9 ps at FF (44.45 ps allowed). The
+mean, to get the budgets below. On run pass16e the block holds its port registers within
+28.9 ps of that mean at SS, 28.3 ps at TT and 27.1 ps at FF (44.45 ps allowed). The
 timing models carry the same relation in their arcs, which count from the clock pin, and
 list the block's shortest and longest clock tree paths as ``min_clock_tree_path`` and
 ``max_clock_tree_path``.
@@ -259,10 +261,10 @@ input and 5 fF on every output.
      - 4,000, bounded to 10,000
      - 2,500, bounded to 5,000
 
-On run pass15 the block meets every budget for setup and hold at every corner in both
-modes. At FF the least hold slack of a port path is 11.1 ps, from ``tx5_ready`` (7.1 ps
-on run pass13, from ``tx0_ready``), and the least of the block is 7.69 ps, between two
-registers inside it (4.50 ps on run pass13).
+On run pass16e the block meets every budget for setup and hold at every corner in both
+modes. At FF the least hold slack of a port path is 8.6 ps, from ``tx5_ready`` (11.1 ps
+on run pass15), and the least of the block is 5.32 ps, between two registers inside it
+(7.69 ps on run pass15).
 
 Timing models
 -------------
@@ -275,7 +277,7 @@ clock pin and include the block's own tree, with extracted parasitics, and neith
 derates nor clock uncertainty. The chip applies its own. ``scan_en`` and ``scan_mode``
 have no arc, since the mode holds them at 0.
 
-.. list-table:: Clock tree paths of the models, shortest and longest, rise and fall (run pass15)
+.. list-table:: Clock tree paths of the models, shortest and longest, rise and fall (run pass16e)
    :header-rows: 1
 
    * - Clock
@@ -283,19 +285,21 @@ have no arc, since the mode holds them at 0.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 426 to 641
-     - 321 to 437
-     - 262 to 363
+     - 435 to 647
+     - 327 to 440
+     - 260 to 360
    * - ``reg_clk``
-     - 110 to 164
-     - 83 to 118
-     - 68 to 93
+     - 110 to 148
+     - 83 to 107
+     - 68 to 84
 
 The late file of each corner holds the longest
 clock-to-output and the early file the shortest. A minimum analysis at the chip must read the early file, because a
 clock-to-output arc has one value and the longest path would hide a hold miss. On run
-pass15 the largest table entries of the two differ by up to 43 ps at SS, 28 ps at TT and
-21 ps at FF, each on ``scan_out[12]``.
+pass16e the largest table entries of the two differ by up to 253 ps at SS, 196 ps at TT
+and 164 ps at FF, each on ``tx7_valid``. The gated outputs differ most, because each
+gate also takes the reset synchronizer's last flop. Outside ``rx_ready`` and
+``txN_valid`` the difference is at most 41 ps at SS, 28 ps at TT and 20 ps at FF.
 The clock-to-output tables are the block's own paths at each load of the table, since
 OpenROAD's model leaves out the wire between a port's driver and its pin. The run
 record of the views compares every arc with the block's own timing at its corner.
@@ -326,7 +330,7 @@ functional operation both must be 0, ``scan_in`` is then ignored and ``scan_out`
 no defined value. Mode ``shift`` times both clocks at 5 ns (200 MHz) with ``scan_en`` and
 ``scan_mode`` at 1.
 
-.. list-table:: Chains on run pass15
+.. list-table:: Chains on run pass16e
    :header-rows: 1
 
    * - Chains
@@ -347,14 +351,15 @@ no defined value. Mode ``shift`` times both clocks at 5 ns (200 MHz) with ``scan
      - in phase
 
 The first stage of each reset synchronizer is on no chain. The chains were found and
-shifted in the netlist of run pass15 by the project's scan shift check (17,760 bits, no
+shifted in the netlist of run pass16e by the project's scan shift check (17,760 bits, no
 mismatch). Mode ``shift`` meets setup and hold at every corner.
 
-Since release 1.1 the 624 video registers are stitched as one run. On run pass15 they
-are flops 351 to 974 of chain 14, counted from ``scan_in[14]`` (340 to 963 on run pass13,
-the layout of release 1.1). Run pass10, the layout of release 1.0, had them in twelve
-runs on chains 0, 5, 7, 9 and 14. The chain order therefore differs from that of
-releases 1.0 and 1.1, and scan patterns must be generated from release 1.2's netlist.
+Since release 1.1 the 624 video registers are stitched as one run. On run pass16e they
+are flops 290 to 913 of chain 14, counted from ``scan_in[14]`` (351 to 974 on run pass15,
+the layout of release 1.2, and 340 to 963 on run pass13, that of release 1.1). Run
+pass10, the layout of release 1.0, had them in twelve runs on chains 0, 5, 7, 9 and 14.
+The chain order therefore differs from that of every release, and scan patterns must be
+generated from run pass16e's netlist.
 
 Power
 -----
@@ -398,16 +403,15 @@ bumps, on each strap of the bundle at the bump's row and 5 um above and below it
 points a bump, 90 a rail).
 
 Full load (eight channels at 192 kHz, every sink at eight channels and 4:1) drew
-22.54 mW at TT on run pass15, 17.63 mW of it in the SRAM macros at the specification's
+22.57 mW at TT on run pass16e, 17.63 mW of it in the SRAM macros at the specification's
 fixed figures. At 0.7 V that is 32.2 mA on each rail, or 5.4 mA a bump.
 
-Run pass16, the first layout of this grid, read a static drop at full load of 9.63 mV
-(1.38%) on ``VSS`` and 5.51 mV (0.79%) on ``VDD``, fed only under the bumps. Static drop
-scales with current, so at 1.25 times full load that is 1.72% and 0.99%. The
+On run pass16e the static drop at full load is 9.63 mV (1.38%) on ``VSS`` and 5.51 mV
+(0.79%) on ``VDD``, fed only under the bumps, as on run pass16 before the ECO. Static
+drop scales with current, so at 1.25 times full load that is 1.72% and 0.98%. The
 specification allows 3% per rail at 1.25 times full load for the chip and block
 together, which leaves at least 1.28% for the package, the bumps and the chip grid above
-them. Run pass16 is not signed off on timing (see the README), so the other figures of
-these notes stay run pass15's.
+them.
 
 SRAM macros
 -----------
@@ -431,7 +435,7 @@ The delay derates below are the products of the two (1.10 times 1.59 late at SS,
 times 0.67 early at FF). Release 1.0 derated their delays by the 10% alone and left
 their setup and hold checks as the view gives them.
 
-.. list-table:: Derates of the SRAM macros in the constraints (run pass15)
+.. list-table:: Derates of the SRAM macros in the constraints (run pass16e)
    :header-rows: 1
 
    * - Corner
@@ -457,18 +461,17 @@ macros the same derates.
 Open items
 ----------
 
-Sign-off passed on run pass15, the layout of release 1.2 (SIGNOFF PASS, 28 checks
-passed, in both modes at every corner). The scan input that failed the slew check on
-run pass11 is now within the limit. The worst slew of the block is 309.13 ps at SS, on
-the scan input (``SI``) of ``u_mac_array.g_unit[2].u_unit.partial_decimate``, against
-320 ps allowed (319.96 ps on run pass13). One requirement of the specification that the
-sign-off does not measure stays open. It concerns the block's own power budget and
-changes none of the views.
+Sign-off passed on run pass16e (SIGNOFF PASS, 28 checks passed, in both modes at every
+corner). The scan input that failed the slew check on run pass11 is now within the
+limit. The worst slew of the block is 311.85 ps at SS, on input ``A2`` of the ``AO21x1``
+cell ``_086905_``, against 320 ps allowed (309.13 ps on run pass15). One requirement of
+the specification that the sign-off does not measure stays open. It concerns the block's
+own power budget and changes none of the views.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on run pass15
+     - Figure on run pass16e
    * - standard-cell power ratios
-     - two sinks 40.7% of 850.6 uW (35% allowed), idle 13.2% (15% allowed, met)
+     - two sinks 40.7% of 857.1 uW (35% allowed), idle 13.4% (15% allowed, met)

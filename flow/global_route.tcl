@@ -59,8 +59,9 @@ hold_clock_stages 1
 repair_design -slew_margin $grt_slew_margin_percent -cap_margin $grt_cap_margin_percent -verbose
 reroute_changed
 repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns $repair_tns_percent -max_iterations $grt_repair_iterations -verbose
-# hold repair stops after a bounded number of moves: on run pass16 it ran 2,800 iterations, over 2,700 of them at one
-# endpoint (u_sched6.tx_last at +0.47 ps against the 20 ps margin) without a change, and kept 2 buffers; the hold
+# hold repair is given a cap of 300 moves: on run pass16 it ran 2,800 iterations, over 2,700 of them at one endpoint
+# (u_sched6.tx_last at +0.47 ps against the 20 ps margin) without a change, and kept 2 buffers; the cap does not
+# bound that loop, though (run pass17's log shows it past 800 iterations), and the cause is not known; the hold
 # cells below and the ECO stage take what is left
 repair_timing -hold -hold_margin $grt_hold_margin_ps -max_iterations 300 -verbose
 reroute_changed

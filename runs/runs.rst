@@ -262,3 +262,25 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - 0 router violations after 8 rounds; routing, drc and lvs PASS
      - 12,912 in sign-off's cell area
      - ``pass16.rst``
+   * - pass16e
+     - 48dd4ad (run pass16's stages to the global route, with the functional ECO of the
+       port gates; synthesis of ce3fe06)
+     - GDS, views and a full ``make signoff``; SIGNOFF PASS (28 passed); power ratios
+       FAIL on two sinks
+     - +2.77 (sign-off, SS, func); -52.00 routed before the ECO stage
+     - 0
+     - +5.32 (sign-off, FF)
+     - 0 (run pass16's global route and the ECO's incremental routes)
+     - 0 router violations after 9 rounds; routing, drc and lvs PASS
+     - 12,916 in sign-off's cell area
+     - ``pass16e.rst``
+   * - pass17
+     - ce3fe06 (empty build folder)
+     - global route finished; the detailed route held at its start (see ``pass16e.rst``)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - ``pass16e.rst``

@@ -383,3 +383,48 @@ modes carry the same macro derates as on run pass13: ``-cell_delay -late 1.7490`
 ``-cell_delay -early 0.9000`` and ``-cell_check`` 1.5900 at SS, ``-cell_delay`` 1.1000
 late and 0.9000 early at TT, and ``-cell_delay`` 1.1000 late and 0.6030 early at FF,
 with no ``-cell_check`` derate at TT or FF.
+
+Run pass16e
+-----------
+
+``make -j 3 views FINAL_DIR=build/flow`` in run pass16e's clone at commit 48dd4ad, after
+its ``make signoff``, wrote every view from the final files of run pass16e's layout in
+``build/flow``. The database and GDS are the ones that sign-off judged on that run
+(sha256 fadd21dc and 94a2d4ab, as its report lists them)::
+
+    views check: 37 checks, 0 failed
+    model compare build/flow/views/devonport_aud_ss.lib: 1474 arcs, 0 failed
+    model compare build/flow/views/devonport_aud_tt.lib: 1474 arcs, 0 failed
+    model compare build/flow/views/devonport_aud_ff.lib: 1474 arcs, 0 failed
+    views-check-selftest: the check failed as it should
+    views-check-selftest: the comparison failed as it should
+
+The self-tests failed on 3 of 37 checks and on 1,464 of 1,474 arcs of the SS model
+against the block at FF. Each model differs from the block by at most 0.13 ps on a
+clock-to-output arc (``tx2_data[42]`` at SS) and 0.01 ps on setup and hold. The openroad
+sessions ran on 4 threads, three at a time, and took 38 s for the abstract, 919 to 952 s
+for a timing model and 112 to 118 s for the constraints of a mode and corner.
+
+Run pass15's views were not kept, so the abstract, the pin table and the pin order were
+not compared with its files byte for byte. The pin table gives every port group the
+edge, layer and span that the Devonport-AUD integration notes list under Pins, the
+abstract's 1,136 signal pins are each 0.144 um by 0.024 um on M4 or M5, and the pin order
+is the commit's own, unchanged since release 1.0.
+
+The models' clock tree paths run from 435 to 647 ps at SS, 327 to 440 ps at TT and 260 to
+360 ps at FF for ``clk``, and from 110 to 148, 83 to 107 and 68 to 84 ps for ``reg_clk``.
+Run pass16e took its clock tree from run pass16, which built every stage from synthesis
+again, so these differ from run pass15's (426 to 641, 321 to 437 and 262 to 363 ps for
+``clk``, 110 to 164, 83 to 118 and 68 to 93 ps for ``reg_clk``). The largest table
+entries of the late and the early files differ by up to 253 ps at SS, 196 ps at TT and
+164 ps at FF, each on ``tx7_valid``, over the 786 outputs, by the same comparison as on
+run pass10 (a scratch script, not committed). The gated outputs hold the largest
+differences, since each gate has the reset synchronizer's last flop as a second source
+beside its port register (sign-off's worst output setup at TT and FF runs from
+``u_rst_sync.sync_q[1]`` to ``tx7_valid``). The eight ``txN_valid`` differ by 162 to
+253 ps at SS and ``rx_ready`` by 48 ps, and no other output by more than 41 ps at SS and
+28 ps at TT (``tx2_data[23]``) or 20 ps at FF (``scan_out[10]``). The constraints of both
+modes carry the same macro derates as on run pass15: ``-cell_delay -late 1.7490``,
+``-cell_delay -early 0.9000`` and ``-cell_check`` 1.5900 at SS, ``-cell_delay`` 1.1000
+late and 0.9000 early at TT, and ``-cell_delay`` 1.1000 late and 0.6030 early at FF, with
+no ``-cell_check`` derate at TT or FF.

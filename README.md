@@ -8,7 +8,7 @@ with a lower rate ceiling, and hands each transmit link finished sample packets 
 corrected channel status and BCH parity. A 208-bit video bus crosses the block in
 exactly three register stages.
 
-![routed layout of run pass15, cells coloured by unit](runs/pass15_small.png)
+![routed layout of run pass16e, cells coloured by unit](runs/pass16e_small.png)
 
 The specification is in `doc/`: `interface.rst` (ports, packets, registers, arithmetic,
 resets), `plan.rst` (units, memories, frame schedule and budget cases, clocking,
@@ -16,84 +16,107 @@ floorplan, budgets) and `design_review.rst` (review findings and the runs that c
 them). `integration.rst` gives the chip team the hand-off views, pins, clocks, budgets
 and grid. Run records are in `runs/`.
 
-| Target | Specification | Measured on run pass15 (release 1.2) | Source |
+| Target | Specification | Measured on run pass16e, the signed-off layout | Source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with OCV | 889 ps | met in `func` and `shift` at SS, TT and FF (+2.98 ps at SS, +125.2 at TT, +183.4 at FF; -71.69 ps on the routed wires before the ECO stage; release 1.1 +6.16 ps, release 1.0 +5.12 ps at SS) | `signoff` slack |
-| hold at FF | met | met in both modes at every corner (+7.69 ps at FF, +15.4 at TT, +27.9 at SS; release 1.1 +4.50 ps, release 1.0 +1.54 ps at FF) | `signoff` slack |
-| scan shift at 200 MHz | met | met in `shift` at every corner (setup +1,219.9 ps at SS; hold as above) | `signoff` slack |
-| port registers within 5% of the period of the mean | 44 ps | 27.3 ps at SS, 25.4 ps at TT, 26.9 ps at FF, none of 1,075 on `clk` over (release 1.1 31.2, 20.6 and 26.0 ps) | `signoff` clocks |
-| clock-pin slew at TT | 60 ps | 56.4 ps, none of 14,914 pins over (release 1.1 47.1 ps) | `signoff` clocks |
-| slew and load | Liberty and SDC limits | none over at any corner; the worst slew is 309.1 ps at SS on one scan input (`u_mac_array.g_unit[2].u_unit.partial_decimate/SI`; release 1.1 319.96 ps) | `signoff` electrical |
+| core clock at SS, 0.63 V, 100 C with OCV | 889 ps | met in `func` and `shift` at SS, TT and FF (+2.77 ps at SS, +115.3 at TT, +167.5 at FF; -52.00 ps on the routed wires before the ECO stage; release 1.2 +2.98 ps, release 1.1 +6.16 ps at SS) | `signoff` slack |
+| hold at FF | met | met in both modes at every corner (+5.32 ps at FF, +18.7 at TT, +30.2 at SS; release 1.2 +7.69 ps, release 1.1 +4.50 ps at FF) | `signoff` slack |
+| scan shift at 200 MHz | met | met in `shift` at every corner (setup +1,201.0 ps at SS; hold as above) | `signoff` slack |
+| port registers within 5% of the period of the mean | 44 ps | 28.9 ps at SS, 28.3 ps at TT, 27.1 ps at FF (release 1.2 27.3, 25.4 and 26.9 ps) | `signoff` clocks |
+| clock-pin slew at TT | 60 ps | 54.4 ps (release 1.2 56.4 ps) | `signoff` clocks |
+| slew and load | Liberty and SDC limits | none over at any corner; the worst slew is 311.85 ps at SS (pin `A2` of `_086905_`; release 1.2 309.1 ps) | `signoff` electrical |
 | comparison with the RTL, equivalence, constraints, exceptions, SDC, crossings, gate-level simulation, macros, grid, placement, corners, parasitics | signoff checks | PASS | `signoff` |
-| routing | no marker | 0 violations after the detailed route (42,378 to 0 in 13 rounds); routing check PASS | detailed route and `signoff` routing |
-| DRC | no error class beyond a stock block's | 0 judged markers (52,634 in the rules that stock blocks break) | `signoff` drc |
+| routing | no marker | 0 violations after the detailed route (43,718 to 0 in 9 rounds); routing check PASS | detailed route and `signoff` routing |
+| DRC | no error class beyond a stock block's | 0 judged markers (79,910 in the rules that stock blocks break) | `signoff` drc |
 | LVS | clean | PASS (metal and vias traced to the cells' pins; the kit has no LVS deck) | `signoff` lvs |
-| static IR drop | at most 3% at 1.25 times full load (2.4% locked) | 1.82% (12.7 mV) at 22.54 mW full-load power | `signoff` power and ir |
+| static IR drop | at most 3% at 1.25 times full load (2.4% locked) | 1.38% (9.63 mV) on `VSS` and 0.79% (5.51 mV) on `VDD` at 22.57 mW full-load power, fed only under the twelve bumps of the 50 um array; 1.72% on `VSS` at 1.25 times | `signoff` power and ir |
 | die area | 35,950 to 36,700 um2 (locked) | 36,317 um2 | `signoff` goals |
 | starting utilization | 53% | 53.0% for the synthesis at RTL freeze; 54.3% for the current synthesis in the same outline | floorplan check |
-| SLVT share | at most 35% of cells | 0.46% on the final netlist | `power/power_ratios.sh` |
-| standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load, video pipe left out | full load 850.6 uW; idle 112.2 uW (13.2%, met); two sinks 346.0 uW (40.7%), **missed** (release 1.1: 866.8 uW, 13.2% and 40.9%; release 1.0: 936.0 uW, 19.8% and 45.3%) | `power/power_ratios.sh` on the final netlist with extracted parasitics; `runs/pass15.rst` |
+| SLVT share | at most 35% of cells | 0.47% on the final netlist | `power/power_ratios.sh` |
+| standard-cell power ratios | idle at most 15%, two sinks at most 35% of full load, video pipe left out | full load 857.1 uW; idle 114.7 uW (13.38%, met); two sinks 348.7 uW (40.68%), **missed** (release 1.2: 850.6 uW, 13.19% and 40.68%; release 1.1: 866.8 uW, 13.2% and 40.9%) | `power/power_ratios.sh` on the final netlist with extracted parasitics; `runs/pass16e.rst` |
 | frame latency | at most 1,300 cycles | 1,145 cycles, the largest over all bench runs, the figure that `signoff`'s goal judges (`bench_max_frame_latency_cycles`, PASS); the full-load run alone reaches 458 (`bench_frame_latency_cycles`, the figure kept in `runs/signoff.csv`) | `signoff` goals |
 | bench on RTL | every run passes | 16 of 16 items, every run passing; gate-level simulation PASS (24 of 24 items) | `signoff` bench and gatesim |
 | coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `signoff` coverage |
 | mutants | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 of control (95%), the same four survivors as releases before | `signoff` mutants |
 | clock gate timing | the plan's gate timing table | every rule holds in every bench run | `make gating` in `make signoff` |
-| cell count | planned 48,000 (check allows 96,000) | 66,395 after synthesis in `signoff`'s count; 59,415 in its count with buffers and ties aside; size check PASS | `signoff` size |
+| cell count | planned 48,000 (check allows 96,000) | 66,662 after synthesis in `signoff`'s count; 59,538 in its count with buffers and ties aside; size check PASS | `signoff` size |
 | scan chains | 16 chains flush | 16 of 16, 14,912 scan flops on them, no mismatch in 17,760 bits | `checks/scan_shift.sh` in `make signoff` |
 | no unknown control output after reset | four-state simulation | none unknown | `checks/four_state.sh` in `make signoff` |
 | macros enabled only on access, none in idle | assertion in the top | holds in every bench run | `signoff` bench |
 
-## Run pass16: the port fixes and the bump array
+## Signed-off layout: run pass16e
 
-The RTL and the chip grid have changed since release 1.2, and run pass16 laid them out:
-`make signoff SIGNOFF_ARGS=--record` from an empty build folder, in a clone of commit
-478d77b brought to b91507e (bench and documents only) before the sign-off steps
-(`runs/pass16.rst`). The table above is still release 1.2's layout, which stays the
-signed-off one. Run pass16 is **not signed off**: `signoff run` failed on
-slack alone, on output paths that the port gate added (below); every other check passed
-or had nothing to judge. Release 1.2
-(run pass15) is the last signed-off layout, and its RTL has the two port faults below.
+Run pass16e (`runs/pass16e.rst`) is the signed-off layout of the current RTL. `signoff`
+signs it off: **SIGNOFF PASS, 28 checks passed**, none failed or open, in both modes at
+every corner (`make signoff` with `SIGNOFF_ARGS=--record` on the stages below, which wrote
+`runs/signoff.csv`). Of the
+project's own checks in `make signoff`, the scan shift, four-state, gating and floorplan
+checks pass, and the power ratios **fail** on two sinks alone (40.68% of full load against
+35%; idle 13.38% meets its 15%), so `make signoff` ends with an error on that step alone.
+The hand-off views were rewritten from its final files by `make views` (views check 37 of
+37, model comparison 1,474 arcs and 0 failed at each corner, self-tests failing as they
+should; `runs/views.rst`), and the figures of `doc/integration.rst` are run pass16e's.
 
-- A layout 1 packet whose frame starts the sink's channel status block sets `B` bit
+Against release 1.2 (run pass15) the layout carries:
+
+- a layout 1 packet whose frame starts the sink's channel status block sets `B` bit
   4 + k for every present subpacket (HB2 0xF0 with eight output channels); release 1.2
-  set bit 4 alone.
-- `rx_ready` and every `txN_valid` fall with the synchronized reset, one `clk` edge
-  before the reset clears the logic behind them, so no transfer completes at the clearing
-  edge. Release 1.2 could take an rx beat or hand over a tx beat at that edge.
-- The chip grid lies under a bump array at 50 um pitch, twelve bumps with the rails
-  alternating by column (`doc/integration.rst`, Power), and sign-off's IR analysis is
-  fed only under those bumps (`tools/bump_sources.py` writes the feed points into
-  `signoff/devonport_aud.toml`). Release 1.2's 1.82% came from twelve feed points a rail
+  set bit 4 alone;
+- `rx_ready` and every `txN_valid` are gated by the last flop of the `rst_n`
+  synchronizer, in every mode, so they are 0 as the edge that clears the logic behind them
+  samples them, and no mode has a path from `rst_n` to an output; release 1.2 could take
+  an rx beat or hand over a tx beat at that edge;
+- the chip grid under a bump array at 50 um pitch, twelve bumps with the rails
+  alternating by column (`doc/integration.rst`, Power), and sign-off's IR analysis fed
+  only under those bumps (`tools/bump_sources.py` writes the feed points into
+  `signoff/devonport_aud.toml`); release 1.2's 1.82% came from twelve feed points a rail
   at 35.4 um from the other rail's, which that pitch does not allow.
-- The bench checks both behaviours (`+test=status` and `+test=resets`), and each check
-  fails on release 1.2's RTL.
-- The power ratios have no row in `signoff/pending` any more, because the locked pending
-  list admits only the IR row. The two-sink miss is still open (figures below).
 
-| Figure | Run pass16 | Release 1.2 (pass15) |
-|---|---|---|
-| setup at SS, `func` | -14.3 ps on `u_rst_sync.sync_q[1]` to `tx4_valid` (3 output endpoints, 27 ps in all); every register-to-register path met | +2.98 ps |
-| output setup, `shift` | -932.6 ps at SS (-720.3 TT, -604.7 FF) on `rst_n` to `tx4_valid`, 9 endpoints | met |
-| ECO stage's own figures | setup -8.01 ps, hold +4.89 ps, clock pins 56.5 ps at SS, port registers within 28.2 ps | setup +4.43 ps, hold +7.69 ps |
-| electrical, crossings, equivalence, bench, coverage, LVS, grid, placement, parasitics, corners | PASS | PASS |
-| static IR drop at full load (2.4% locked) | PASS: VSS 1.38% (9.63 mV), VDD 0.79% (5.51 mV), fed only under the twelve bumps (90 points a rail); 1.72% at 1.25 times | 1.82% from 24 feed points per rail pair, 35.4 um apart |
-| power ratios (own script) | full load 857.7 uW; idle 115.2 uW (13.43%, met); two sinks 349.3 uW (40.73%), **missed** | 850.6 uW, 13.19%, 40.68% |
-| scan shift, four-state, gating, floorplan check (own scripts) | PASS | PASS |
-| detailed route | 0 violations after 8 rounds, 1,209,556 um | 0 after 13 rounds, 1,200,671 um |
+The bench checks both port behaviours (`+test=status` and `+test=resets`), and each check
+fails on release 1.2's RTL.
 
-The slack misses come from the form of the port fix. The gate takes the synchronized
-reset, which in scan mode is `rst_n` itself, so in `shift` `rst_n` reaches `txN_valid`
-through logic alone and the shift budgets leave that path no time. In `func` the
-synchronizer's last flop drives the gates at the north and south edges across the die.
-Since commit 95ffb34 the RTL gates the ports with the synchronizer's last flop itself, in
-every mode, so no mode has a path from `rst_n` to an output; no layout of that RTL is
-signed off yet. `tools/eco_port_gate.tcl` carries the change into run pass16's
-global-routed database as a functional ECO (outside the flow and CI).
+How run pass16e was made. Run pass16 (`runs/pass16.rst`, `make signoff` from an empty
+build folder at commit 478d77b) laid out the first two fixes and the grid with the port
+gate on the synchronized reset, and failed sign-off on slack alone: in `shift` that
+reset is `rst_n` itself, so `rst_n` reached `tx4_valid` through logic (-932.6 ps at SS),
+and in `func` the gates hung on the reset tree (-14.3 ps at SS; design review DR-41).
+Commit 95ffb34 moved the gates to the synchronizer's last flop.
+`tools/eco_port_gate.tcl` (with `tools/eco_port_gate_repair.tcl`), run at commit 48dd4ad
+on run pass16's global-routed database, moved the nine gate inputs to a buffer and an
+inverter on that flop, sized the flop up, and repaired the new nets as the global-route
+stage does; then `make -o build/flow/5_1_grt.odb signoff SIGNOFF_ARGS=--record` ran the
+detailed route, ECO stage, finish, GDS and sign-off with this commit's flow scripts for
+those stages. The synthesis that sign-off judges (`1_synth.v`) is that of the current RTL
+from an empty build folder (run pass17's). Sign-off's `equiv` and `rtl` checks prove the
+final netlist equal to that synthesis and matching the RTL. The ECO scripts are outside
+the flow and CI; they run at commit 48dd4ad on a build folder holding run pass16's stages.
+
+| Figure | Run pass16e | Run pass16 | Release 1.2 (pass15) |
+|---|---|---|---|
+| setup at SS, `func` | +2.77 ps | -14.3 ps (`u_rst_sync.sync_q[1]` to `tx4_valid`) | +2.98 ps |
+| setup at SS, `shift` | +1,201.0 ps | -932.6 ps (`rst_n` to `tx4_valid`) | +1,219.9 ps |
+| hold at FF | +5.32 ps | +4.89 ps | +7.69 ps |
+| static IR at full load (2.4% locked) | `VSS` 1.38%, `VDD` 0.79%, fed under the bumps | the same | 1.82% from 24 feed points per rail pair |
+| power ratios (own script) | 857.1 uW; idle 13.38%; two sinks 40.68%, **missed** | 857.7 uW; 13.43%; 40.73% | 850.6 uW; 13.19%; 40.68% |
+| detailed route | 0 after 9 rounds, 1,209,845 um | 0 after 8 rounds, 1,209,556 um | 0 after 13 rounds, 1,200,671 um |
+
+Not done, stated plainly:
+
+- A clean `make signoff` of this commit from an empty build folder has not finished. Run
+  pass17 is that run (commit ce3fe06, whose RTL and flow scripts are this commit's but for
+  a comment in `flow/global_route.tcl`); it
+  reached the detailed route, where it was held so that two detailed routes would not
+  share the memory, and its stages up to the global route are saved. Until it finishes,
+  one `make signoff` of this commit gives a layout that has not been signed off;
+  the signed-off one is rebuilt by `make signoff` at commit 478d77b (run pass16) and the
+  ECO steps above at commit 48dd4ad, with the synthesis of this commit's RTL in place of
+  run pass16's.
+- `signoff run --release` was not run on run pass16e.
+- The global route's hold repair is capped at 300 moves (commit ce3fe06), but run pass17's
+  log shows the repair past 800 iterations, so the cap does not bound that loop as written.
 
 ## Release 1.2
-## Release 1.2
 
-Release 1.2 is run pass15's layout (`runs/pass15.rst`), and `signoff` signs it off:
+Release 1.2 was run pass15's layout (`runs/pass15.rst`), which `signoff` signed off:
 **SIGNOFF PASS, 28 checks passed**, none failed or open, in both modes at every corner.
 Of the project's own checks in `make signoff`, the scan shift, four-state, gating and
 floorplan checks pass, and the power ratios **fail** on two sinks alone (40.68% of full
@@ -157,10 +180,9 @@ unit gates to the root, so that the engine gate stays shut during decimation, wo
 at best 39.9% (computed from release 1.1's netlist, not tried). The history memories are
 the specification's single-port 256 x 64 macros, one per sink.
 
-The hand-off views were written by `make views` from run pass15's final files and passed
-the views check (37 of 37) and the model comparison on all 1,474 arcs at each corner,
-and the self-tests failed as they should (`runs/views.rst`). The figures of
-`doc/integration.rst` come from run pass15.
+The hand-off views of release 1.2 were written by `make views` from run pass15's final
+files and passed the views check (37 of 37) and the model comparison on all 1,474 arcs at
+each corner (`runs/views.rst`).
 
 ## Release 1.1
 
@@ -351,7 +373,7 @@ targets:
 | `make picture` | layout picture of `build/flow/6_final.odb` as it stands, in `6_final.png` (900 x 700) and `6_final_small.png` (450 wide) beside it, with macros, cells coloured by unit, the clock tree, repair and hold buffers, the video band and its stages, pins and the M6 wires. It runs no flow stage and fails when the database is missing. `PICTURE_DB=` names another database, for example a placed one, and the pictures take its file name |
 | `make picture-gds` | the GDS view of M2 to M7 through klayout, in `build/flow/6_final_gds.png` (builds the GDS first) |
 | `make views` | hand-off views in `build/flow/views` (`doc/integration.rst`): database, GDS, abstract LEF, late and early timing models at SS, TT and FF, netlists with and without taps and fill, SPEF, the SDC of each mode at each corner and the pin order, then the views check and its self-test; `FINAL_DIR=folder` takes the final files of a finished run as they stand |
-| `make signoff` | everything to the GDS, then side by side `signoff run` in full (both modes, IR from the bumps), the power ratios on the final netlist with extracted parasitics, the scan shift and four-state simulations, the gating simulation and the floorplan check, each step's log in `build/signoff_steps`; a summary in `build/signoff_summary.txt`, failing if any step failed. `ECO=0` finishes without the ECO stage; `SIGNOFF_ARGS=--record` has `signoff` write `runs/signoff.csv` (the committed file is that output of run pass13) |
+| `make signoff` | everything to the GDS, then side by side `signoff run` in full (both modes, IR from the bumps), the power ratios on the final netlist with extracted parasitics, the scan shift and four-state simulations, the gating simulation and the floorplan check, each step's log in `build/signoff_steps`; a summary in `build/signoff_summary.txt`, failing if any step failed. `ECO=0` finishes without the ECO stage; `SIGNOFF_ARGS=--record` has `signoff` write `runs/signoff.csv` (the committed file is that output of run pass16e) |
 | `make bench`, `mutants`, `coverage`, `early` | the `signoff` checks above, each with its own output folder under `build/signoff` |
 | `power/power_ratios.sh [DATABASE]` | the three power ratios and the SLVT share from gate-level activity |
 | `checks/scan_shift.sh [DATABASE]` | a shift through all sixteen scan chains of a database's netlist |
