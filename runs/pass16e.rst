@@ -105,10 +105,12 @@ Stages
        timing read setup +1.81 ps and hold +5.32 ps
      - 409 s and 35 s
 
-The detailed route ran beside run pass17's global route. Run pass17's detailed route,
-which started during this run's ECO stage, was stopped (held, not ended) within seconds
-of its start until this run's sign-off had finished, so that two detailed routes never
-ran at once.
+The detailed route ran beside run pass17's global route. Run pass17's detailed route
+started at 06:03 UTC, during this run's ECO stage. A watcher script was meant to hold it
+until this run's sign-off had finished, but it stopped the make recipe's shell, not the
+router, so the router ran on beside this run's ECO stage, finish and sign-off steps until
+the kernel killed it for memory at about 06:34 (29.3 GB resident; ``dmesg``). This run's
+own processes were not touched, and its stages and sign-off ran to their end.
 
 Sign-off
 --------
@@ -150,7 +152,8 @@ Run pass17
 Run pass17 is ``make signoff SIGNOFF_ARGS=--record`` in a clone of commit ce3fe06 with an
 empty build folder: the current RTL and flow from synthesis on, as a check that the flow
 alone gives a layout that signs off. Its stages ran to the global route (synthesis 97 s,
-66,673 cells; clock tree 1,460 s; global route 9,790 s), and its detailed
-route was held at its start, as above, and had not run when this was written. The global
+66,673 cells; clock tree 1,460 s; global route 9,790 s). Its detailed route was killed
+for memory, as above, and was started again from the saved global route after this
+record was written; its result is not part of this record. The global
 route's hold repair ran past 800 iterations in its log although commit ce3fe06 caps it at
 300 moves, so that cap does not bound the loop; the cause was not looked into.

@@ -276,7 +276,8 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
      - ``pass16e.rst``
    * - pass17
      - ce3fe06 (empty build folder)
-     - global route finished; the detailed route held at its start (see ``pass16e.rst``)
+     - global route finished; the detailed route killed for memory beside run pass16e's
+       last stages, started again (see ``pass16e.rst``)
      - not read
      - not read
      - not read

@@ -103,9 +103,9 @@ Not done, stated plainly:
 
 - A clean `make signoff` of this commit from an empty build folder has not finished. Run
   pass17 is that run (commit ce3fe06, whose RTL and flow scripts are this commit's but for
-  a comment in `flow/global_route.tcl`); it
-  reached the detailed route, where it was held so that two detailed routes would not
-  share the memory, and its stages up to the global route are saved. Until it finishes,
+  a comment in `flow/global_route.tcl`); it reached the detailed route, whose router was
+  killed for memory beside run pass16e's last stages, and it was started again from its
+  saved global route. Until it finishes,
   one `make signoff` of this commit gives a layout that has not been signed off;
   the signed-off one is rebuilt by `make signoff` at commit 478d77b (run pass16) and the
   ECO steps above at commit 48dd4ad, with the synthesis of this commit's RTL in place of
