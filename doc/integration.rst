@@ -15,9 +15,9 @@ Run pass16e carries the RTL and chip grid of this commit, which differ from rele
 1.2's (the port gates above, the layout 1 block-start bits and the bump array under
 Power). It is run pass16's layout with a functional ECO of the port gates (the gates of
 ``rx_ready`` and ``txN_valid`` take the reset synchronizer's last flop), followed by a
-new detailed route, ECO stage and finish. Sign-off passed on it (SIGNOFF PASS, 28 checks
-passed). The two-sink power ratio, which sign-off does not measure, is still open and is
-listed at the end.
+new detailed route, ECO stage and finish. The ``signoff`` command gives it SIGNOFF PASS
+(28 checks passed), but the block is not signed off: the two-sink power ratio, which that
+command does not measure, is missed, and is listed at the end.
 
 Hand-off views
 --------------
@@ -461,9 +461,9 @@ macros the same derates.
 Open items
 ----------
 
-Sign-off passed on run pass16e (SIGNOFF PASS, 28 checks passed, in both modes at every
-corner). The scan input that failed the slew check on run pass11 is now within the
-limit. The worst slew of the block is 311.85 ps at SS, on input ``A2`` of the ``AO21x1``
+The ``signoff`` command gives run pass16e SIGNOFF PASS (28 checks passed, in both modes
+at every corner). The scan input that failed the slew check on run pass11 is now within
+the limit. The worst slew of the block is 311.85 ps at SS, on input ``A2`` of the ``AO21x1``
 cell ``_086905_``, against 320 ps allowed (309.13 ps on run pass15). One requirement of
 the specification that the sign-off does not measure stays open. It concerns the block's
 own power budget and changes none of the views.

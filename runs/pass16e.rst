@@ -154,6 +154,7 @@ empty build folder: the current RTL and flow from synthesis on, as a check that 
 alone gives a layout that signs off. Its stages ran to the global route (synthesis 97 s,
 66,673 cells; clock tree 1,460 s; global route 9,790 s). Its detailed route was killed
 for memory, as above, and was started again from the saved global route after this
-record was written; its result is not part of this record. The global
+record was written. It left no result: its build folder, with the saved stages, was lost
+when the machine was replaced, before that detailed route could end. The global
 route's hold repair ran past 800 iterations in its log although commit ce3fe06 caps it at
 300 moves, so that cap does not bound the loop; the cause was not looked into.

@@ -277,7 +277,8 @@ Before the clock tree, clocks are ideal and parasitics are estimated from placem
    * - pass17
      - ce3fe06 (empty build folder)
      - global route finished; the detailed route killed for memory beside run pass16e's
-       last stages, started again (see ``pass16e.rst``)
+       last stages, started again, and lost with its build folder when the machine was
+       replaced (see ``pass16e.rst``)
      - not read
      - not read
      - not read

@@ -16,7 +16,7 @@ floorplan, budgets) and `design_review.rst` (review findings and the runs that c
 them). `integration.rst` gives the chip team the hand-off views, pins, clocks, budgets
 and grid. Run records are in `runs/`.
 
-| Target | Specification | Measured on run pass16e, the signed-off layout | Source |
+| Target | Specification | Measured on run pass16e, the routed layout | Source |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C with OCV | 889 ps | met in `func` and `shift` at SS, TT and FF (+2.77 ps at SS, +115.3 at TT, +167.5 at FF; -52.00 ps on the routed wires before the ECO stage; release 1.2 +2.98 ps, release 1.1 +6.16 ps at SS) | `signoff` slack |
 | hold at FF | met | met in both modes at every corner (+5.32 ps at FF, +18.7 at TT, +30.2 at SS; release 1.2 +7.69 ps, release 1.1 +4.50 ps at FF) | `signoff` slack |
@@ -43,15 +43,17 @@ and grid. Run records are in `runs/`.
 | no unknown control output after reset | four-state simulation | none unknown | `checks/four_state.sh` in `make signoff` |
 | macros enabled only on access, none in idle | assertion in the top | holds in every bench run | `signoff` bench |
 
-## Signed-off layout: run pass16e
+## Layout: run pass16e
 
-Run pass16e (`runs/pass16e.rst`) is the signed-off layout of the current RTL. `signoff`
-signs it off: **SIGNOFF PASS, 28 checks passed**, none failed or open, in both modes at
-every corner (`make signoff` with `SIGNOFF_ARGS=--record` on the stages below, which wrote
-`runs/signoff.csv`). Of the
-project's own checks in `make signoff`, the scan shift, four-state, gating and floorplan
-checks pass, and the power ratios **fail** on two sinks alone (40.68% of full load against
-35%; idle 13.38% meets its 15%), so `make signoff` ends with an error on that step alone.
+Run pass16e (`runs/pass16e.rst`) is the routed layout of the current RTL. `signoff` gives
+it **SIGNOFF PASS, 28 checks passed**, none failed or open, in both modes at every corner
+(`make signoff` with `SIGNOFF_ARGS=--record` on the stages below, which wrote
+`runs/signoff.csv`). Of the project's own checks in `make signoff`, the scan shift,
+four-state, gating and floorplan checks pass, and the power ratios **fail** on two sinks
+alone (40.68% of full load against 35%; idle 13.38% meets its 15%), so `make signoff` ends
+with an error on that step alone. **The block is therefore not signed off**: the two-sink
+ratio is missed after three measured attempts, and the miss stands in `signoff/pending`
+(`power_ratios`) with its figure and cause.
 The hand-off views were rewritten from its final files by `make views` (views check 37 of
 37, model comparison 1,474 arcs and 0 failed at each corner, self-tests failing as they
 should; `runs/views.rst`), and the figures of `doc/integration.rst` are run pass16e's.
@@ -102,12 +104,12 @@ the flow and CI; they run at commit 48dd4ad on a build folder holding run pass16
 Not done, stated plainly:
 
 - A clean `make signoff` of this commit from an empty build folder has not finished. Run
-  pass17 is that run (commit ce3fe06, whose RTL and flow scripts are this commit's but for
+  pass17 was that run (commit ce3fe06, whose RTL and flow scripts are this commit's but for
   a comment in `flow/global_route.tcl`); it reached the detailed route, whose router was
-  killed for memory beside run pass16e's last stages, and it was started again from its
-  saved global route. Until it finishes,
-  one `make signoff` of this commit gives a layout that has not been signed off;
-  the signed-off one is rebuilt by `make signoff` at commit 478d77b (run pass16) and the
+  killed for memory beside run pass16e's last stages; started again from its saved global
+  route, it was lost with its build folder when the machine was replaced. So
+  one `make signoff` of this commit gives a layout on which `signoff` has not run;
+  run pass16e's is rebuilt by `make signoff` at commit 478d77b (run pass16) and the
   ECO steps above at commit 48dd4ad, with the synthesis of this commit's RTL in place of
   run pass16's.
 - `signoff run --release` was not run on run pass16e.
@@ -116,7 +118,7 @@ Not done, stated plainly:
 
 ## Release 1.2
 
-Release 1.2 was run pass15's layout (`runs/pass15.rst`), which `signoff` signed off:
+Release 1.2 was run pass15's layout (`runs/pass15.rst`), on which `signoff` gave
 **SIGNOFF PASS, 28 checks passed**, none failed or open, in both modes at every corner.
 Of the project's own checks in `make signoff`, the scan shift, four-state, gating and
 floorplan checks pass, and the power ratios **fail** on two sinks alone (40.68% of full
@@ -186,7 +188,7 @@ each corner (`runs/views.rst`).
 
 ## Release 1.1
 
-Release 1.1 was run pass13's layout (`runs/pass13.rst`), which `signoff` signed off:
+Release 1.1 was run pass13's layout (`runs/pass13.rst`), on which `signoff` gave
 **SIGNOFF PASS, 28 checks passed**, none failed or open, in both modes at every corner.
 Of the project's own checks in `make signoff`, the scan shift, four-state, gating and
 floorplan checks pass, and the power ratios **fail** on two sinks alone (40.9% of full
